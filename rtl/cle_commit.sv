@@ -1,0 +1,296 @@
+// =============================================================================
+// cle_commit.sv         Epoch state, acknowledgements and in-order release
+// =============================================================================
+
+module cle_commit
+  import cle_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ack_rst_n,
+  input  logic         scan_mode,
+
+  // Configuration
+  input  logic         cfg_valid,
+  input  logic [7:0]   cfg_session,
+  input  logic         count_clear,
+
+  // Held acknowledgement from the return lane
+  input  logic         ack_toggle,
+  input  logic         ack_msg_good,
+  input  logic [7:0]   ack_msg_session,
+  input  logic [7:0]   ack_msg_epoch,
+
+  // Epochs
+  input  logic         close_accept,
+  input  logic         end_sent,
+  input  logic [7:0]   end_sent_epoch,
+  output logic [7:0]   open_epoch,
+  output logic         draining,
+  output logic         close_allow,
+  output logic         ack_free,
+  output logic [7:0]   session,
+  input  logic         tag_guard,
+
+  // Staged head of the store
+  input  logic         head_valid,
+  input  logic [7:0]   head_tag,
+  input  logic [43:0]  head_addr,
+  input  logic [1:0]   head_last_beat,
+  input  logic [511:0] head_data,
+  input  logic [63:0]  head_strb,
+  output logic         head_pop,
+
+  // Released write out
+  output logic         io_out_valid,
+  input  logic         io_out_ready,
+  output logic [127:0] io_out_data,
+  output logic [15:0]  io_out_strb,
+  output logic [43:0]  io_out_addr,
+  output logic         io_out_last,
+
+  // Counters
+  output logic [15:0]  ack_count,
+  output logic [15:0]  msg_count,
+  output logic [15:0]  malformed_count,
+  output logic [15:0]  unexpected_count
+);
+
+  // ===========================================================================
+  // Session
+  // ===========================================================================
+
+  logic session_loaded;
+  logic session_load;
+  logic session_clk;
+
+  assign session_load = cfg_valid & !session_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      session_loaded <= 1'b0;
+    end else if (cfg_valid) begin
+      session_loaded <= 1'b1;
+    end
+  end
+
+  // Gated registers open their clock in reset as well, to take the reset
+  cle_clock_gate u_session_gate (
+    .clk         (clk),
+    .enable      (session_load | !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (session_clk)
+  );
+
+  always_ff @(posedge session_clk) begin
+    if (!rst_n) begin
+      session <= '0;
+    end else begin
+      session <= cfg_session;
+    end
+  end
+
+  // ===========================================================================
+  // Acknowledgement crossing
+  // ===========================================================================
+
+  // An ack-domain reset clears the toggle, so the receiving side is reset too
+  logic crossing_rst_n;
+  logic toggle_seen;
+  logic toggle_last;
+  logic msg_event;
+
+  assign crossing_rst_n = rst_n & ack_rst_n;
+
+  cle_sync u_toggle_sync (
+    .clk      (clk),
+    .rst_n    (crossing_rst_n),
+    .async_in (ack_toggle),
+    .sync_out (toggle_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n) begin
+      toggle_last <= 1'b0;
+    end else begin
+      toggle_last <= toggle_seen;
+    end
+  end
+
+  assign msg_event = crossing_rst_n & (toggle_seen != toggle_last);
+
+  // ===========================================================================
+  // Epochs and acknowledgements
+  // ===========================================================================
+
+  // close_epoch is the draining epoch while draining, and the last one
+  // acknowledged after that
+  logic [7:0] close_epoch;
+  logic       accepted;
+  logic       pending;
+  logic       end_seen;
+
+  // Message classes. The held message is read only in the cycle of a toggle
+  // edge, by which time it has been stable for two or more cycles.
+  logic well_formed;
+  logic malformed;
+  logic session_match;
+  logic epoch_match;
+  logic ack_accept;
+  logic ack_repeat;
+  logic unexpected;
+
+  assign well_formed   = msg_event & ack_msg_good;
+  assign malformed     = msg_event & !ack_msg_good;
+  assign session_match = ack_msg_session == session;
+  assign epoch_match   = ack_msg_epoch == close_epoch;
+  assign ack_accept    = well_formed & session_match & epoch_match & draining & !accepted;
+  assign ack_repeat    = well_formed & session_match & epoch_match & accepted;
+  assign unexpected    = well_formed & session_match & !ack_accept & !ack_repeat;
+
+  // Effect once the epoch-end record of the draining epoch has been sent
+  logic end_match;
+  logic ack_effect;
+
+  assign end_match  = end_sent & (end_sent_epoch == close_epoch);
+  assign ack_effect = (ack_accept | pending) & (end_seen | end_match);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_epoch  <= '0;
+      close_epoch <= '0;
+      draining    <= 1'b0;
+      accepted    <= 1'b0;
+      pending     <= 1'b0;
+      end_seen    <= 1'b0;
+      ack_free    <= 1'b0;
+    end else if (close_accept) begin
+      open_epoch  <= open_epoch + 8'd1;
+      close_epoch <= open_epoch;
+      draining    <= 1'b1;
+      accepted    <= 1'b0;
+      pending     <= 1'b0;
+      end_seen    <= 1'b0;
+      ack_free    <= 1'b0;
+    end else begin
+      draining    <= draining & !ack_effect;
+      accepted    <= accepted | ack_accept;
+      pending     <= (pending | ack_accept) & !ack_effect;
+      end_seen    <= end_seen | end_match;
+      ack_free    <= ack_effect;
+    end
+  end
+
+  // Close allowed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_allow <= 1'b0;
+    end else begin
+      close_allow <= cfg_valid & !draining & !close_accept & !tag_guard;
+    end
+  end
+
+  // ===========================================================================
+  // Counters
+  // ===========================================================================
+
+  logic [15:0] count [4];
+  logic [3:0]  count_event;
+
+  assign count_event = {unexpected, malformed, well_formed, ack_effect};
+
+  // A clear in the cycle of an event leaves the count at one
+  for (genvar i = 0; i < 4; i++) begin : g_count
+    logic        count_clk;
+    logic [15:0] value;
+
+    cle_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_event[i] | count_clear | !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (count_clear) begin
+        value <= 16'(count_event[i]);
+      end else begin
+        value <= value + 16'(count_event[i]);
+      end
+    end
+
+    assign count[i] = value;
+  end
+
+  assign ack_count        = count[0];
+  assign msg_count        = count[1];
+  assign malformed_count  = count[2];
+  assign unexpected_count = count[3];
+
+  // ===========================================================================
+  // Release
+  // ===========================================================================
+
+  // Held while the tag is the open epoch or the draining one
+  logic       tag_open;
+  logic       tag_draining;
+  logic       release_head;
+  logic       out_load;
+  logic [1:0] beat;
+  logic       beat_last;
+
+  assign tag_open     = head_tag == open_epoch;
+  assign tag_draining = draining & (head_tag == close_epoch);
+  assign release_head = head_valid & !head_pop & !tag_open & !tag_draining;
+  assign out_load     = release_head & (!io_out_valid | io_out_ready);
+  assign beat_last    = beat == head_last_beat;
+
+  // Beat, valid and last. head_pop follows the load of the last beat, and
+  // blocks a second release of the same head until the store drops it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat         <= 2'd0;
+      io_out_valid <= 1'b0;
+      io_out_last  <= 1'b0;
+      head_pop     <= 1'b0;
+    end else begin
+      if (out_load) begin
+        beat         <= beat_last ? 2'd0 : beat + 2'd1;
+        io_out_valid <= 1'b1;
+        io_out_last  <= beat_last;
+      end else if (io_out_ready) begin
+        io_out_valid <= 1'b0;
+      end
+      head_pop <= out_load & beat_last;
+    end
+  end
+
+  // Output registers
+  logic out_clk;
+
+  cle_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    io_out_data <= head_data[128*beat +: 128];
+    io_out_strb <= head_strb[16*beat +: 16];
+    io_out_addr <= (beat == 2'd0) ? head_addr : io_out_addr + 44'd1;
+  end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  assert property (@(posedge clk) disable iff (!rst_n) !close_accept || close_allow);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(io_out_valid & !io_out_ready) ||
+                   (io_out_valid & $stable({io_out_data, io_out_strb, io_out_addr, io_out_last})));
+
+endmodule
