@@ -438,7 +438,8 @@ Offset  Name              Access  Reset           Fields
 0x00C   ACK_TIMEOUT       RW      2048            [15:0] core cycles until an acknowledgement
                                                   is overdue; 0: never
 0x010   SESSION           RW      0               [7:0] session number, advances by one when a
-                                                  core reset ends
+                                                  core reset ends; the core takes it only at
+                                                  its first configuration after a core reset
 0x014   IRQ_ENABLE        RW      0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x018   IRQ_STATUS        W1C     0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x01C   STATUS            RO      0               [7:0] open epoch, [8] draining, [9] overdue,
@@ -453,8 +454,11 @@ Offset  Name              Access  Reset           Fields
 0x03C   FRAME_COUNT       RO      0               Frames sent
 ======  ================  ======  ==============  ============================================
 
-A write to FLUSH, ACK_TIMEOUT, SESSION or CTRL is sent to the core or transmit
-domain at once; the new value takes effect there a few cycles later. IRQ_STATUS
+A write to FLUSH, ACK_TIMEOUT or CTRL is sent to the core or transmit domain
+at once, and the new value takes effect there a few cycles later. A write to
+SESSION changes the register at once but reaches the core only after its next
+reset, because the session of a running core never changes. The core's
+session can be read in STATUS. IRQ_STATUS
 bits are set when a new status copy shows the matching counter changed, except
 for the first copy after a core reset and a change caused by a clear. A bit
 that is set in the same cycle as a write of 1 to it stays set.
