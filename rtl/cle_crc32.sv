@@ -14,6 +14,9 @@ module cle_crc32
   output logic [31:0]      crc_out
 );
 
+  localparam int TERMS = WIDTH + 32;
+
+  // Serial reference, evaluated only while the masks are built
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [WIDTH-1:0] bits);
     logic [31:0] state;
     state = crc;
@@ -23,6 +26,33 @@ module cle_crc32
     return state;
   endfunction
 
-  assign crc_out = crc_step(crc_in, data);
+  // Each output bit is the parity of a fixed set of input bits. Building the
+  // sets ahead lets synthesis make a balanced XOR tree for each bit, where
+  // the serial form above would give a chain of WIDTH gates.
+  function automatic logic [31:0][TERMS-1:0] build_masks();
+    logic [31:0][TERMS-1:0] masks;
+    logic [31:0]            column;
+    for (int term = 0; term < TERMS; term++) begin
+      if (term < 32) begin
+        column = crc_step(32'd1 << term, '0);
+      end else begin
+        column = crc_step('0, WIDTH'(1) << (term - 32));
+      end
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        masks[bit_index][term] = column[bit_index];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][TERMS-1:0] MASKS = build_masks();
+
+  logic [TERMS-1:0] terms;
+
+  assign terms = {data, crc_in};
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
+    assign crc_out[bit_index] = ^(terms & MASKS[bit_index]);
+  end
 
 endmodule
