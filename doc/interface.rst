@@ -221,7 +221,10 @@ may group beats differently from the first time, so the backup must accept
 beats by offset: it takes the beats of a good frame that follow the beats it
 holds, and drops those it already holds. An acknowledgement that takes effect
 during a resend of the draining epoch moves the reader to the first beat of
-the open epoch.
+the open epoch; the frame then in progress is completed with pad records in
+place of its remaining log beats, and keeps the offset and count with which
+it started. Frames of an epoch that the backup has acknowledged carry nothing
+that it needs, and it drops them whole.
 
 5 Transmit lanes
 ================
