@@ -334,7 +334,138 @@ module nikau_cle
   logic [7:0]   rec_close_epoch;
   logic [12:0]  log_free;
 
-  // (cle_capture, cle_compressor, cle_comp_select and cle_packer)
+  // Input register to slices
+  logic                    capture_line_valid;
+  logic                    capture_close_valid;
+  logic [511:0]            capture_line;
+  logic [SLICES-1:0][63:0] capture_base;
+  logic [45:0]             capture_addr;
+  logic [7:0]              capture_epoch;
+
+  // Slices to encoding select
+  logic                    slice_line_valid;
+  logic                    slice_close_valid;
+  logic [45:0]             slice_addr;
+  logic [7:0]              slice_epoch;
+  logic [7:0][63:0]        slice_word;
+  logic [7:0][63:0]        slice_delta;
+  logic [7:0]              slice_zero;
+  logic [7:0]              slice_same;
+  logic [7:0]              slice_fit_b8d1;
+  logic [7:0]              slice_fit_b8d2;
+  logic [7:0]              slice_fit_b8d4;
+  logic [7:0]              slice_fit_b4d1;
+  logic [7:0]              slice_fit_b4d2;
+  logic [7:0]              slice_fit_b2d1;
+
+  // Encoding select to packer
+  logic                    select_line_valid;
+  logic                    select_close_valid;
+  logic [45:0]             select_addr;
+  logic [7:0]              select_epoch;
+  logic [8:0]              select_encoding;
+  logic [63:0]             select_base;
+  logic [7:0][63:0]        select_operand;
+
+  cle_capture #(
+    .SLICES (SLICES)
+  ) u_capture (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
+    .port_enable     (cfg_core_valid),
+    .count_clear     (core_count_clear),
+    .cap_valid       (cap_valid),
+    .cap_ready       (cap_ready),
+    .cap_data        (cap_data),
+    .cap_addr        (cap_addr),
+    .cap_close_valid (cap_close_valid),
+    .cap_close_ready (cap_close_ready),
+    .close_allow     (close_allow),
+    .close_accept    (close_accept),
+    .open_epoch      (open_epoch),
+    .log_free        (log_free),
+    .out_line_valid  (capture_line_valid),
+    .out_close_valid (capture_close_valid),
+    .out_line        (capture_line),
+    .out_base        (capture_base),
+    .out_addr        (capture_addr),
+    .out_epoch       (capture_epoch),
+    .line_count      (line_count)
+  );
+
+  cle_compressor #(
+    .SLICES (SLICES)
+  ) u_compressor (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
+    .in_line_valid   (capture_line_valid),
+    .in_close_valid  (capture_close_valid),
+    .in_line         (capture_line),
+    .in_base         (capture_base),
+    .in_addr         (capture_addr),
+    .in_epoch        (capture_epoch),
+    .out_line_valid  (slice_line_valid),
+    .out_close_valid (slice_close_valid),
+    .out_addr        (slice_addr),
+    .out_epoch       (slice_epoch),
+    .out_word        (slice_word),
+    .out_delta       (slice_delta),
+    .out_zero        (slice_zero),
+    .out_same        (slice_same),
+    .out_fit_b8d1    (slice_fit_b8d1),
+    .out_fit_b8d2    (slice_fit_b8d2),
+    .out_fit_b8d4    (slice_fit_b8d4),
+    .out_fit_b4d1    (slice_fit_b4d1),
+    .out_fit_b4d2    (slice_fit_b4d2),
+    .out_fit_b2d1    (slice_fit_b2d1)
+  );
+
+  cle_comp_select u_comp_select (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
+    .in_line_valid   (slice_line_valid),
+    .in_close_valid  (slice_close_valid),
+    .in_addr         (slice_addr),
+    .in_epoch        (slice_epoch),
+    .in_word         (slice_word),
+    .in_delta        (slice_delta),
+    .in_zero         (slice_zero),
+    .in_same         (slice_same),
+    .in_fit_b8d1     (slice_fit_b8d1),
+    .in_fit_b8d2     (slice_fit_b8d2),
+    .in_fit_b8d4     (slice_fit_b8d4),
+    .in_fit_b4d1     (slice_fit_b4d1),
+    .in_fit_b4d2     (slice_fit_b4d2),
+    .in_fit_b2d1     (slice_fit_b2d1),
+    .out_line_valid  (select_line_valid),
+    .out_close_valid (select_close_valid),
+    .out_addr        (select_addr),
+    .out_epoch       (select_epoch),
+    .out_encoding    (select_encoding),
+    .out_base        (select_base),
+    .out_operand     (select_operand)
+  );
+
+  cle_packer u_packer (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
+    .in_line_valid   (select_line_valid),
+    .in_close_valid  (select_close_valid),
+    .in_addr         (select_addr),
+    .in_epoch        (select_epoch),
+    .in_encoding     (select_encoding),
+    .in_base         (select_base),
+    .in_operand      (select_operand),
+    .rec_valid       (rec_valid),
+    .rec_beats       (rec_beats),
+    .rec_data        (rec_data),
+    .rec_close       (rec_close),
+    .rec_close_epoch (rec_close_epoch)
+  );
 
   cle_log_manager u_log_manager (
     .clk              (clk_core),
