@@ -66,10 +66,16 @@ Reset              Effect of this reset alone
                    crossing is held in reset with it. A lost acknowledgement of the
                    draining epoch is recovered by the overdue resend (section 6.3).
 ``presetn``        The registers return to their reset values, which keep the engine
-                   running; the core keeps its session until its own next reset. The
+                   running; the core keeps its session until its own next reset, and
+                   SESSION takes the core's session back from the first status copy,
+                   so the next core reset moves past it. The
                    configuration, with the counters' clear request, is sent again to the
                    core and transmit domains, so every counter reads zero afterwards.
 =================  ======================================================================
+
+A core reset that overlaps an APB reset is a restart of the whole engine: the
+session number may then repeat one used before, and the backup must be reset
+with it, as at power-up.
 
 1.3 First cycle after a reset
 -----------------------------

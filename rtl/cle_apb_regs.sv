@@ -191,6 +191,19 @@ module cle_apb_regs (
     end
   end
 
+  // After an APB reset alone the core keeps running in its own session. The
+  // register takes that session back from the first status copy, so that the
+  // next core reset advances past it instead of reusing an old number.
+  logic session_reload;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      session_reload <= 1'b1;
+    end else if (write_session | core_reset_done | sts_core_load) begin
+      session_reload <= 1'b0;
+    end
+  end
+
   // Session, software write first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,6 +212,8 @@ module cle_apb_regs (
       session <= pwdata[7:0];
     end else if (core_reset_done) begin
       session <= session + 8'd1;
+    end else if (session_reload & sts_core_load) begin
+      session <= status_session;
     end
   end
 
