@@ -45,7 +45,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=encodings",
+      "+test=rst_core",
+      "+test=rst_tx",
+      "+test=rst_ack",
+      "+test=rst_apb",
+      "+test=ack_faults",
+      "+test=release",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cle_model.py",

@@ -1,0 +1,3234 @@
+// =============================================================================
+// nikau_cle_tb.sv       Self-checking top-level testbench of Nikau-CLE
+// =============================================================================
+
+module nikau_cle_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int           LOG_BEATS    = 3072;
+  localparam int           STORE_WRITES = 256;
+  localparam int           CHAINS       = 28;
+  localparam logic [31:0]  IDLE_LANE    = 32'h3C3C_C3C3;
+  localparam logic [127:0] IDLE_FLIT    = {4{IDLE_LANE}};
+  localparam logic [31:0]  ID_VALUE     = 32'h4E4B_4301;
+  localparam logic [7:0]   ACK_TYPE     = 8'hA5;
+  localparam logic [7:0]   ACK_CHECK    = 8'h5A;
+
+  // Register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_FLUSH       = 12'h008;
+  localparam logic [11:0] REG_ACK_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_SESSION     = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h014;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h018;
+  localparam logic [11:0] REG_STATUS      = 12'h01C;
+  localparam logic [11:0] REG_OCCUPANCY   = 12'h020;
+  localparam logic [11:0] REG_LINES       = 12'h024;
+  localparam logic [11:0] REG_ACKS        = 12'h028;
+  localparam logic [11:0] REG_RESENDS     = 12'h02C;
+  localparam logic [11:0] REG_MESSAGES    = 12'h030;
+  localparam logic [11:0] REG_MALFORMED   = 12'h034;
+  localparam logic [11:0] REG_UNEXPECTED  = 12'h038;
+  localparam logic [11:0] REG_FRAMES      = 12'h03C;
+
+  localparam int IRQ_ACKED    = 0;
+  localparam int IRQ_OVERDUE  = 1;
+  localparam int IRQ_PROTOCOL = 2;
+
+  // Capture driver modes
+  localparam int CAP_OFF     = 0;
+  localparam int CAP_MIX     = 1;
+  localparam int CAP_VECTORS = 2;
+
+  // Acknowledgement faults
+  localparam int ACK_GOOD      = 0;
+  localparam int ACK_BAD_CHECK = 1;
+  localparam int ACK_BAD_TYPE  = 2;
+  localparam int ACK_BAD_FRAME = 3;
+
+  // Wait conditions
+  localparam int UNTIL_QUIET        = 0;
+  localparam int UNTIL_DRAINED      = 1;
+  localparam int UNTIL_NOT_DRAINING = 2;
+  localparam int UNTIL_LINES_SENT   = 3;
+  localparam int UNTIL_WRITES_SENT  = 4;
+  localparam int UNTIL_CAP_READY    = 5;
+  localparam int UNTIL_CLOSE_READY  = 6;
+  localparam int UNTIL_MID_FRAME    = 7;
+  localparam int UNTIL_EPOCH_HELD   = 8;
+  localparam int UNTIL_CUT_DONE     = 9;
+  localparam int UNTIL_CLOSED       = 10;
+  localparam int UNTIL_PROBE        = 11;
+  localparam int UNTIL_WRITES_HELD  = 12;
+
+  // ===========================================================================
+  // Run settings and clocks
+  // ===========================================================================
+
+  string test_name      = "workload";
+  real   core_period_ns = 0.943;
+  real   core_high_ns   = 0.471;
+  real   core_low_ns    = 0.472;
+  real   watchdog_ns    = 60000.0;
+  bit    trace          = 1'b0;
+
+  logic clk_core = 1'b0;
+  logic clk_tx   = 1'b0;
+  logic clk_ack  = 1'b0;
+  logic pclk     = 1'b0;
+
+  initial begin : core_clock
+    #0.137;
+    forever begin
+      clk_core = 1'b1;
+      #(core_high_ns);
+      clk_core = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  initial begin : tx_clock
+    #0.311;
+    forever begin
+      clk_tx = 1'b1;
+      #0.625;
+      clk_tx = 1'b0;
+      #0.625;
+    end
+  end
+
+  initial begin : ack_clock
+    #0.733;
+    forever begin
+      clk_ack = 1'b1;
+      #1.25;
+      clk_ack = 1'b0;
+      #1.25;
+    end
+  end
+
+  initial begin : apb_clock
+    #1.9;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic               rst_core_n = 1'b0;
+  logic               rst_tx_n   = 1'b0;
+  logic               rst_ack_n  = 1'b0;
+  logic               presetn    = 1'b0;
+
+  logic               cap_valid       = 1'b0;
+  logic               cap_ready;
+  logic [511:0]       cap_data        = '0;
+  logic [45:0]        cap_addr        = '0;
+  logic               cap_close_valid = 1'b0;
+  logic               cap_close_ready;
+
+  logic               io_in_valid = 1'b0;
+  logic               io_in_ready;
+  logic [127:0]       io_in_data  = '0;
+  logic [15:0]        io_in_strb  = '0;
+  logic [43:0]        io_in_addr  = '0;
+  logic               io_in_last  = 1'b0;
+
+  logic               io_out_valid;
+  logic               io_out_ready = 1'b0;
+  logic [127:0]       io_out_data;
+  logic [15:0]        io_out_strb;
+  logic [43:0]        io_out_addr;
+  logic               io_out_last;
+
+  logic [31:0]        link0_data;
+  logic               link0_frame;
+  logic               link0_clk;
+  logic [31:0]        link1_data;
+  logic               link1_frame;
+  logic               link1_clk;
+  logic [31:0]        link2_data;
+  logic               link2_frame;
+  logic               link2_clk;
+  logic [31:0]        link3_data;
+  logic               link3_frame;
+  logic               link3_clk;
+
+  logic [7:0]         ack_data  = '0;
+  logic               ack_frame = 1'b0;
+
+  logic               psel    = 1'b0;
+  logic               penable = 1'b0;
+  logic               pwrite  = 1'b0;
+  logic [11:0]        paddr   = '0;
+  logic [31:0]        pwdata  = '0;
+  logic [31:0]        prdata;
+  logic               pready;
+  logic               pslverr;
+  logic               irq;
+
+  logic               scan_en   = 1'b0;
+  logic               scan_mode = 1'b0;
+  logic [CHAINS-1:0]  scan_in   = '0;
+  logic [CHAINS-1:0]  scan_out;
+
+  nikau_cle dut (
+    .clk_core        (clk_core),
+    .clk_tx          (clk_tx),
+    .clk_ack         (clk_ack),
+    .pclk            (pclk),
+    .rst_core_n      (rst_core_n),
+    .rst_tx_n        (rst_tx_n),
+    .rst_ack_n       (rst_ack_n),
+    .presetn         (presetn),
+    .cap_valid       (cap_valid),
+    .cap_ready       (cap_ready),
+    .cap_data        (cap_data),
+    .cap_addr        (cap_addr),
+    .cap_close_valid (cap_close_valid),
+    .cap_close_ready (cap_close_ready),
+    .io_in_valid     (io_in_valid),
+    .io_in_ready     (io_in_ready),
+    .io_in_data      (io_in_data),
+    .io_in_strb      (io_in_strb),
+    .io_in_addr      (io_in_addr),
+    .io_in_last      (io_in_last),
+    .io_out_valid    (io_out_valid),
+    .io_out_ready    (io_out_ready),
+    .io_out_data     (io_out_data),
+    .io_out_strb     (io_out_strb),
+    .io_out_addr     (io_out_addr),
+    .io_out_last     (io_out_last),
+    .link0_data      (link0_data),
+    .link0_frame     (link0_frame),
+    .link0_clk       (link0_clk),
+    .link1_data      (link1_data),
+    .link1_frame     (link1_frame),
+    .link1_clk       (link1_clk),
+    .link2_data      (link2_data),
+    .link2_frame     (link2_frame),
+    .link2_clk       (link2_clk),
+    .link3_data      (link3_data),
+    .link3_frame     (link3_frame),
+    .link3_clk       (link3_clk),
+    .ack_data        (ack_data),
+    .ack_frame       (ack_frame),
+    .psel            (psel),
+    .penable         (penable),
+    .pwrite          (pwrite),
+    .paddr           (paddr),
+    .pwdata          (pwdata),
+    .prdata          (prdata),
+    .pready          (pready),
+    .pslverr         (pslverr),
+    .irq             (irq),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ===========================================================================
+  // Errors and figures
+  // ===========================================================================
+
+  int  error_count     = 0;
+  int  release_samples = 0;
+  real release_max_ns  = 0.0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40) begin
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    end
+    if (error_count == 40) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  // Kept out of line, since every process calls it
+  function automatic void note(string text);
+    /* verilator no_inline_task */
+    $display("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // ===========================================================================
+  // Reset synchronizer copies
+  // ===========================================================================
+
+  // These copies tell the checkers when outputs must show a reset. The
+  // transmit and return-lane copies also follow the core reset.
+  logic core_sync1 = 1'b0;
+  logic core_sync2 = 1'b0;
+  logic tx_sync1   = 1'b0;
+  logic tx_sync2   = 1'b0;
+  logic ack_sync1  = 1'b0;
+  logic ack_sync2  = 1'b0;
+  logic apb_sync1  = 1'b0;
+  logic apb_sync2  = 1'b0;
+
+  wire  tx_reset_in  = rst_tx_n & core_sync2;
+  wire  ack_reset_in = rst_ack_n & core_sync2;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_sync1 <= 1'b0;
+      core_sync2 <= 1'b0;
+    end else begin
+      core_sync1 <= 1'b1;
+      core_sync2 <= core_sync1;
+    end
+  end
+
+  always @(posedge clk_tx or negedge tx_reset_in) begin
+    if (!tx_reset_in) begin
+      tx_sync1 <= 1'b0;
+      tx_sync2 <= 1'b0;
+    end else begin
+      tx_sync1 <= 1'b1;
+      tx_sync2 <= tx_sync1;
+    end
+  end
+
+  always @(posedge clk_ack or negedge ack_reset_in) begin
+    if (!ack_reset_in) begin
+      ack_sync1 <= 1'b0;
+      ack_sync2 <= 1'b0;
+    end else begin
+      ack_sync1 <= 1'b1;
+      ack_sync2 <= ack_sync1;
+    end
+  end
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_sync1 <= 1'b0;
+      apb_sync2 <= 1'b0;
+    end else begin
+      apb_sync1 <= 1'b1;
+      apb_sync2 <= apb_sync1;
+    end
+  end
+
+  // ===========================================================================
+  // Reference model: encodings, records and CRC
+  // ===========================================================================
+
+  function automatic int word_bytes(int code);
+    case (code)
+      2, 3, 5: return 8;
+      4, 6:    return 4;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int delta_bytes(int code);
+    case (code)
+      2, 4, 7: return 1;
+      3, 6:    return 2;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] word_mask(int size);
+    return (size == 8) ? 64'hFFFF_FFFF_FFFF_FFFF : (64'd1 << (8 * size)) - 64'd1;
+  endfunction
+
+  function automatic logic [63:0] line_word(logic [511:0] line, int size, int index);
+    logic [511:0] shifted;
+    shifted = line >> (8 * size * index);
+    return shifted[63:0] & word_mask(size);
+  endfunction
+
+  function automatic bit base_delta_fits(logic [511:0] line, int size, int dsize);
+    logic [63:0] mask;
+    logic [63:0] base;
+    logic [63:0] delta;
+    longint      value;
+    longint      limit;
+    mask  = word_mask(size);
+    base  = line_word(line, size, 0);
+    limit = longint'(1) << (8 * dsize - 1);
+    for (int j = 0; j < 64 / size; j++) begin
+      delta = (line_word(line, size, j) - base) & mask;
+      value = delta[8 * size - 1] ? longint'(delta | ~mask) : longint'(delta);
+      if (value < -limit || value >= limit) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void encode_line(input  logic [511:0] line,
+                                      output logic [3:0]   code,
+                                      output logic [2:0]   beats,
+                                      output logic [511:0] payload);
+    logic [63:0] base;
+    logic [63:0] delta;
+    bit          repeated;
+    int          size;
+    int          dsize;
+    int          length;
+    payload = '0;
+    if (line == '0) begin
+      code  = 4'd0;
+      beats = 3'd0;
+      return;
+    end
+
+    repeated = 1'b1;
+    for (int j = 1; j < 8; j++) begin
+      if (line[64 * j +: 64] != line[63:0]) begin
+        repeated = 1'b0;
+      end
+    end
+    if (repeated) begin
+      code          = 4'd1;
+      beats         = 3'd1;
+      payload[63:0] = line[63:0];
+      return;
+    end
+
+    for (int candidate = 2; candidate <= 7; candidate++) begin
+      size  = word_bytes(candidate);
+      dsize = delta_bytes(candidate);
+      if (base_delta_fits(line, size, dsize)) begin
+        code = 4'(candidate);
+        base = line_word(line, size, 0);
+        for (int k = 0; k < size; k++) begin
+          payload[8 * k +: 8] = base[8 * k +: 8];
+        end
+        for (int j = 0; j < 64 / size; j++) begin
+          delta = line_word(line, size, j) - base;
+          for (int m = 0; m < dsize; m++) begin
+            payload[8 * (size + j * dsize + m) +: 8] = delta[8 * m +: 8];
+          end
+        end
+        length = size + (64 / size) * dsize;
+        beats  = 3'((length + 15) / 16);
+        return;
+      end
+    end
+
+    code    = 4'd8;
+    beats   = 3'd4;
+    payload = line;
+  endfunction
+
+  function automatic logic [127:0] line_header(logic [3:0] code, logic [2:0] beats,
+                                               logic [7:0] epoch, logic [45:0] address);
+    logic [127:0] header;
+    header        = '0;
+    header[5:2]   = code;
+    header[8:6]   = beats;
+    header[23:16] = epoch;
+    header[77:32] = address;
+    return header;
+  endfunction
+
+  function automatic logic [127:0] end_header(logic [7:0] epoch, logic [11:0] count);
+    logic [127:0] header;
+    header        = '0;
+    header[1:0]   = 2'd1;
+    header[23:16] = epoch;
+    header[43:32] = count;
+    return header;
+  endfunction
+
+  function automatic logic [127:0] pad_header(logic [7:0] epoch);
+    logic [127:0] header;
+    header        = '0;
+    header[1:0]   = 2'd2;
+    header[23:16] = epoch;
+    return header;
+  endfunction
+
+  function automatic logic [31:0] crc32(logic [991:0] text);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int k = 0; k < 124; k++) begin
+      crc = crc ^ {24'd0, text[8 * k +: 8]};
+      for (int i = 0; i < 8; i++) begin
+        crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Vectors from tests/cases
+  // ---------------------------------------------------------------------------
+
+  logic [1079:0] encoding_rows [512];
+  logic [1031:0] crc_rows      [32];
+  int            vector_count = 0;
+
+  function automatic int check_vectors();
+    int           crc_count;
+    logic [3:0]   code;
+    logic [2:0]   beats;
+    logic [511:0] payload;
+    $readmemh("tests/cases/encodings.hex", encoding_rows);
+    $readmemh("tests/cases/crc32.hex", crc_rows);
+
+    crc_count = 0;
+    while (crc_count < 32 && crc_rows[crc_count][1031:1024] == 8'h01) begin
+      if (crc32(crc_rows[crc_count][991:0]) != crc_rows[crc_count][1023:992]) begin
+        fail($sformatf("CRC-32 of vector %0d is %h, zlib gives %h", crc_count,
+                       crc32(crc_rows[crc_count][991:0]), crc_rows[crc_count][1023:992]));
+      end
+      crc_count++;
+    end
+    if (crc_count < 8) begin
+      fail($sformatf("only %0d CRC-32 vectors read from tests/cases/crc32.hex", crc_count));
+    end
+
+    vector_count = 0;
+    while (vector_count < 512 && encoding_rows[vector_count][1079:1072] != 8'hFF) begin
+      encode_line(encoding_rows[vector_count][1023:512], code, beats, payload);
+      if ({4'd0, code} != encoding_rows[vector_count][1079:1072] ||
+          payload != encoding_rows[vector_count][511:0]) begin
+        fail($sformatf("encoding vector %0d: model gives code %0d, generator code %0d",
+                       vector_count, code, encoding_rows[vector_count][1079:1072]));
+      end
+      vector_count++;
+    end
+    if (vector_count < 100) begin
+      fail($sformatf("only %0d encoding vectors read from tests/cases/encodings.hex", vector_count));
+    end
+    return vector_count;
+  endfunction
+
+  // ===========================================================================
+  // Reference state
+  // ===========================================================================
+
+  // Expected log stream per epoch
+  logic [127:0] log_reference  [256][$];
+  real          beat_time      [256][$];
+  int           end_offset     [256];
+  int           held           [256];
+  bit           end_seen       [256];
+  real          end_last_time  [256];
+  bit           ack_sent       [256];
+  real          effect_time    [256];
+
+  logic [7:0]   open_epoch       = 8'd0;
+  bit           draining         = 1'b0;
+  logic [7:0]   draining_epoch   = 8'd0;
+  bit           accepted_valid   = 1'b0;
+  logic [7:0]   accepted_epoch   = 8'd0;
+  int           epochs_opened    = 1;
+  int           log_held         = 0;
+  real          last_effect_time = -1.0e9;
+  real          freed_times [$];
+  int           freed_beats [$];
+  longint       beats_logged     = 0;
+  longint       beats_taken      = 0;
+
+  // Register shadows
+  bit           reg_hold          = 1'b0;
+  logic [7:0]   reg_flush         = 8'd64;
+  logic [15:0]  reg_ack_timeout   = 16'd2048;
+  logic [7:0]   reg_session       = 8'd0;
+  logic [2:0]   irq_enable        = 3'd0;
+  real          hold_change_time  = -1.0e9;
+  real          flush_change_time = -1.0e9;
+  logic [7:0]   core_session      = 8'd0;
+  logic [7:0]   old_session       = 8'd0;
+  real          session_time      = -1.0e9;
+  bit           bringing_up       = 1'b1;
+  longint       pclk_cycle        = 0;
+  longint       irq_enable_cycle  = 0;
+
+  // Expected counters
+  int unsigned  expect_lines      = 0;
+  int unsigned  expect_acks       = 0;
+  int unsigned  expect_resends    = 0;
+  int unsigned  expect_messages   = 0;
+  int unsigned  expect_malformed  = 0;
+  int unsigned  expect_unexpected = 0;
+  int unsigned  expect_frames     = 0;
+  logic [2:0]   expect_irq        = 3'd0;
+
+  // Posted writes held
+  typedef struct packed {
+    logic [7:0]   tag;
+    logic [43:0]  address;
+    logic [2:0]   beats;
+    logic         complete;
+    logic [511:0] data;
+    logic [63:0]  strobes;
+  } write_t;
+
+  write_t       writes [$];
+  bit           write_open      = 1'b0;
+  int           out_beat        = 0;
+  bit           head_shown      = 1'b0;
+  bit           out_hold        = 1'b0;
+  logic [188:0] out_held        = '0;
+  int           io_ready_budget = 0;
+  int unsigned  writes_accepted = 0;
+  int           most_tags       = 0;
+  int           release_wait    = 0;
+  int           write_closes    = 0;
+
+  // Acknowledgement to release
+  bit           measure_pending = 1'b0;
+  real          measure_start   = 0.0;
+  logic [7:0]   measure_epoch   = 8'd0;
+
+  function automatic void clear_epoch(int epoch);
+    log_reference[epoch].delete();
+    beat_time[epoch].delete();
+    end_offset[epoch]    = -1;
+    held[epoch]          = 0;
+    end_seen[epoch]      = 1'b0;
+    end_last_time[epoch] = -1.0e9;
+    ack_sent[epoch]      = 1'b0;
+    effect_time[epoch]   = -1.0e9;
+  endfunction
+
+  function automatic int recently_freed();
+    int total;
+    while (freed_times.size() > 0 && $realtime - freed_times[0] > 300.0) begin
+      void'(freed_times.pop_front());
+      void'(freed_beats.pop_front());
+    end
+    total = 0;
+    foreach (freed_beats[k]) begin
+      total += freed_beats[k];
+    end
+    return total;
+  endfunction
+
+  function automatic int store_count();
+    return writes.size() - (head_shown ? 1 : 0);
+  endfunction
+
+  function automatic int oldest_behind();
+    int first;
+    first = head_shown ? 1 : 0;
+    if (writes.size() <= first) begin
+      return 0;
+    end
+    return int'(8'(open_epoch - writes[first].tag));
+  endfunction
+
+  function automatic bit head_waiting(logic [7:0] epoch);
+    return writes.size() > 0 && writes[0].tag == epoch && writes[0].complete &&
+           !head_shown && out_beat == 0;
+  endfunction
+
+  function automatic bit head_releasable();
+    return writes.size() > 0 && ack_sent[writes[0].tag] && end_seen[writes[0].tag];
+  endfunction
+
+  // The draining epoch's acknowledgement takes effect once it has been
+  // delivered and its end record has left. The bench takes the earliest time.
+  function automatic void try_effect();
+    int freed;
+    if (draining && ack_sent[draining_epoch] && end_seen[draining_epoch]) begin
+      draining = 1'b0;
+      expect_acks++;
+      raise_interrupt(IRQ_ACKED);
+      freed     = log_reference[draining_epoch].size();
+      log_held -= freed;
+      freed_times.push_back($realtime);
+      freed_beats.push_back(freed);
+      last_effect_time = $realtime;
+      effect_time[draining_epoch] = $realtime;
+    end
+  endfunction
+
+  function automatic void raise_interrupt(int index);
+    if (apb_sync2) begin
+      expect_irq[index] = 1'b1;
+    end
+  endfunction
+
+  function automatic void clear_counts();
+    expect_lines      = 0;
+    expect_acks       = 0;
+    expect_resends    = 0;
+    expect_messages   = 0;
+    expect_malformed  = 0;
+    expect_unexpected = 0;
+    expect_frames     = 0;
+  endfunction
+
+  // ===========================================================================
+  // Capture driver
+  // ===========================================================================
+
+  int  cap_mode        = CAP_OFF;
+  int  cap_rate        = 100;
+  int  cap_kind        = -1;
+  int  lines_left      = -1;
+  int  close_every_min = 0;
+  int  close_every_max = 0;
+  int  close_target    = 0;
+  int  close_wanted    = 0;
+  int  close_raised    = 0;
+  int  closes_accepted = 0;
+  bit  close_with_line = 1'b0;
+  int  vector_next     = 0;
+  int  core_resets     = 0;
+  int  capture_resets  = 0;
+  int  code_count [9];
+
+  function automatic logic [511:0] random_bits();
+    logic [511:0] value;
+    for (int k = 0; k < 16; k++) begin
+      value[32 * k +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [511:0] random_line(int kind);
+    logic [511:0] line;
+    logic [63:0]  base;
+    logic [63:0]  word;
+    longint       limit;
+    longint       offset;
+    int           size;
+    int           dsize;
+    line = '0;
+    base = {$urandom, $urandom};
+    case (kind)
+      0: line = '0;
+      1: line = {8{base}};
+      8: line = random_bits();
+      default: begin
+        size  = word_bytes(kind);
+        dsize = delta_bytes(kind);
+        limit = longint'(1) << (8 * dsize - 1);
+        for (int j = 0; j < 64 / size; j++) begin
+          offset = (j == 0) ? 0 : longint'($urandom_range(32'(2 * limit - 1))) - limit;
+          word   = base + 64'(offset);
+          for (int m = 0; m < size; m++) begin
+            line[8 * (size * j + m) +: 8] = word[8 * m +: 8];
+          end
+        end
+      end
+    endcase
+    return line;
+  endfunction
+
+  function automatic int mixed_kind();
+    int draw;
+    draw = $urandom_range(99);
+    if (draw < 10) return 0;
+    if (draw < 20) return 1;
+    if (draw < 68) return 2 + (draw - 20) / 8;
+    return 8;
+  endfunction
+
+  always @(posedge clk_core) begin : capture_driver
+    bit line_taken;
+    bit close_taken;
+    line_taken  = cap_valid && cap_ready;
+    close_taken = cap_close_valid && cap_close_ready;
+
+    if (capture_resets != core_resets) begin
+      capture_resets  = core_resets;
+      close_taken     = 1'b0;
+      cap_close_valid <= 1'b0;
+    end
+
+    // Next line
+    if (line_taken || !cap_valid) begin
+      if (cap_mode == CAP_VECTORS && (vector_next >= vector_count || lines_left == 0)) begin
+        cap_valid <= 1'b0;
+      end else if (cap_mode != CAP_OFF && lines_left != 0 && $urandom_range(99) < cap_rate) begin
+        cap_valid <= 1'b1;
+        if (cap_mode == CAP_VECTORS) begin
+          cap_data <= encoding_rows[vector_next][1023:512];
+          cap_addr <= encoding_rows[vector_next][1069:1024];
+          vector_next++;
+        end else begin
+          cap_data <= random_line(cap_kind >= 0 ? cap_kind : mixed_kind());
+          cap_addr <= {$urandom_range(16'h3FFF), $urandom};
+        end
+        if (lines_left > 0) begin
+          lines_left--;
+        end
+        if (close_with_line) begin
+          close_with_line = 1'b0;
+          close_wanted++;
+        end
+      end else begin
+        cap_valid <= 1'b0;
+      end
+    end
+
+    // Close
+    if (close_taken || !cap_close_valid) begin
+      if (close_wanted > close_raised) begin
+        cap_close_valid <= 1'b1;
+        close_raised++;
+      end else begin
+        cap_close_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Posted-write driver and release back-pressure
+  // ===========================================================================
+
+  int           io_rate        = 0;
+  int           io_gap         = 0;
+  int           io_beats_min   = 1;
+  int           io_beats_max   = 4;
+  int           io_writes_left = -1;
+  bit           io_start_now   = 1'b0;
+  int           out_ready_rate = 100;
+  int           io_resets      = 0;
+  bit           io_busy        = 1'b0;
+  int           io_beat_next   = 0;
+  int           io_length      = 0;
+  bit           io_late_last   = 1'b0;
+  logic [511:0] io_write_data  = '0;
+  logic [63:0]  io_write_strb  = '0;
+  logic [43:0]  io_write_addr  = '0;
+
+  task automatic present_beat(int beat);
+    io_in_valid <= 1'b1;
+    io_in_data  <= io_write_data[128 * beat +: 128];
+    io_in_strb  <= io_write_strb[16 * beat +: 16];
+    io_in_addr  <= (beat == 0) ? io_write_addr : {$urandom_range(12'hFFF), $urandom};
+    io_in_last  <= (beat == io_length - 1) && !io_late_last;
+  endtask
+
+  always @(posedge clk_core) begin : write_driver
+    bit beat_taken;
+    beat_taken = io_in_valid && io_in_ready;
+
+    if (io_resets != core_resets) begin
+      io_resets  = core_resets;
+      io_busy    = 1'b0;
+      beat_taken = 1'b0;
+      io_in_valid <= 1'b0;
+    end else if (beat_taken) begin
+      io_beat_next++;
+      if (io_beat_next == io_length) begin
+        io_busy = 1'b0;
+      end
+    end
+
+    if (beat_taken || !io_in_valid) begin
+      if (io_busy && $urandom_range(99) >= io_gap) begin
+        present_beat(io_beat_next);
+      end else if (!io_busy && io_writes_left != 0 &&
+                   (io_start_now || $urandom_range(99) < io_rate)) begin
+        io_start_now  = 1'b0;
+        io_busy       = 1'b1;
+        io_beat_next  = 0;
+        io_length     = $urandom_range(io_beats_max, io_beats_min);
+        io_late_last  = (io_length == 4) && ($urandom_range(3) == 0);
+        io_write_data = random_bits();
+        io_write_addr = {$urandom_range(12'hFFF), $urandom};
+        case ($urandom_range(3))
+          0:       io_write_strb = '1;
+          1:       io_write_strb = '0;
+          default: io_write_strb = {$urandom, $urandom};
+        endcase
+        if (io_writes_left > 0) begin
+          io_writes_left--;
+        end
+        present_beat(0);
+      end else begin
+        io_in_valid <= 1'b0;
+      end
+    end
+
+    io_out_ready <= $urandom_range(99) < out_ready_rate;
+  end
+
+  // ===========================================================================
+  // Core-side monitor
+  // ===========================================================================
+
+  int     core_edges       = 0;
+  bit     core_reset_edge  = 1'b1;
+  real    core_live_time   = 1.0e9;
+  longint core_cycle       = 0;
+  int     lines_in_epoch   = 0;
+  int     same_cycle_close = 0;
+  int     lone_close       = 0;
+  real    last_line_time   = 0.0;
+  bit     close_last_edge  = 1'b0;
+  int     burst_lines      = 0;
+  bit     burst_counting   = 1'b0;
+  bit     burst_broken     = 1'b0;
+  int     cap_low_run      = 0;
+  int     lines_during     = 0;
+  int     beats_during     = 0;
+
+  // Readiness faults, reported once per episode
+  bit  cap_ready_reported   = 1'b0;
+  real guard_time           = -1.0e9;
+  bit  close_ready_reported = 1'b0;
+  int  session_reports      = 0;
+
+  function automatic void check_capture_readies();
+    int  free_now;
+    int  free_safe;
+    real live;
+    free_now  = LOG_BEATS - log_held;
+    free_safe = free_now - recently_freed();
+    live      = $realtime - core_live_time;
+    if (oldest_behind() >= 120) begin
+      guard_time = $realtime;
+    end
+
+    if (cap_ready && free_now < 6) begin
+      fail($sformatf("cap_ready high with %0d log beats free", free_now));
+    end
+    if (!cap_ready && live > 300.0 && free_safe > 80) begin
+      if (!cap_ready_reported) begin
+        fail($sformatf("cap_ready low with %0d log beats free", free_safe));
+      end
+      cap_ready_reported = 1'b1;
+    end else begin
+      cap_ready_reported = 1'b0;
+    end
+    if (cap_close_ready && draining) begin
+      fail($sformatf("cap_close_ready high while epoch %0d drains", draining_epoch));
+    end
+    if (cap_close_ready && free_now < 1) begin
+      fail("cap_close_ready high with no free log beat");
+    end
+    if (cap_close_ready && oldest_behind() >= 127) begin
+      fail($sformatf("cap_close_ready high with a posted write %0d epochs behind", oldest_behind()));
+    end
+    if (!cap_close_ready && live > 300.0 && !draining && !close_last_edge &&
+        $realtime - last_effect_time > 300.0 && $realtime - guard_time > 100.0 && free_safe >= 8) begin
+      if (!close_ready_reported) begin
+        fail($sformatf("cap_close_ready low with no epoch draining, epoch %0d open, %0d beats free",
+                       open_epoch, free_safe));
+      end
+      close_ready_reported = 1'b1;
+    end else begin
+      close_ready_reported = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_line(logic [511:0] line, logic [45:0] address);
+    logic [3:0]   code;
+    logic [2:0]   beats;
+    logic [511:0] payload;
+    encode_line(line, code, beats, payload);
+    log_reference[open_epoch].push_back(line_header(code, beats, open_epoch, address));
+    beat_time[open_epoch].push_back($realtime);
+    for (int j = 0; j < int'(beats); j++) begin
+      log_reference[open_epoch].push_back(payload[128 * j +: 128]);
+      beat_time[open_epoch].push_back($realtime);
+    end
+    log_held     += 1 + int'(beats);
+    beats_logged += 1 + int'(beats);
+    if (log_held + 1 > LOG_BEATS) begin
+      fail($sformatf("line accepted with %0d beats held, leaving no beat for the epoch end", log_held));
+    end
+    code_count[code]++;
+    expect_lines++;
+    lines_in_epoch++;
+    lines_during++;
+    last_line_time = $realtime;
+    if (close_every_max > 0 && lines_in_epoch >= close_target && close_wanted == closes_accepted) begin
+      close_wanted++;
+    end
+  endfunction
+
+  function automatic void take_close(bit with_line);
+    int count;
+    count = log_reference[open_epoch].size();
+    end_offset[open_epoch] = count;
+    log_reference[open_epoch].push_back(end_header(open_epoch, 12'(count)));
+    beat_time[open_epoch].push_back($realtime);
+    log_held++;
+    beats_logged++;
+    if (log_held > LOG_BEATS) begin
+      fail("epoch-end record accepted beyond the log");
+    end
+    if (draining) begin
+      fail($sformatf("close accepted while epoch %0d drains", draining_epoch));
+    end
+    draining       = 1'b1;
+    draining_epoch = open_epoch;
+    closes_accepted++;
+    if (with_line) begin
+      same_cycle_close++;
+    end else begin
+      lone_close++;
+    end
+    open_epoch++;
+    epochs_opened++;
+    clear_epoch(open_epoch);
+    lines_in_epoch = 0;
+    close_target   = (close_every_max > 0) ? $urandom_range(close_every_max, close_every_min) : 0;
+  endfunction
+
+  function automatic void take_write_beat(logic [127:0] data, logic [15:0] strobes,
+                                          logic [43:0] address, logic last);
+    write_t entry;
+    int     tags;
+    if (!write_open) begin
+      if (store_count() >= STORE_WRITES && !head_releasable()) begin
+        fail($sformatf("posted write accepted with %0d writes in the store", store_count()));
+      end
+      entry         = '0;
+      entry.tag     = open_epoch;
+      entry.address = address;
+      writes.push_back(entry);
+      write_open = 1'b1;
+      writes_accepted++;
+    end
+    entry = writes[writes.size() - 1];
+    entry.data[128 * entry.beats +: 128]  = data;
+    entry.strobes[16 * entry.beats +: 16] = strobes;
+    entry.beats++;
+    if (last || entry.beats == 3'd4) begin
+      entry.complete = 1'b1;
+      write_open     = 1'b0;
+      io_ready_budget++;
+    end
+    writes[writes.size() - 1] = entry;
+    beats_during++;
+
+    tags = 0;
+    for (int k = 0; k < writes.size(); k++) begin
+      if (k == 0 || writes[k].tag != writes[k - 1].tag) begin
+        tags++;
+      end
+    end
+    if (tags > most_tags) begin
+      most_tags = tags;
+    end
+  endfunction
+
+  function automatic void check_release();
+    write_t       entry;
+    logic [188:0] shown;
+    real          latency;
+    real          limit;
+    shown = {io_out_data, io_out_strb, io_out_addr, io_out_last};
+    if (!io_out_valid) begin
+      if (out_hold) begin
+        fail("io_out_valid fell before its beat was taken");
+      end
+      out_hold = 1'b0;
+
+      // Release of acknowledged writes
+      if (head_releasable() && writes[0].complete) begin
+        release_wait++;
+        if (release_wait == 40) begin
+          fail($sformatf("write of acknowledged epoch %0d not offered for 40 cycles", writes[0].tag));
+        end
+      end else begin
+        release_wait = 0;
+      end
+      return;
+    end
+    release_wait = 0;
+
+    if (writes.size() == 0) begin
+      fail("io_out_valid high with no posted write held");
+      return;
+    end
+    entry = writes[0];
+    if (!entry.complete) begin
+      fail("posted write released before its last beat was accepted");
+    end
+    if (!ack_sent[entry.tag]) begin
+      fail($sformatf("write of epoch %0d released before the epoch was acknowledged", entry.tag));
+    end else if (!end_seen[entry.tag]) begin
+      fail($sformatf("write of epoch %0d released before its end record left", entry.tag));
+    end
+    if (io_out_data != entry.data[128 * out_beat +: 128]) begin
+      fail($sformatf("io_out_data of write to %h beat %0d is %h, expected %h", entry.address,
+                     out_beat, io_out_data, entry.data[128 * out_beat +: 128]));
+    end
+    if (io_out_strb != entry.strobes[16 * out_beat +: 16]) begin
+      fail($sformatf("io_out_strb of beat %0d is %h, expected %h", out_beat, io_out_strb,
+                     entry.strobes[16 * out_beat +: 16]));
+    end
+    if (io_out_addr != entry.address + 44'(out_beat)) begin
+      fail($sformatf("io_out_addr of beat %0d is %h, expected %h", out_beat, io_out_addr,
+                     entry.address + 44'(out_beat)));
+    end
+    if (io_out_last != (out_beat == int'(entry.beats) - 1)) begin
+      fail($sformatf("io_out_last is %b on beat %0d of %0d", io_out_last, out_beat, entry.beats));
+    end
+    if (out_hold && shown != out_held) begin
+      fail("io_out payload changed while io_out_ready was low");
+    end
+
+    if (measure_pending && !head_shown) begin
+      measure_pending = 1'b0;
+      if (entry.tag == measure_epoch) begin
+        latency = $realtime - measure_start;
+        limit   = 2.0 * 2.5 + 11.0 * core_period_ns;
+        release_samples++;
+        if (latency > release_max_ns) begin
+          release_max_ns = latency;
+        end
+        if (latency > limit + 0.002) begin
+          fail($sformatf("acknowledgement of epoch %0d to release took %0.3f ns, limit %0.3f ns",
+                         measure_epoch, latency, limit));
+        end
+      end
+    end
+    head_shown = 1'b1;
+
+    if (io_out_ready) begin
+      out_hold = 1'b0;
+      out_beat++;
+      if (out_beat == int'(entry.beats)) begin
+        void'(writes.pop_front());
+        out_beat   = 0;
+        head_shown = 1'b0;
+      end
+    end else begin
+      out_hold = 1'b1;
+      out_held = shown;
+    end
+  endfunction
+
+  function automatic void check_write_ready();
+    if (!io_in_ready && $realtime - core_live_time > 300.0 && store_count() < STORE_WRITES - 6) begin
+      io_ready_budget--;
+      if (io_ready_budget < -8) begin
+        fail("io_in_ready low more often than once for each release read");
+        io_ready_budget = 0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : core_monitor
+    bit judge;
+    bit shows_reset;
+    bit line_taken;
+    bit close_taken;
+    bit beat_taken;
+    judge           = core_edges >= 3;
+    shows_reset     = core_reset_edge;
+    core_reset_edge = !core_sync2;
+    core_edges++;
+    core_cycle++;
+    if (!core_sync2) begin
+      core_live_time = 1.0e9;
+    end else if (core_live_time > $realtime) begin
+      core_live_time = $realtime;
+    end
+
+    if (judge && shows_reset) begin
+      if (cap_ready)       fail("cap_ready high while the core is in reset");
+      if (cap_close_ready) fail("cap_close_ready high while the core is in reset");
+      if (io_in_ready)     fail("io_in_ready high while the core is in reset");
+      if (io_out_valid)    fail("io_out_valid high while the core is in reset");
+    end else if (judge && core_sync2) begin
+      line_taken  = cap_valid && cap_ready;
+      close_taken = cap_close_valid && cap_close_ready;
+      beat_taken  = io_in_valid && io_in_ready;
+
+      check_capture_readies();
+      if (line_taken) begin
+        take_line(cap_data, cap_addr);
+      end
+      if (beat_taken) begin
+        if (close_taken && !write_open) begin
+          write_closes++;
+        end
+        take_write_beat(io_in_data, io_in_strb, io_in_addr, io_in_last);
+      end
+      check_release();
+      if (close_taken) begin
+        take_close(line_taken);
+      end
+      check_write_ready();
+      close_last_edge = close_taken;
+
+      // Burst acceptance
+      if (burst_counting) begin
+        if (line_taken && !burst_broken) begin
+          burst_lines++;
+        end else if (cap_valid && burst_lines > 0) begin
+          burst_broken = 1'b1;
+        end
+      end
+      cap_low_run = cap_ready ? 0 : cap_low_run + 1;
+    end
+  end
+
+  // ===========================================================================
+  // Link: lane sampling, frames and the backup model
+  // ===========================================================================
+
+  logic [32:0]  lane_value [4];
+  int unsigned  lane_ticks [4];
+  int unsigned  lane_ticks_seen [4];
+  bit           lane_synced   = 1'b0;
+  real          lane_time     = 0.0;
+  int           tx_edges      = 0;
+  bit           tx_reset_edge = 1'b1;
+  bit           lane_known    = 1'b0;
+  bit           lane_in_reset = 1'b1;
+
+  int           frame_index        = 0;
+  logic [127:0] frame_flits [7];
+  int           frame_end_epoch    = -1;
+  real          frame_start_time   = 0.0;
+  real          last_frame_time    = -1.0e9;
+  bit           parser_skip        = 1'b0;
+  bit           strict             = 1'b0;
+  bit           busy_check         = 1'b0;
+  real          backlog_low_time   = 0.0;
+  logic [7:0]   stream_epoch       = 8'd0;
+  int           stream_offset      = 0;
+  bit           last_valid         = 1'b0;
+  logic [7:0]   last_epoch         = 8'd0;
+  int           last_next          = 0;
+  bit           last_had_end       = 1'b0;
+  bit           tx_reset_since     = 1'b0;
+  int           gaps               = 0;
+  int           duplicates         = 0;
+  int           dropped_frames     = 0;
+  int           frames_total       = 0;
+  int           overdue_rewinds    = 0;
+  int           drop_end_frames    = 0;
+  int           corrupt_end_frames = 0;
+  int           skip_acks          = 0;
+  bit           ack_auto           = 1'b1;
+  bit           ack_on_rewind      = 1'b0;
+  real          ack_delay_ns       = 10.0;
+  bit           hold_watch         = 1'b0;
+  bit           idle_watch         = 1'b0;
+  bit           probe_armed        = 1'b0;
+  real          probe_time         = 0.0;
+  int           cut_frames         = 0;
+  int           padded_frames      = 0;
+
+  bit           link_arm      = 1'b0;
+  bit           link_counting = 1'b0;
+  bit           link_stop     = 1'b0;
+  longint       link_cycles   = 0;
+  longint       link_flits    = 0;
+
+  always @(posedge clk_tx) begin : tx_reset_track
+    tx_reset_edge = !tx_sync2;
+    tx_edges++;
+  end
+
+  always @(posedge link0_clk) begin
+    lane_value[0] = {link0_frame, link0_data};
+    lane_ticks[0]++;
+    lane_time     = $realtime;
+    lane_known    = tx_edges >= 3;
+    lane_in_reset = tx_reset_edge;
+  end
+
+  always @(posedge link1_clk) begin
+    lane_value[1] = {link1_frame, link1_data};
+    lane_ticks[1]++;
+  end
+
+  always @(posedge link2_clk) begin
+    lane_value[2] = {link2_frame, link2_data};
+    lane_ticks[2]++;
+  end
+
+  always @(posedge link3_clk) begin
+    lane_value[3] = {link3_frame, link3_data};
+    lane_ticks[3]++;
+  end
+
+  always @(negedge link0_clk) begin
+    take_flit();
+  end
+
+  // Forwarded lane clocks
+  initial begin : lane_clock_check
+    forever begin
+      @(posedge clk_tx);
+      #0.3;
+      if ({link3_clk, link2_clk, link1_clk, link0_clk} != 4'b0000) begin
+        fail("a lane clock is high in the high phase of clk_tx");
+      end
+      @(negedge clk_tx);
+      #0.3;
+      if ({link3_clk, link2_clk, link1_clk, link0_clk} != 4'b1111) begin
+        fail("a lane clock is low in the low phase of clk_tx");
+      end
+    end
+  end
+
+  function automatic longint backlog();
+    return beats_logged - beats_taken;
+  endfunction
+
+  // An epoch-end record seen on the lanes means the framer has read it
+  function automatic void note_flit(logic [127:0] flit);
+    int epoch;
+    epoch = int'(flit[23:16]);
+    if (flit[1:0] == 2'd1 && end_offset[epoch] >= 0 &&
+        flit == end_header(flit[23:16], 12'(end_offset[epoch]))) begin
+      frame_end_epoch = epoch;
+      if (!end_seen[epoch]) begin
+        end_seen[epoch] = 1'b1;
+        try_effect();
+      end
+    end
+  endfunction
+
+  function automatic void frame_start();
+    if (hold_watch) begin
+      fail("a frame started while TX_HOLD was set");
+    end
+    if (idle_watch) begin
+      fail("a frame started in the idle window");
+    end
+    if (probe_armed) begin
+      probe_armed = 1'b0;
+      probe_time  = lane_time;
+    end
+    frame_start_time = lane_time;
+    frame_end_epoch  = -1;
+  endfunction
+
+  function automatic void take_flit();
+    logic [127:0] flit;
+    logic [3:0]   frames;
+    bit           frame;
+    if (!lane_known) begin
+      return;
+    end
+
+    if (lane_synced) begin
+      for (int n = 0; n < 4; n++) begin
+        if (lane_ticks[n] != lane_ticks_seen[n] + 1) begin
+          fail($sformatf("lane %0d was sampled %0d times in one flit", n, lane_ticks[n] - lane_ticks_seen[n]));
+        end
+      end
+    end
+    lane_ticks_seen = lane_ticks;
+    lane_synced     = 1'b1;
+
+    frames = {lane_value[3][32], lane_value[2][32], lane_value[1][32], lane_value[0][32]};
+    flit   = {lane_value[3][31:0], lane_value[2][31:0], lane_value[1][31:0], lane_value[0][31:0]};
+    if (frames != 4'b0000 && frames != 4'b1111) begin
+      fail($sformatf("lanes disagree on the frame bit (%b)", frames));
+    end
+    frame = frames[0];
+
+    if (lane_in_reset) begin
+      if (frame || flit != IDLE_FLIT) begin
+        fail($sformatf("lanes carry %h while the transmit domain is in reset", flit));
+      end
+      if (frame_index != 0) begin
+        cut_frames++;
+      end
+      frame_index    = 0;
+      parser_skip    = 1'b0;
+      expect_frames  = 0;
+      tx_reset_since = 1'b1;
+      return;
+    end
+    if (parser_skip) begin
+      return;
+    end
+    if (backlog() <= 40) begin
+      backlog_low_time = lane_time;
+    end
+
+    // Throughput window
+    if (link_arm && frame && frame_index == 0 && !link_counting) begin
+      link_counting = 1'b1;
+      note("first frame flit of the throughput window");
+    end
+    if (link_counting && !link_stop) begin
+      link_cycles++;
+      if (frame || frame_index != 0) begin
+        link_flits++;
+      end
+    end
+
+    if (frame_index == 0) begin
+      if (frame) begin
+        frame_start();
+        frame_flits[0] = flit;
+        note_flit(flit);
+        frame_index = 1;
+      end else if (flit != IDLE_FLIT) begin
+        fail($sformatf("flit %h between frames is not an idle flit", flit));
+      end else if (busy_check && !reg_hold && $realtime - hold_change_time > 300.0 &&
+                   lane_time - backlog_low_time > 40.0) begin
+        fail($sformatf("idle flit sent while %0d log beats wait", backlog()));
+      end
+    end else if (frame_index < 7) begin
+      if (frame) begin
+        fail($sformatf("frame bit high on flit %0d of a frame", frame_index));
+        frame_start();
+        frame_index = 0;
+      end
+      frame_flits[frame_index] = flit;
+      note_flit(flit);
+      frame_index++;
+    end else begin
+      if (frame) begin
+        fail("frame bit high on a CRC flit");
+      end
+      frame_index     = 0;
+      last_frame_time = lane_time;
+      take_frame(flit);
+    end
+  endfunction
+
+  function automatic void take_frame(logic [127:0] crc_flit);
+    logic [991:0] text;
+    logic [7:0]   epoch;
+    logic [7:0]   session;
+    int           offset;
+    int           count;
+    int           end_at;
+    bit           has_end;
+    bit           corrupt;
+    bit           continues;
+    bit           acknowledged;
+    bit           padded;
+    real          since;
+    real          timeout_ns;
+    real          previous_end;
+    real          reference_end;
+
+    expect_frames++;
+    frames_total++;
+    previous_end = (frame_end_epoch >= 0) ? end_last_time[frame_end_epoch] : -1.0e9;
+    if (frame_end_epoch >= 0) begin
+      end_last_time[frame_end_epoch] = frame_start_time;
+    end
+    text = {crc_flit[127:32], frame_flits[6], frame_flits[5], frame_flits[4], frame_flits[3],
+            frame_flits[2], frame_flits[1], frame_flits[0]};
+    corrupt = corrupt_end_frames > 0 && frame_end_epoch >= 0;
+    if (corrupt) begin
+      corrupt_end_frames--;
+      text[300] = !text[300];
+    end
+    if (crc32(text) != crc_flit[31:0]) begin
+      if (!corrupt) begin
+        fail($sformatf("CRC flit holds %h, the frame's CRC-32 is %h", crc_flit[31:0], crc32(text)));
+      end
+      dropped_frames++;
+      return;
+    end
+    if (corrupt) begin
+      fail("a frame with a flipped bit passed the CRC-32 check");
+      return;
+    end
+
+    if (crc_flit[127:64] != '0 || crc_flit[47]) begin
+      fail($sformatf("CRC flit %h has bits set outside its fields", crc_flit));
+    end
+    offset  = int'(crc_flit[43:32]);
+    count   = int'(crc_flit[46:44]);
+    epoch   = crc_flit[55:48];
+    session = crc_flit[63:56];
+    if (trace) begin
+      note($sformatf("frame epoch %0d offset %0d count %0d session %0d, backup holds %0d, end at %0d",
+                     epoch, offset, count, session, held[epoch], end_offset[epoch]));
+    end
+    if (count < 1 || count > 7) begin
+      fail($sformatf("frame count %0d", count));
+      return;
+    end
+    if (session != core_session && !(session == old_session && $realtime - session_time < 400.0)) begin
+      session_reports++;
+      if (session_reports <= 3) begin
+        fail($sformatf("frame carries session %0d, the core's session is %0d", session, core_session));
+      end
+    end
+
+    // Pads and log beats. A frame read when its epoch's acknowledgement took
+    // effect may end in pads in place of log beats, and keeps its count.
+    acknowledged = effect_time[epoch] > 0.0 && frame_start_time > effect_time[epoch];
+    padded       = 1'b0;
+    for (int i = count; i < 7; i++) begin
+      if (frame_flits[i] != pad_header(epoch)) begin
+        fail($sformatf("flit %0d of a frame of epoch %0d is %h, expected a pad record", i, epoch, frame_flits[i]));
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      if (offset + i >= log_reference[epoch].size()) begin
+        fail($sformatf("frame of epoch %0d offset %0d count %0d runs past the %0d beats written",
+                       epoch, offset, count, log_reference[epoch].size()));
+        return;
+      end
+      if (acknowledged && i > 0 && frame_flits[i] == pad_header(epoch)) begin
+        padded = 1'b1;
+      end else if (padded) begin
+        fail($sformatf("log beat after a pad record in a frame of acknowledged epoch %0d", epoch));
+      end else if (frame_flits[i] != log_reference[epoch][offset + i]) begin
+        fail($sformatf("epoch %0d beat %0d is %h, expected %h", epoch, offset + i, frame_flits[i],
+                       log_reference[epoch][offset + i]));
+      end
+    end
+    if (padded) begin
+      padded_frames++;
+    end
+
+    if (effect_time[epoch] > 0.0 && frame_start_time > effect_time[epoch] + 100.0) begin
+      fail($sformatf("frame of epoch %0d at offset %0d started %0.1f ns after its acknowledgement took effect",
+                     epoch, offset, frame_start_time - effect_time[epoch]));
+      effect_time[epoch] = 1.0e9;
+    end
+
+    end_at  = end_offset[epoch];
+    has_end = end_at >= offset && end_at < offset + count;
+    if (has_end && end_at != offset + count - 1) begin
+      fail($sformatf("end record of epoch %0d is not the last log beat of its frame", epoch));
+    end
+    if (count < 7 && !has_end && !acknowledged && $realtime - flush_change_time > 300.0) begin
+      if (reg_flush == 8'd0) begin
+        fail($sformatf("short frame of epoch %0d at offset %0d without an end record while FLUSH is 0", epoch, offset));
+      end else if (frame_start_time - beat_time[epoch][offset] < real'(reg_flush) * core_period_ns) begin
+        fail($sformatf("short frame of epoch %0d at offset %0d left %0.1f ns after its first beat, FLUSH is %0d",
+                       epoch, offset, frame_start_time - beat_time[epoch][offset], reg_flush));
+      end
+    end
+
+    // Overdue rewinds
+    continues     = last_valid && ((epoch == last_epoch && offset == last_next) ||
+                                   (last_had_end && epoch == 8'(last_epoch + 1) && offset == 0));
+    reference_end = (frame_end_epoch == int'(epoch)) ? previous_end : end_last_time[epoch];
+    if (!continues && offset == 0 && draining && epoch == draining_epoch &&
+        reference_end > 0.0 && !tx_reset_since) begin
+      overdue_rewinds++;
+      expect_resends++;
+      if (ack_on_rewind) begin
+        ack_on_rewind = 1'b0;
+        send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+      end
+      raise_interrupt(IRQ_OVERDUE);
+      since      = frame_start_time - reference_end;
+      timeout_ns = real'(reg_ack_timeout) * core_period_ns;
+      if (reg_ack_timeout == 16'd0) begin
+        fail($sformatf("epoch %0d resent while ACK_TIMEOUT is 0", epoch));
+      end else if (since < timeout_ns - 5.0 || since > timeout_ns + 150.0) begin
+        fail($sformatf("epoch %0d resent %0.1f ns after its end record, ACK_TIMEOUT is %0.1f ns",
+                       epoch, since, timeout_ns));
+      end
+    end
+    last_valid     = 1'b1;
+    last_epoch     = epoch;
+    last_next      = offset + count;
+    last_had_end   = has_end;
+    tx_reset_since = 1'b0;
+
+    if (strict) begin
+      if (epoch != stream_epoch || offset != stream_offset) begin
+        fail($sformatf("frame of epoch %0d at offset %0d out of order, expected epoch %0d offset %0d",
+                       epoch, offset, stream_epoch, stream_offset));
+      end
+      stream_epoch  = has_end ? epoch + 1 : epoch;
+      stream_offset = has_end ? 0 : offset + count;
+    end
+
+    // Acceptance by offset; frames of an acknowledged epoch are dropped whole
+    if (acknowledged) begin
+      return;
+    end
+    if (drop_end_frames > 0 && has_end) begin
+      drop_end_frames--;
+      dropped_frames++;
+      return;
+    end
+    if (offset > held[epoch]) begin
+      gaps++;
+      if (strict) begin
+        fail($sformatf("gap in epoch %0d: offset %0d after %0d beats", epoch, offset, held[epoch]));
+      end
+      return;
+    end
+    if (offset < held[epoch]) begin
+      duplicates++;
+      if (strict) begin
+        fail($sformatf("epoch %0d offset %0d sent again", epoch, offset));
+      end
+    end
+    if (offset + count > held[epoch]) begin
+      beats_taken += offset + count - held[epoch];
+      held[epoch]  = offset + count;
+    end
+    if (has_end && held[epoch] == end_at + 1) begin
+      epoch_complete(epoch);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Return lane
+  // ===========================================================================
+
+  typedef struct packed {
+    logic [2:0]  length;
+    logic [5:0]  frames;
+    logic [47:0] data;
+  } message_t;
+
+  message_t     message_queue [$];
+  real          message_due   [$];
+  message_t     message       = '0;
+  int           message_beat  = -1;
+  bit           message_lost  = 1'b0;
+  bit           ack_noise     = 1'b1;
+  bit           cut_armed     = 1'b0;
+  bit           cut_done      = 1'b0;
+  int unsigned  messages_lost = 0;
+
+  function automatic message_t make_message(logic [7:0] epoch, logic [7:0] session, int fault);
+    /* verilator no_inline_task */
+    message_t   result;
+    logic [7:0] kind;
+    kind          = (fault == ACK_BAD_TYPE) ? 8'hA4 : ACK_TYPE;
+    result        = '0;
+    result.length = 3'd4;
+    result.frames = 6'b000001;
+    result.data   = {16'd0, ACK_CHECK ^ kind ^ session ^ epoch, epoch, session, kind};
+    case (fault)
+      ACK_BAD_CHECK: result.data[31:24] = result.data[31:24] ^ 8'h10;
+      // Frame again on beat 2, followed by the rest of a good message: a
+      // receiver that restarted there would take it for an acknowledgement
+      ACK_BAD_FRAME: begin
+        result.length = 3'd6;
+        result.frames = 6'b000101;
+        result.data   = {ACK_CHECK ^ ACK_TYPE ^ session ^ epoch, epoch, session, ACK_TYPE, session, ACK_TYPE};
+      end
+      default: ;
+    endcase
+    return result;
+  endfunction
+
+  function automatic void send_message(message_t item, real due);
+    message_queue.push_back(item);
+    message_due.push_back(due);
+  endfunction
+
+  function automatic void epoch_complete(logic [7:0] epoch);
+    if (!ack_auto) begin
+      return;
+    end
+    if (skip_acks > 0) begin
+      skip_acks--;
+      return;
+    end
+    send_message(make_message(epoch, core_session, ACK_GOOD), $realtime + ack_delay_ns);
+  endfunction
+
+  function automatic void message_done(message_t item, real sampled);
+    logic [7:0] kind;
+    logic [7:0] session;
+    logic [7:0] epoch;
+    logic [7:0] check;
+    kind    = item.data[7:0];
+    session = item.data[15:8];
+    epoch   = item.data[23:16];
+    check   = item.data[31:24];
+    if (trace) begin
+      note($sformatf("message %h frames %b, epoch %0d draining %b", item.data[31:0], item.frames[3:0],
+                     draining_epoch, draining));
+    end
+    if (item.frames[3:0] != 4'b0001 || kind != ACK_TYPE || check != (ACK_CHECK ^ kind ^ session ^ epoch)) begin
+      expect_malformed++;
+      raise_interrupt(IRQ_PROTOCOL);
+      return;
+    end
+    expect_messages++;
+    if (session != core_session) begin
+      return;
+    end
+    if (draining && epoch == draining_epoch) begin
+      ack_sent[epoch] = 1'b1;
+      accepted_valid  = 1'b1;
+      accepted_epoch  = epoch;
+      if (end_seen[epoch] && !measure_pending && head_waiting(epoch)) begin
+        measure_pending = 1'b1;
+        measure_start   = sampled;
+        measure_epoch   = epoch;
+      end
+      try_effect();
+      return;
+    end
+    if (accepted_valid && epoch == accepted_epoch) begin
+      return;
+    end
+    expect_unexpected++;
+    raise_interrupt(IRQ_PROTOCOL);
+  endfunction
+
+  // Beats change 0.5 ns after the rising edge and are sampled at the next one
+  initial begin : return_lane
+    forever begin
+      @(posedge clk_ack);
+      if (message_beat >= 0) begin
+        if (!ack_sync2) begin
+          message_lost = 1'b1;
+        end
+        if (message_beat == 3) begin
+          if (message_lost) begin
+            messages_lost++;
+          end else begin
+            message_done(message, $realtime);
+          end
+        end
+        if (cut_armed && message_beat == 1 && message.frames[3:0] == 4'b0001) begin
+          cut_armed = 1'b0;
+          #0.3;
+          rst_ack_n = 1'b0;
+          cut_done  = 1'b1;
+          #0.2;
+        end else begin
+          #0.5;
+        end
+        message_beat = (message_beat + 1 < int'(message.length)) ? message_beat + 1 : -1;
+      end else begin
+        #0.5;
+      end
+
+      if (message_beat < 0 && message_queue.size() > 0 && message_due[0] <= $realtime) begin
+        message      = message_queue.pop_front();
+        void'(message_due.pop_front());
+        message_beat = 0;
+        message_lost = 1'b0;
+      end
+      if (message_beat >= 0) begin
+        ack_frame = message.frames[message_beat];
+        ack_data  = message.data[8 * message_beat +: 8];
+      end else begin
+        ack_frame = 1'b0;
+        ack_data  = ack_noise ? 8'($urandom) : 8'd0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Register bus
+  // ===========================================================================
+
+  int apb_edges      = 0;
+  bit apb_reset_edge = 1'b1;
+
+  always @(posedge pclk) begin : apb_monitor
+    bit judge;
+    bit shows_reset;
+    judge          = apb_edges >= 3;
+    shows_reset    = apb_reset_edge;
+    apb_reset_edge = !apb_sync2;
+    apb_edges++;
+    pclk_cycle++;
+    if (judge) begin
+      if (shows_reset && !apb_sync2 && pready) begin
+        fail("pready high while the APB logic is in reset");
+      end
+      if (!shows_reset && apb_sync2 && !pready) begin
+        fail("pready low outside reset");
+      end
+      if (irq && (shows_reset || (irq_enable == 3'd0 && pclk_cycle > irq_enable_cycle + 2))) begin
+        fail("irq high with no interrupt enabled");
+      end
+    end
+  end
+
+  localparam int APB_READ   = 0;
+  localparam int APB_WRITE  = 1;
+  localparam int APB_EXPECT = 2;
+  localparam int APB_RAW    = 3;
+
+  bit          apb_request       = 1'b0;
+  int          apb_request_kind  = APB_READ;
+  logic [11:0] apb_request_addr  = '0;
+  logic [31:0] apb_request_value = '0;
+  string       apb_request_name  = "";
+  logic [31:0] apb_reply_data    = '0;
+  logic        apb_reply_error   = 1'b0;
+
+  function automatic bit register_mapped(logic [11:0] address);
+    return address[1:0] == 2'd0 && address <= REG_FRAMES;
+  endfunction
+
+  function automatic bit register_writable(logic [11:0] address);
+    return address inside {REG_CTRL, REG_FLUSH, REG_ACK_TIMEOUT, REG_SESSION, REG_IRQ_ENABLE, REG_IRQ_STATUS};
+  endfunction
+
+  function automatic void apb_written(logic [11:0] address, logic [31:0] value);
+    case (address)
+      REG_CTRL: begin
+        reg_hold         = value[0];
+        hold_change_time = $realtime;
+        if (value[1]) begin
+          clear_counts();
+        end
+      end
+      REG_FLUSH: begin
+        reg_flush         = value[7:0];
+        flush_change_time = $realtime;
+      end
+      REG_ACK_TIMEOUT: reg_ack_timeout = value[15:0];
+      REG_SESSION: reg_session = value[7:0];
+      REG_IRQ_ENABLE: begin
+        irq_enable       = value[2:0];
+        irq_enable_cycle = pclk_cycle;
+      end
+      REG_IRQ_STATUS: expect_irq = expect_irq & ~value[2:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void apb_judge(int kind, logic [11:0] address, logic [31:0] value,
+                                    logic [31:0] data, logic error, string name);
+    bit expect_error;
+    expect_error = (kind == APB_WRITE) ? !register_writable(address) : !register_mapped(address);
+    if (kind == APB_RAW) begin
+      return;
+    end
+    if (error != expect_error) begin
+      fail($sformatf("%s of %h completed with pslverr %b", kind == APB_WRITE ? "write" : "read", address, error));
+    end
+    if (kind != APB_WRITE && error && data != 32'd0) begin
+      fail($sformatf("read of unmapped %h returned %h", address, data));
+    end
+    if (kind == APB_EXPECT && data != value) begin
+      fail($sformatf("%s reads %h, expected %h", name, data, value));
+    end
+    if (kind == APB_WRITE && !error) begin
+      apb_written(address, value);
+    end
+  endfunction
+
+  // One process drives the bus for every test, so that an access is not
+  // expanded at each call. Signals change 1 ns after the edge.
+  initial begin : apb_master
+    int waited;
+    forever begin
+      wait (apb_request);
+      @(posedge pclk);
+      #1.0;
+      psel    = 1'b1;
+      penable = 1'b0;
+      pwrite  = apb_request_kind == APB_WRITE;
+      paddr   = apb_request_addr;
+      pwdata  = (apb_request_kind == APB_WRITE) ? apb_request_value : $urandom;
+      @(posedge pclk);
+      #1.0;
+      penable = 1'b1;
+      waited  = 0;
+      forever begin
+        @(posedge pclk);
+        if (pready) begin
+          break;
+        end
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("APB access to %h not completed", apb_request_addr));
+          break;
+        end
+      end
+      apb_reply_data  = prdata;
+      apb_reply_error = pslverr;
+      apb_judge(apb_request_kind, apb_request_addr, apb_request_value, prdata, pslverr, apb_request_name);
+      apb_request = 1'b0;
+      #1.0;
+      psel    = 1'b0;
+      penable = 1'b0;
+      pwrite  = 1'b0;
+    end
+  end
+
+  task automatic apb_call(int kind, logic [11:0] address, logic [31:0] value, string name);
+    apb_request_kind  = kind;
+    apb_request_addr  = address;
+    apb_request_value = value;
+    apb_request_name  = name;
+    apb_request       = 1'b1;
+    wait (!apb_request);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    apb_call(APB_READ, address, 32'd0, "");
+    data = apb_reply_data;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    apb_call(APB_WRITE, address, value, "");
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    apb_call(APB_EXPECT, address, value, name);
+  endtask
+
+  // ===========================================================================
+  // Helper process
+  // ===========================================================================
+
+  // The simulator expands every task into each process that calls it, so
+  // the common procedures run in this one process and the tests call it
+  // through a request.
+  localparam int DO_WAIT     = 0;
+  localparam int DO_CHECK    = 1;
+  localparam int DO_CLOSE    = 2;
+  localparam int DO_DRAIN    = 3;
+  localparam int DO_FILL     = 4;
+  localparam int DO_STOP     = 5;
+  localparam int DO_FINAL    = 6;
+  localparam int DO_DRAINING = 7;
+
+  localparam int CHECK_CONFIG   = 1;
+  localparam int CHECK_COUNTERS = 2;
+  localparam int CHECK_STATUS   = 4;
+  localparam int CHECK_IRQ      = 8;
+  localparam int CHECK_ALL      = 15;
+
+  bit    helper_busy   = 1'b0;
+  int    helper_job    = DO_WAIT;
+  int    helper_first  = 0;
+  int    helper_second = 0;
+  real   helper_time   = 0.0;
+  string helper_what   = "";
+
+  function automatic bit link_quiet();
+    return frame_index == 0 && message_queue.size() == 0 && message_beat < 0 &&
+           $realtime - last_frame_time > 200.0 * core_period_ns;
+  endfunction
+
+  function automatic bit open_epoch_used();
+    return cap_valid || log_reference[open_epoch].size() > 0 ||
+           (writes.size() > 0 && writes[writes.size() - 1].tag == open_epoch);
+  endfunction
+
+  function automatic bit condition(int which, int argument);
+    case (which)
+      UNTIL_QUIET:        return !draining && !cap_valid && !cap_close_valid && !io_in_valid && link_quiet() &&
+                                 held[open_epoch] == log_reference[open_epoch].size();
+      UNTIL_DRAINED:      return condition(UNTIL_QUIET, 0) && writes.size() == 0 && !write_open;
+      UNTIL_NOT_DRAINING: return !draining;
+      UNTIL_LINES_SENT:   return !cap_valid && (cap_mode == CAP_OFF || lines_left == 0 ||
+                                                (cap_mode == CAP_VECTORS && vector_next >= vector_count));
+      UNTIL_WRITES_SENT:  return io_writes_left == 0 && !io_busy && !io_in_valid;
+      UNTIL_CAP_READY:    return cap_ready;
+      UNTIL_CLOSE_READY:  return cap_close_ready;
+      UNTIL_MID_FRAME:    return frame_index >= 2 && frame_index <= 5;
+      UNTIL_EPOCH_HELD:   return end_offset[argument] >= 0 && held[argument] > end_offset[argument];
+      UNTIL_CUT_DONE:     return cut_done;
+      UNTIL_CLOSED:       return closes_accepted >= argument;
+      UNTIL_PROBE:        return !probe_armed;
+      UNTIL_WRITES_HELD:  return writes_accepted >= argument && !write_open;
+      default:            return 1'b1;
+    endcase
+  endfunction
+
+  task automatic do_wait(int which, int argument, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!condition(which, argument)) begin
+      @(posedge clk_core);
+      if ($realtime > deadline) begin
+        fail($sformatf("timed out after %0.0f ns waiting for %s", timeout_ns, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic settle();
+    repeat (24) @(posedge pclk);
+  endtask
+
+  task automatic do_checks(int mask);
+    if (mask & CHECK_CONFIG) begin
+      expect_register(REG_CTRL,        {31'd0, reg_hold},        "CTRL");
+      expect_register(REG_FLUSH,       {24'd0, reg_flush},       "FLUSH");
+      expect_register(REG_ACK_TIMEOUT, {16'd0, reg_ack_timeout}, "ACK_TIMEOUT");
+      expect_register(REG_SESSION,     {24'd0, reg_session},     "SESSION");
+      expect_register(REG_IRQ_ENABLE,  {29'd0, irq_enable},      "IRQ_ENABLE");
+    end
+    if (mask & CHECK_COUNTERS) begin
+      expect_register(REG_LINES,      expect_lines,                     "LINE_COUNT");
+      expect_register(REG_ACKS,       {16'd0, expect_acks[15:0]},       "ACK_COUNT");
+      expect_register(REG_RESENDS,    {16'd0, expect_resends[15:0]},    "RESEND_COUNT");
+      expect_register(REG_MESSAGES,   {16'd0, expect_messages[15:0]},   "MESSAGE_COUNT");
+      expect_register(REG_MALFORMED,  {16'd0, expect_malformed[15:0]},  "MALFORMED_COUNT");
+      expect_register(REG_UNEXPECTED, {16'd0, expect_unexpected[15:0]}, "UNEXPECTED_COUNT");
+      expect_register(REG_FRAMES,     expect_frames,                    "FRAME_COUNT");
+    end
+    if (mask & CHECK_STATUS) begin
+      expect_register(REG_STATUS, {8'd0, core_session, 5'd0, 1'b1, 1'b0, draining, open_epoch}, "STATUS");
+      expect_register(REG_OCCUPANCY, {7'd0, 9'(store_count()), 4'd0, 12'(log_held)}, "OCCUPANCY");
+    end
+    if (mask & CHECK_IRQ) begin
+      expect_register(REG_IRQ_STATUS, {29'd0, expect_irq}, "IRQ_STATUS");
+      repeat (3) @(posedge pclk);
+      if (irq != |(expect_irq & irq_enable)) begin
+        fail($sformatf("irq is %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq, expect_irq, irq_enable));
+      end
+    end
+  endtask
+
+  task automatic do_close(real timeout_ns);
+    int target;
+    target = closes_accepted + 1;
+    close_wanted++;
+    do_wait(UNTIL_CLOSED, target, timeout_ns, "a close to be accepted");
+  endtask
+
+  task automatic do_stop();
+    cap_mode        = CAP_OFF;
+    close_every_max = 0;
+    io_writes_left  = 0;
+    do_wait(UNTIL_LINES_SENT, 0, 20000.0, "the last line to be accepted");
+    do_wait(UNTIL_WRITES_SENT, 0, 20000.0, "the last posted write to be accepted");
+    lines_left     = -1;
+    io_writes_left = -1;
+    io_rate        = 0;
+  endtask
+
+  // A line held for credit waits for the close, so the close comes first
+  task automatic do_drain(real timeout_ns);
+    cap_mode        = CAP_OFF;
+    close_every_max = 0;
+    io_writes_left  = 0;
+    do_wait(UNTIL_WRITES_SENT, 0, timeout_ns, "the last posted write to be accepted");
+    for (int round = 0; round < 3 && open_epoch_used(); round++) begin
+      do_wait(UNTIL_NOT_DRAINING, 0, timeout_ns, "the draining epoch's acknowledgement");
+      do_close(timeout_ns);
+      do_wait(UNTIL_LINES_SENT, 0, timeout_ns, "the last line to be accepted");
+    end
+    lines_left     = -1;
+    io_writes_left = -1;
+    io_rate        = 0;
+    out_ready_rate = 100;
+    do_wait(UNTIL_DRAINED, 0, timeout_ns, "every epoch acknowledged and every write released");
+    settle();
+  endtask
+
+  task automatic do_fill(int lines, int posted);
+    cap_mode       = CAP_MIX;
+    cap_kind       = -1;
+    cap_rate       = 100;
+    lines_left     = lines;
+    io_rate        = 100;
+    io_gap         = 0;
+    io_writes_left = posted;
+    do_wait(UNTIL_LINES_SENT, 0, 2000.0, "the epoch's lines");
+    do_wait(UNTIL_WRITES_SENT, 0, 2000.0, "the epoch's posted writes");
+    cap_mode       = CAP_OFF;
+    lines_left     = -1;
+    io_writes_left = -1;
+    io_rate        = 0;
+  endtask
+
+  task automatic do_final();
+    int epoch;
+    for (int k = 0; k < epochs_opened && k < 256; k++) begin
+      epoch = int'(8'(open_epoch - 8'(k)));
+      if (held[epoch] != log_reference[epoch].size()) begin
+        fail($sformatf("the backup holds %0d of the %0d beats of epoch %0d", held[epoch],
+                       log_reference[epoch].size(), epoch));
+      end
+    end
+  endtask
+
+  task automatic do_still_draining(logic [7:0] epoch, string what);
+    logic [31:0] data;
+    #200.0;
+    settle();
+    read_register(REG_STATUS, data);
+    if (!data[8] || data[7:0] != 8'(epoch + 1)) begin
+      fail($sformatf("after %s STATUS is %h, epoch %0d should still drain", what, data, epoch));
+    end
+    do_checks(CHECK_COUNTERS);
+  endtask
+
+  initial begin : helper_process
+    forever begin
+      wait (helper_busy);
+      case (helper_job)
+        DO_WAIT:     do_wait(helper_first, helper_second, helper_time, helper_what);
+        DO_CHECK:    do_checks(helper_first);
+        DO_CLOSE:    do_close(helper_time);
+        DO_DRAIN:    do_drain(helper_time);
+        DO_FILL:     do_fill(helper_first, helper_second);
+        DO_STOP:     do_stop();
+        DO_FINAL:    do_final();
+        DO_DRAINING: do_still_draining(8'(helper_first), helper_what);
+        default:     ;
+      endcase
+      helper_busy = 1'b0;
+    end
+  end
+
+  task automatic helper(int job, int first, int second, real time_ns, string what);
+    helper_job    = job;
+    helper_first  = first;
+    helper_second = second;
+    helper_time   = time_ns;
+    helper_what   = what;
+    helper_busy   = 1'b1;
+    wait (!helper_busy);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calls from the tests
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_until(int which, int argument, real timeout_ns, string what);
+    helper(DO_WAIT, which, argument, timeout_ns, what);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic check_configuration();
+    helper(DO_CHECK, CHECK_CONFIG, 0, 0.0, "");
+  endtask
+
+  task automatic check_counters();
+    helper(DO_CHECK, CHECK_COUNTERS, 0, 0.0, "");
+  endtask
+
+  task automatic check_status();
+    helper(DO_CHECK, CHECK_STATUS, 0, 0.0, "");
+  endtask
+
+  task automatic check_interrupts();
+    helper(DO_CHECK, CHECK_IRQ, 0, 0.0, "");
+  endtask
+
+  task automatic check_everything();
+    helper(DO_CHECK, CHECK_ALL, 0, 0.0, "");
+  endtask
+
+  task automatic close_epoch(real timeout_ns);
+    helper(DO_CLOSE, 0, 0, timeout_ns, "");
+  endtask
+
+  task automatic stop_traffic();
+    helper(DO_STOP, 0, 0, 0.0, "");
+  endtask
+
+  task automatic drain(real timeout_ns);
+    helper(DO_DRAIN, 0, 0, timeout_ns, "");
+  endtask
+
+  task automatic fill_epoch(int lines, int posted);
+    helper(DO_FILL, lines, posted, 0.0, "");
+  endtask
+
+  task automatic final_checks();
+    helper(DO_FINAL, 0, 0, 0.0, "");
+  endtask
+
+  task automatic expect_still_draining(logic [7:0] epoch, string what);
+    helper(DO_DRAINING, int'(epoch), 0, 0.0, what);
+  endtask
+
+  task automatic start_traffic(int rate, int close_min, int close_max, int writes_rate, int ready_rate);
+    cap_mode        = CAP_MIX;
+    cap_kind        = -1;
+    cap_rate        = rate;
+    lines_left      = -1;
+    close_every_min = close_min;
+    close_every_max = close_max;
+    close_target    = lines_in_epoch + $urandom_range(close_max, close_min);
+    io_rate         = writes_rate;
+    io_gap          = 10;
+    io_writes_left  = -1;
+    out_ready_rate  = ready_rate;
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  always @(negedge rst_core_n) begin
+    core_reset_fall();
+  end
+
+  always @(posedge rst_core_n) begin
+    if (!bringing_up) begin
+      old_session  = core_session;
+      reg_session  = reg_session + 8'd1;
+      core_session = reg_session;
+      session_time = $realtime;
+    end
+  end
+
+  // SESSION takes the core's session back from the first status copy
+  always @(negedge presetn) begin
+    if (!bringing_up) begin
+      reg_hold         = 1'b0;
+      reg_flush        = 8'd64;
+      reg_ack_timeout  = 16'd2048;
+      reg_session      = core_session;
+      irq_enable       = 3'd0;
+      irq_enable_cycle = pclk_cycle;
+      expect_irq       = 3'd0;
+    end
+  end
+
+  function automatic void core_reset_fall();
+    for (int epoch = 0; epoch < 256; epoch++) begin
+      clear_epoch(epoch);
+    end
+    open_epoch      = 8'd0;
+    draining        = 1'b0;
+    accepted_valid  = 1'b0;
+    epochs_opened   = 1;
+    log_held        = 0;
+    beats_logged    = 0;
+    beats_taken     = 0;
+    freed_times.delete();
+    freed_beats.delete();
+    writes.delete();
+    write_open      = 1'b0;
+    out_beat        = 0;
+    head_shown      = 1'b0;
+    out_hold        = 1'b0;
+    io_ready_budget = 0;
+    measure_pending = 1'b0;
+    clear_counts();
+    stream_epoch    = 8'd0;
+    stream_offset   = 0;
+    last_valid      = 1'b0;
+    parser_skip     = 1'b1;
+    message_queue.delete();
+    message_due.delete();
+    close_wanted    = 0;
+    close_raised    = 0;
+    closes_accepted = 0;
+    lines_in_epoch  = 0;
+    close_target    = (close_every_max > 0) ? $urandom_range(close_every_max, close_every_min) : 0;
+    core_resets++;
+  endfunction
+
+  // Reset release, away from clock edges
+  task automatic release_after(input int domain);
+    case (domain)
+      0: begin @(posedge clk_core); #0.2; rst_core_n = 1'b1; end
+      1: begin @(posedge clk_tx);   #0.2; rst_tx_n   = 1'b1; end
+      2: begin @(posedge clk_ack);  #0.2; rst_ack_n  = 1'b1; end
+      default: begin @(posedge pclk); #1.0; presetn = 1'b1; end
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Bring-up
+  // ===========================================================================
+
+  task automatic bring_up();
+    logic [31:0] data;
+    #30.3;
+    presetn = 1'b1;
+    #40.1;
+    rst_core_n = 1'b1;
+    #1.7;
+    rst_tx_n = 1'b1;
+    #2.9;
+    rst_ack_n = 1'b1;
+    wait_until(UNTIL_CAP_READY, 0, 2000.0, "cap_ready after the first reset");
+    settle();
+    read_register(REG_SESSION, data);
+    reg_session  = data[7:0];
+    core_session = data[7:0];
+    old_session  = data[7:0];
+    bringing_up  = 1'b0;
+    expect_register(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+    real load_start;
+    strict       = 1'b1;
+    busy_check   = 1'b1;
+    ack_delay_ns = 12.0;
+    write_register(REG_IRQ_ENABLE, 32'h1);
+
+    link_arm   = 1'b1;
+    load_start = $realtime;
+    start_traffic(100, 120, 280, 6, 85);
+    wait_ns(1500.0);
+    full_start = $realtime;
+    wait_ns(9000.0);
+    full_end = $realtime;
+
+    // Hub stops offering lines
+    cap_mode = CAP_OFF;
+    wait_until(UNTIL_LINES_SENT, 0, 5000.0, "the last line to be accepted");
+    link_stop = 1'b1;
+    note($sformatf("%0d lines, %0d closes, %0d posted writes in %0.0f ns", expect_lines,
+                   closes_accepted, writes_accepted, $realtime - load_start));
+
+    drain(15000.0);
+    ack_noise = 1'b0;
+    wait_ns(200.0);
+
+    idle_start = $realtime;
+    idle_watch = 1'b1;
+    wait_ns(2200.0);
+    idle_watch = 1'b0;
+    idle_end   = $realtime;
+
+    if (link_cycles == 0) begin
+      fail("no frame flit in the throughput window");
+    end else begin
+      $display("FIGURE link_flits_per_cycle %0.4f", real'(link_flits) / real'(link_cycles));
+    end
+    if (release_samples == 0) begin
+      fail("no acknowledgement found its epoch's write waiting");
+    end
+    $display("FIGURE full_start_ns %0.1f", full_start);
+    $display("FIGURE full_end_ns %0.1f", full_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    final_checks();
+    check_everything();
+    write_register(REG_IRQ_STATUS, 32'h7);
+    check_interrupts();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Incompressible burst into an empty log
+  // ---------------------------------------------------------------------------
+
+  task automatic run_burst();
+    real start;
+    strict       = 1'b1;
+    busy_check   = 1'b1;
+    ack_delay_ns = 0.0;
+
+    cap_mode        = CAP_MIX;
+    cap_kind        = 8;
+    cap_rate        = 100;
+    lines_left      = -1;
+    burst_counting  = 1'b1;
+    start           = $realtime;
+    wait_ns(100.0);
+    while (cap_low_run < 40 && $realtime - start < 3000.0) begin
+      @(posedge clk_core);
+    end
+    burst_counting = 1'b0;
+    note($sformatf("%0d lines accepted back to back, %0d log beats free", burst_lines, LOG_BEATS - log_held));
+    if (burst_lines < 550) begin
+      fail($sformatf("only %0d lines accepted back to back from an empty log", burst_lines));
+    end
+    if (LOG_BEATS - log_held > 80) begin
+      fail($sformatf("capture stalled with %0d log beats free", LOG_BEATS - log_held));
+    end
+
+    // Close into a full log
+    close_epoch(40.0);
+    note($sformatf("close accepted with %0d log beats free", LOG_BEATS - log_held));
+    wait_until(UNTIL_NOT_DRAINING, 0, 8000.0, "the acknowledgement of the full epoch");
+    wait_ns(1000.0);
+    drain(10000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Encodings and fit boundaries
+  // ---------------------------------------------------------------------------
+
+  task automatic run_encodings();
+    int group;
+    strict       = 1'b1;
+    io_beats_max = 1;
+    ack_delay_ns = 5.0;
+    cap_rate     = 100;
+    vector_next  = 0;
+    group        = 0;
+    while (vector_next < vector_count) begin
+      wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the previous epoch's acknowledgement");
+      wait_until(UNTIL_CLOSE_READY, 0, 1000.0, "cap_close_ready");
+      lines_left = 9;
+      cap_mode   = CAP_VECTORS;
+      case (group % 3)
+        // Line and close together
+        0: begin
+          lines_left = 8;
+          wait_until(UNTIL_LINES_SENT, 0, 2000.0, "the group's lines");
+          wait_until(UNTIL_CLOSE_READY, 0, 1000.0, "cap_close_ready");
+          if (vector_next < vector_count) begin
+            close_with_line = 1'b1;
+            lines_left      = 1;
+            io_writes_left  = 1;
+            io_start_now    = 1'b1;
+            wait_until(UNTIL_CLOSED, closes_accepted + 1, 2000.0, "the close with the line");
+          end else begin
+            close_epoch(2000.0);
+          end
+        end
+        // Close alone
+        1: begin
+          wait_until(UNTIL_LINES_SENT, 0, 2000.0, "the group's lines");
+          close_epoch(2000.0);
+        end
+        // Close, then an empty epoch
+        default: begin
+          wait_until(UNTIL_LINES_SENT, 0, 2000.0, "the group's lines");
+          close_epoch(2000.0);
+          wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the acknowledgement");
+          close_epoch(2000.0);
+        end
+      endcase
+      group++;
+    end
+    cap_mode = CAP_OFF;
+    note($sformatf("%0d vectors in %0d groups, %0d closes with a line, %0d alone, %0d with a posted write",
+                   vector_next, group, same_cycle_close, lone_close, write_closes));
+    if (write_closes < group / 3) begin
+      fail($sformatf("only %0d closes were accepted together with a posted write", write_closes));
+    end
+    if (same_cycle_close < group / 3) begin
+      fail($sformatf("only %0d of %0d closes were accepted together with a line", same_cycle_close, group / 3));
+    end
+    for (int code = 0; code < 9; code++) begin
+      if (code_count[code] == 0) begin
+        fail($sformatf("no line of encoding %0d was sent", code));
+      end
+    end
+    drain(5000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic run_rst_core();
+    logic [31:0] data;
+    logic [7:0]  session_before;
+    real         accepted;
+    real         latency;
+    real         flush_ns;
+    strict       = 1'b1;
+    ack_delay_ns = 30.0;
+    write_register(REG_FLUSH, 32'd200);
+    write_register(REG_ACK_TIMEOUT, 32'd3000);
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    write_register(REG_SESSION, 32'h5C);
+    session_before = core_session;
+    settle();
+    check_configuration();
+    check_status();
+
+    start_traffic(60, 50, 70, 10, 70);
+    wait_ns(2500.0);
+
+    // Hold the next acknowledgement back, so that nothing is acknowledged
+    // between the clear of IRQ_STATUS and the reset
+    wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the draining epoch's acknowledgement");
+    ack_delay_ns = 20000.0;
+    close_epoch(3000.0);
+    wait_ns(400.0);
+    write_register(REG_IRQ_STATUS, 32'h7);
+    wait_until(UNTIL_MID_FRAME, 0, 2000.0, "a frame in progress");
+    if (writes.size() == 0) begin
+      note("no posted write held at the reset");
+    end
+    #0.37;
+    rst_core_n = 1'b0;
+    note($sformatf("core reset with %0d writes held and epoch %0d draining", writes.size(), draining_epoch));
+    cap_rate        = 100;
+    lines_left      = cap_valid ? 0 : 1;
+    close_every_max = 0;
+    io_writes_left  = 0;
+    wait_ns(180.0);
+
+    // Accesses in the first cycle
+    release_after(0);
+    io_writes_left = 1;
+    io_start_now   = 1'b1;
+    ack_delay_ns   = 30.0;
+    read_register(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID reads %h after the core reset", data));
+    end
+    wait_until(UNTIL_LINES_SENT, 0, 400.0, "the line offered across the reset");
+    accepted = last_line_time;
+
+    // FLUSH resent to the core
+    probe_armed = 1'b1;
+    wait_until(UNTIL_PROBE, 0, 1000.0, "the flush of the first line after the reset");
+    latency  = probe_time - accepted;
+    flush_ns = 200.0 * core_period_ns;
+    if (latency < flush_ns || latency > flush_ns + 60.0) begin
+      fail($sformatf("first frame after the core reset left %0.1f ns after its line, FLUSH is %0.1f ns",
+                     latency, flush_ns));
+    end
+    wait_until(UNTIL_WRITES_SENT, 0, 400.0, "the posted write offered after the reset");
+    settle();
+    if (reg_session != 8'h5D || core_session != 8'h5D) begin
+      fail("session model did not advance from the written value");
+    end
+    check_everything();
+
+    // Old session ignored
+    ack_auto = 1'b0;
+    close_epoch(400.0);
+    wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 at the backup");
+    send_message(make_message(8'd0, session_before, ACK_GOOD), $realtime);
+    wait_ns(300.0);
+    settle();
+    check_counters();
+    check_status();
+    send_message(make_message(8'd0, core_session, ACK_GOOD), $realtime);
+    wait_until(UNTIL_NOT_DRAINING, 0, 500.0, "the acknowledgement of epoch 0");
+    ack_auto = 1'b1;
+
+    start_traffic(80, 40, 80, 8, 80);
+    wait_ns(2000.0);
+    drain(8000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transmit reset in mid-frame
+  // ---------------------------------------------------------------------------
+
+  task automatic run_rst_tx();
+    int lines_before;
+    int beats_before;
+    strict       = 1'b0;
+    ack_delay_ns = 20.0;
+    start_traffic(15, 40, 60, 8, 80);
+    wait_ns(2000.0);
+
+    io_rate  = 60;
+    cap_rate = 100;
+    wait_until(UNTIL_MID_FRAME, 0, 2000.0, "a frame in progress");
+    #0.1;
+    rst_tx_n     = 1'b0;
+    lines_before = lines_during;
+    beats_before = beats_during;
+    note($sformatf("transmit reset in flit %0d of a frame", frame_index));
+    wait_ns(14.0);
+    release_after(1);
+    io_start_now = 1'b1;
+    if (lines_during == lines_before || beats_during == beats_before) begin
+      fail("capture or posted-write port stopped during the transmit reset");
+    end
+    repeat (4) @(posedge clk_core);
+    cap_rate = 15;
+    io_rate  = 8;
+    wait_ns(2000.0);
+    if (cut_frames == 0) begin
+      fail("the transmit reset cut no frame");
+    end
+
+    // TX_HOLD resent after the reset
+    stop_traffic();
+    wait_until(UNTIL_NOT_DRAINING, 0, 4000.0, "the draining epoch's acknowledgement");
+    write_register(REG_CTRL, 32'h1);
+    wait_ns(200.0);
+    @(posedge clk_tx);
+    #0.3;
+    rst_tx_n = 1'b0;
+    wait_ns(10.0);
+    release_after(1);
+    wait_ns(300.0);
+    hold_watch = 1'b1;
+    start_traffic(60, 1000, 1000, 5, 90);
+    wait_ns(800.0);
+    hold_watch = 1'b0;
+    cap_mode   = CAP_OFF;
+    write_register(REG_CTRL, 32'h0);
+    start_traffic(15, 40, 60, 8, 80);
+    wait_ns(1500.0);
+    drain(8000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Return-lane reset in mid-message
+  // ---------------------------------------------------------------------------
+
+  task automatic run_rst_ack();
+    logic [7:0] lost_epoch;
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+    write_register(REG_ACK_TIMEOUT, 32'd400);
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    start_traffic(40, 30, 40, 10, 80);
+    wait_ns(1500.0);
+
+    cut_armed = 1'b1;
+    wait_until(UNTIL_CUT_DONE, 0, 3000.0, "an acknowledgement to cut");
+    lost_epoch = draining_epoch;
+    note($sformatf("return-lane reset in the acknowledgement of epoch %0d", lost_epoch));
+
+    // Message dropped after the reset
+    repeat (4) @(posedge clk_ack);
+    #0.2;
+    rst_ack_n = 1'b1;
+    message_queue.push_front(make_message(lost_epoch, core_session, ACK_GOOD));
+    message_due.push_front($realtime);
+
+    wait_until(UNTIL_NOT_DRAINING, 0, 4000.0, "the resend and acknowledgement of the lost epoch");
+    if (overdue_rewinds == 0) begin
+      fail($sformatf("epoch %0d was not resent", lost_epoch));
+    end
+    wait_ns(1000.0);
+    drain(8000.0);
+    final_checks();
+    check_everything();
+
+    // Return-lane noise
+    send_message(make_message(open_epoch, core_session, ACK_BAD_CHECK), $realtime);
+    send_message(make_message(open_epoch, core_session, ACK_BAD_FRAME), $realtime);
+    send_message(make_message(open_epoch + 8'd40, core_session, ACK_GOOD), $realtime);
+    send_message(make_message(lost_epoch, core_session ^ 8'h01, ACK_GOOD), $realtime);
+    send_message(make_message(open_epoch - 8'd1, core_session, ACK_GOOD), $realtime);
+    wait_ns(200.0);
+    settle();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic run_rst_apb();
+    logic [31:0] data;
+    logic        error;
+    int          closes_before;
+    int          lines_before;
+    strict       = 1'b1;
+    ack_delay_ns = 20.0;
+    drain(1000.0);
+    write_register(REG_FLUSH, 32'd90);
+    write_register(REG_ACK_TIMEOUT, 32'd2500);
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    settle();
+    check_configuration();
+    check_status();
+
+    start_traffic(50, 40, 60, 8, 80);
+    wait_ns(1500.0);
+    #0.9;
+    presetn       = 1'b0;
+    closes_before = closes_accepted;
+    lines_before  = expect_lines;
+
+    // Engine runs during presetn
+    wait_ns(1500.0);
+    drain(8000.0);
+    if (closes_accepted == closes_before || expect_lines == lines_before) begin
+      fail("the engine stopped while presetn was low");
+    end
+
+    // Access in the first cycle: STATUS holds its reset value until the
+    // first copy from the core arrives, which carries the core's session
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    apb_call(APB_RAW, REG_STATUS, 32'd0, "");
+    data  = apb_reply_data;
+    error = apb_reply_error;
+    if (error || (data != 32'd0 && data != {8'd0, core_session, 5'd0, 1'b1, 1'b0, draining, open_epoch})) begin
+      fail($sformatf("first read after presetn gave STATUS %h, pslverr %b", data, error));
+    end
+    expect_register(REG_FLUSH, 32'd64, "FLUSH");
+    settle();
+    clear_counts();
+    check_everything();
+
+    start_traffic(50, 40, 60, 8, 80);
+    wait_ns(1500.0);
+    drain(8000.0);
+    final_checks();
+    check_everything();
+
+    // A later core reset moves past the core's session
+    #3.3;
+    rst_core_n = 1'b0;
+    wait_ns(50.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the core reset");
+    start_traffic(50, 40, 60, 8, 80);
+    wait_ns(800.0);
+    drain(6000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Faults on the return lane and the link
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ack_faults();
+    logic [7:0] epoch;
+    int         rewinds;
+    strict         = 1'b0;
+    ack_auto       = 1'b0;
+    out_ready_rate = 100;
+    write_register(REG_ACK_TIMEOUT, 32'd6000);
+    write_register(REG_IRQ_ENABLE, 32'h7);
+
+    fill_epoch(20, 6);
+    epoch = open_epoch;
+    close_epoch(200.0);
+    wait_until(UNTIL_EPOCH_HELD, epoch, 2000.0, "the epoch at the backup");
+
+    send_message(make_message(epoch, core_session, ACK_BAD_CHECK), $realtime);
+    expect_still_draining(epoch, "a bad check byte");
+    check_interrupts();
+    write_register(REG_IRQ_STATUS, 32'h4);
+    check_interrupts();
+
+    send_message(make_message(epoch, core_session, ACK_BAD_TYPE), $realtime);
+    send_message(make_message(epoch, core_session, ACK_BAD_FRAME), $realtime);
+    expect_still_draining(epoch, "a bad type and a frame bit on beat 2");
+
+    send_message(make_message(epoch, core_session ^ 8'h80, ACK_GOOD), $realtime);
+    send_message(make_message(epoch + 8'd9, core_session ^ 8'h55, ACK_GOOD), $realtime);
+    expect_still_draining(epoch, "acknowledgements of another session");
+
+    send_message(make_message(epoch + 8'd7, core_session, ACK_GOOD), $realtime);
+    expect_still_draining(epoch, "an unexpected epoch");
+    check_interrupts();
+
+    send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+    wait_until(UNTIL_DRAINED, 0, 2000.0, "the acknowledgement to take effect");
+    settle();
+    check_everything();
+
+    // Repeated acknowledgement
+    send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+    wait_ns(200.0);
+    settle();
+    check_counters();
+    check_status();
+
+    // Early acknowledgement
+    write_register(REG_CTRL, 32'h1);
+    wait_ns(150.0);
+    hold_watch = 1'b1;
+    fill_epoch(12, 4);
+    epoch = open_epoch;
+    close_epoch(200.0);
+    wait_ns(200.0);
+    send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+    wait_ns(400.0);
+    settle();
+    check_counters();
+    check_status();
+    hold_watch = 1'b0;
+    write_register(REG_CTRL, 32'h0);
+    wait_until(UNTIL_DRAINED, 0, 3000.0, "the held acknowledgement to take effect");
+    settle();
+    check_everything();
+
+    // Faults recovered by resend
+    write_register(REG_ACK_TIMEOUT, 32'd500);
+    ack_auto = 1'b1;
+    for (int fault = 0; fault < 4; fault++) begin
+      rewinds = overdue_rewinds;
+      case (fault)
+        0:       drop_end_frames    = 1;
+        1:       corrupt_end_frames = 1;
+        2:       skip_acks          = 1;
+        // Acknowledgement during the resend
+        default: begin
+          skip_acks     = 1;
+          ack_on_rewind = 1'b1;
+        end
+      endcase
+      fill_epoch(fault == 3 ? 60 : 15, 3);
+      if (fault == 3) begin
+        cap_mode   = CAP_MIX;
+        cap_rate   = 20;
+        lines_left = -1;
+      end
+      close_epoch(200.0);
+      if (fault == 3) begin
+        wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the acknowledgement during the resend");
+        wait_ns(300.0);
+        cap_mode = CAP_OFF;
+      end
+      wait_until(UNTIL_DRAINED, 0, 3000.0, "the overdue resend and its acknowledgement");
+      if (overdue_rewinds != rewinds + 1) begin
+        fail($sformatf("fault %0d gave %0d overdue resends, expected one", fault, overdue_rewinds - rewinds));
+      end
+    end
+    settle();
+    check_everything();
+    write_register(REG_IRQ_STATUS, 32'h1);
+    check_interrupts();
+    write_register(REG_IRQ_STATUS, 32'h6);
+    check_interrupts();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release across several acknowledged epochs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_release();
+    logic [7:0]  first;
+    logic [31:0] data;
+    int          closes;
+    strict       = 1'b1;
+    busy_check   = 1'b0;
+    ack_delay_ns = 10.0;
+    out_ready_rate = 100;
+
+    // Three epochs in the store
+    io_gap = 10;
+    fill_epoch(40, 160);
+    out_ready_rate = 20;
+    close_epoch(500.0);
+    for (int k = 0; k < 2; k++) begin
+      wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "the acknowledgement");
+      fill_epoch(6, 12);
+      close_epoch(500.0);
+    end
+    wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "the acknowledgement");
+    fill_epoch(4, 10);
+    note($sformatf("posted writes of %0d epochs held at once", most_tags));
+    if (most_tags < 4) begin
+      fail($sformatf("posted writes of only %0d epochs were held at once", most_tags));
+    end
+    wait_ns(500.0);
+    drain(6000.0);
+
+    // Full store
+    out_ready_rate = 100;
+    io_rate        = 100;
+    io_gap         = 0;
+    io_writes_left = STORE_WRITES + 1;
+    wait_until(UNTIL_WRITES_HELD, writes_accepted + STORE_WRITES, 3000.0, "256 posted writes");
+    repeat (300) @(posedge clk_core);
+    if (!io_busy || store_count() != STORE_WRITES) begin
+      fail($sformatf("%0d writes held, a further write is offered %b", store_count(), io_busy));
+    end
+    settle();
+    expect_register(REG_OCCUPANCY, {7'd0, 9'(STORE_WRITES), 4'd0, 12'(log_held)}, "OCCUPANCY");
+    close_epoch(500.0);
+    wait_until(UNTIL_WRITES_SENT, 0, 3000.0, "the write that waited for room");
+    drain(3000.0);
+
+    // Close held by old tags
+    out_ready_rate = 0;
+    io_beats_max   = 1;
+    io_writes_left = 3;
+    io_rate        = 100;
+    wait_until(UNTIL_WRITES_SENT, 0, 200.0, "three posted writes");
+    io_writes_left = -1;
+    io_rate        = 0;
+    io_beats_max   = 4;
+    first          = open_epoch;
+    ack_delay_ns   = 0.0;
+    closes         = 0;
+    while (8'(open_epoch - first) < 8'd127 && error_count == 0) begin
+      close_epoch(600.0);
+      closes++;
+      if (closes % 16 == 8) begin
+        io_writes_left = 1;
+        io_start_now   = 1'b1;
+        wait_until(UNTIL_WRITES_SENT, 0, 200.0, "a posted write of a later epoch");
+        io_writes_left = -1;
+      end
+    end
+    close_wanted++;
+    wait_ns(800.0);
+    read_register(REG_STATUS, data);
+    if (data[7:0] != 8'(first + 8'd127)) begin
+      fail($sformatf("a close was accepted with posted writes 127 epochs behind, STATUS %h", data));
+    end
+    out_ready_rate = 100;
+    wait_until(UNTIL_CLOSED, closes_accepted + 1, 1000.0, "the close after the old writes left");
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  task automatic measure_flush(output real latency);
+    real accepted;
+    wait_ns(100.0);
+    cap_mode    = CAP_MIX;
+    cap_kind    = 2;
+    lines_left  = 1;
+    probe_armed = 1'b1;
+    wait_until(UNTIL_LINES_SENT, 0, 200.0, "one line");
+    accepted = last_line_time;
+    wait_until(UNTIL_PROBE, 0, 1000.0, "the flushed frame");
+    latency    = probe_time - accepted;
+    cap_mode   = CAP_OFF;
+    cap_kind   = -1;
+    lines_left = -1;
+    wait_ns(50.0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped [7];
+    real         short_wait;
+    real         long_wait;
+    real         default_wait;
+    strict       = 1'b1;
+    ack_delay_ns = 10.0;
+
+    // Reset values
+    if (reg_session != 8'd1) begin
+      fail($sformatf("SESSION is %0d after the first core reset, expected 1", reg_session));
+    end
+    check_everything();
+
+    // Unmapped and read-only addresses
+    unmapped = '{12'h040, 12'h044, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      read_register(unmapped[k], data);
+      write_register(unmapped[k], 32'hFFFF_FFFF);
+    end
+    for (logic [11:0] address = REG_STATUS; address <= REG_FRAMES; address += 12'd4) begin
+      write_register(address, 32'hFFFF_FFFF);
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID");
+    settle();
+    check_everything();
+
+    // Read and write
+    write_register(REG_FLUSH, 32'hFFFF_FFFF);
+    write_register(REG_ACK_TIMEOUT, 32'hFFFF_FFFF);
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    check_configuration();
+    write_register(REG_FLUSH, 32'h5A);
+    write_register(REG_ACK_TIMEOUT, 32'h1234);
+    write_register(REG_IRQ_ENABLE, 32'h5);
+    write_register(REG_CTRL, 32'hFFFF_FFFD);
+    check_configuration();
+    write_register(REG_CTRL, 32'h0);
+    write_register(REG_FLUSH, 32'd64);
+    write_register(REG_ACK_TIMEOUT, 32'd2048);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    check_configuration();
+
+    // Partial frame flush
+    measure_flush(default_wait);
+    write_register(REG_FLUSH, 32'd20);
+    measure_flush(short_wait);
+    write_register(REG_FLUSH, 32'd180);
+    measure_flush(long_wait);
+    note($sformatf("partial frame left after %0.1f, %0.1f and %0.1f ns with FLUSH 64, 20 and 180",
+                   default_wait, short_wait, long_wait));
+    if (short_wait < 20.0 * core_period_ns || long_wait < 180.0 * core_period_ns ||
+        default_wait < 64.0 * core_period_ns) begin
+      fail("a partial frame left before FLUSH cycles");
+    end
+    if (long_wait - short_wait < 156.0 * core_period_ns || long_wait - short_wait > 164.0 * core_period_ns ||
+        default_wait - short_wait < 40.0 * core_period_ns || default_wait - short_wait > 48.0 * core_period_ns) begin
+      fail("partial frame wait does not follow FLUSH");
+    end
+    write_register(REG_FLUSH, 32'd0);
+    wait_ns(100.0);
+    cap_mode    = CAP_MIX;
+    cap_kind    = 3;
+    lines_left  = 1;
+    probe_armed = 1'b1;
+    wait_ns(1500.0);
+    if (!probe_armed) begin
+      fail("a partial frame left with FLUSH 0");
+    end
+    close_epoch(200.0);
+    wait_until(UNTIL_PROBE, 0, 500.0, "the frame of the closed epoch");
+    cap_mode   = CAP_OFF;
+    cap_kind   = -1;
+    lines_left = -1;
+    write_register(REG_FLUSH, 32'd64);
+    drain(2000.0);
+
+    // Transmit hold
+    write_register(REG_CTRL, 32'h1);
+    wait_ns(150.0);
+    hold_watch = 1'b1;
+    cap_mode   = CAP_MIX;
+    cap_rate   = 100;
+    lines_left = 30;
+    wait_until(UNTIL_LINES_SENT, 0, 500.0, "the lines");
+    lines_left = -1;
+    cap_mode   = CAP_OFF;
+    wait_ns(800.0);
+    settle();
+    check_counters();
+    hold_watch = 1'b0;
+    write_register(REG_CTRL, 32'h0);
+    drain(3000.0);
+    check_everything();
+  endtask
+
+  // Register run, second process
+  task automatic run_registers_timeouts();
+    int resend_start;
+
+    // Acknowledgement timeout of 0
+    write_register(REG_IRQ_STATUS, 32'h7);
+    write_register(REG_ACK_TIMEOUT, 32'd0);
+    ack_delay_ns = 2600.0;
+    fill_epoch(10, 2);
+    close_epoch(200.0);
+    wait_until(UNTIL_DRAINED, 0, 4000.0, "the slow acknowledgement");
+    settle();
+    check_everything();
+
+    // Acknowledgement timeout of 300
+    strict = 1'b0;
+    write_register(REG_ACK_TIMEOUT, 32'd300);
+    ack_delay_ns = 700.0;
+    resend_start = overdue_rewinds;
+    fill_epoch(10, 2);
+    close_epoch(200.0);
+    wait_until(UNTIL_DRAINED, 0, 4000.0, "the acknowledgement after resends");
+    if (overdue_rewinds - resend_start < 2) begin
+      fail($sformatf("%0d overdue resends in 700 ns with ACK_TIMEOUT 300", overdue_rewinds - resend_start));
+    end
+    ack_delay_ns = 10.0;
+    write_register(REG_ACK_TIMEOUT, 32'd2048);
+    settle();
+    check_everything();
+
+    // PROTOCOL, IRQ_ENABLE, W1C and irq
+    send_message(make_message(open_epoch, core_session, ACK_BAD_CHECK), $realtime);
+    wait_ns(100.0);
+    settle();
+    check_interrupts();
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      write_register(REG_IRQ_ENABLE, 32'h1 << bit_index);
+      check_interrupts();
+    end
+    write_register(REG_IRQ_STATUS, 32'h0);
+    check_interrupts();
+    write_register(REG_IRQ_STATUS, 32'h4);
+    check_interrupts();
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    check_interrupts();
+    write_register(REG_IRQ_STATUS, 32'h2);
+    check_interrupts();
+    write_register(REG_IRQ_STATUS, 32'h1);
+    check_interrupts();
+
+    // Counter clear
+    send_message(make_message(open_epoch + 8'd3, core_session, ACK_GOOD), $realtime);
+    wait_ns(100.0);
+    settle();
+    check_counters();
+    write_register(REG_IRQ_STATUS, 32'h7);
+    write_register(REG_CTRL, 32'h2);
+    settle();
+    check_everything();
+
+    // Traffic afterwards
+    start_traffic(60, 30, 60, 8, 80);
+    wait_ns(1500.0);
+    drain(6000.0);
+    final_checks();
+    check_everything();
+
+    // Session write, kept from the running core
+    write_register(REG_SESSION, 32'hFFFF_FFA5);
+    settle();
+    check_configuration();
+    check_status();
+    start_traffic(60, 30, 60, 8, 80);
+    wait_ns(800.0);
+    drain(4000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL: watchdog at %0.0f ns in %s", $realtime, test_name);
+        $finish;
+      end
+    end
+  end
+
+  // Each run is a process of its own, which keeps each one small
+  bit run_start = 1'b0;
+  bit run_done  = 1'b0;
+
+  initial begin : workload_run
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : burst_run
+    wait (run_start);
+    if (test_name == "burst") begin
+      run_burst();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : encodings_run
+    wait (run_start);
+    if (test_name == "encodings") begin
+      run_encodings();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : rst_core_run
+    wait (run_start);
+    if (test_name == "rst_core") begin
+      run_rst_core();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : rst_tx_run
+    wait (run_start);
+    if (test_name == "rst_tx") begin
+      run_rst_tx();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : rst_ack_run
+    wait (run_start);
+    if (test_name == "rst_ack") begin
+      run_rst_ack();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : rst_apb_run
+    wait (run_start);
+    if (test_name == "rst_apb") begin
+      run_rst_apb();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ack_faults_run
+    wait (run_start);
+    if (test_name == "ack_faults") begin
+      run_ack_faults();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : release_run
+    wait (run_start);
+    if (test_name == "release") begin
+      run_release();
+      run_done = 1'b1;
+    end
+  end
+
+  bit registers_half = 1'b0;
+
+  initial begin : registers_run
+    wait (run_start);
+    if (test_name == "registers") begin
+      run_registers();
+      registers_half = 1'b1;
+    end
+  end
+
+  initial begin : registers_timeouts_run
+    wait (registers_half);
+    run_registers_timeouts();
+    run_done = 1'b1;
+  end
+
+  initial begin : main
+    int period_ps;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    trace        = $test$plusargs("trace");
+    period_ps    = int'(core_period_ns * 1000.0 + 0.5);
+    core_high_ns = real'(period_ps / 2) / 1000.0;
+    core_low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
+
+    for (int epoch = 0; epoch < 256; epoch++) begin
+      clear_epoch(epoch);
+    end
+    for (int code = 0; code < 9; code++) begin
+      code_count[code] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      lane_value[n]      = '0;
+      lane_ticks[n]      = 0;
+      lane_ticks_seen[n] = 0;
+    end
+    for (int i = 0; i < 7; i++) begin
+      frame_flits[i] = '0;
+    end
+    note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period_ns));
+
+    void'(check_vectors());
+    bring_up();
+    if (!(test_name inside {"workload", "burst", "encodings", "rst_core", "rst_tx", "rst_ack",
+                            "rst_apb", "ack_faults", "release", "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      run_done = 1'b1;
+    end
+    run_start = 1'b1;
+    wait (run_done);
+
+    if (release_samples > 0) begin
+      $display("FIGURE ack_release_ns %0.3f", release_max_ns);
+    end
+    note($sformatf("%0d frames, %0d duplicates, %0d gaps, %0d dropped, %0d ended in pads, %0d overdue resends, %0d messages lost",
+                   frames_total, duplicates, gaps, dropped_frames, padded_frames, overdue_rewinds, messages_lost));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
