@@ -114,8 +114,10 @@ valid is high and ready is low, the hub keeps the line or close on the port.
 2.2 Admission
 -------------
 
-With SLICES = 8 a line can be accepted in every cycle. With SLICES = 4,
-``cap_ready`` is low in the cycle after each accepted line. The log never
+The block is built with four compressor slices (SLICES = 4), so a line takes
+two core cycles: ``cap_ready`` is low in the cycle after each accepted line,
+and a burst enters at one line every two cycles until the log fills. (With
+SLICES = 8 a line could be accepted in every cycle.) The log never
 overflows, because lines are admitted by credit: ``cap_ready`` is high only
 while the free log space covers five beats for every line and close in flight,
 five for the next line and one for an epoch-end record. ``cap_close_ready`` is

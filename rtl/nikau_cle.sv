@@ -5,7 +5,7 @@
 module nikau_cle
   import cle_pkg::*;
 #(
-  parameter int SLICES = 8
+  parameter int SLICES = 4
 ) (
   // Clocks and resets
   input  logic         clk_core,

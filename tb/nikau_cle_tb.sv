@@ -9,6 +9,7 @@ module nikau_cle_tb;
   // ===========================================================================
 
   localparam int           LOG_BEATS    = 3072;
+  localparam int           LINE_CYCLES  = 2;
   localparam int           STORE_WRITES = 256;
   localparam int           CHAINS       = 28;
   localparam logic [31:0]  IDLE_LANE    = 32'h3C3C_C3C3;
@@ -873,6 +874,7 @@ module nikau_cle_tb;
   int     burst_lines      = 0;
   bit     burst_counting   = 1'b0;
   bit     burst_broken     = 1'b0;
+  int     since_line       = LINE_CYCLES;
   int     cap_low_run      = 0;
   int     lines_during     = 0;
   int     beats_during     = 0;
@@ -897,7 +899,11 @@ module nikau_cle_tb;
     if (cap_ready && free_now < 6) begin
       fail($sformatf("cap_ready high with %0d log beats free", free_now));
     end
-    if (!cap_ready && live > 300.0 && free_safe > 80) begin
+    // The block takes a line every LINE_CYCLES cycles at most
+    if (cap_ready && since_line < LINE_CYCLES) begin
+      fail($sformatf("cap_ready high %0d cycle after an accepted line", since_line));
+    end
+    if (!cap_ready && live > 300.0 && free_safe > 80 && since_line >= LINE_CYCLES) begin
       if (!cap_ready_reported) begin
         fail($sformatf("cap_ready low with %0d log beats free", free_safe));
       end
@@ -1130,6 +1136,7 @@ module nikau_cle_tb;
     core_cycle++;
     if (!core_sync2) begin
       core_live_time = 1.0e9;
+      since_line     = LINE_CYCLES;
     end else if (core_live_time > $realtime) begin
       core_live_time = $realtime;
     end
@@ -1165,11 +1172,12 @@ module nikau_cle_tb;
       if (burst_counting) begin
         if (line_taken && !burst_broken) begin
           burst_lines++;
-        end else if (cap_valid && burst_lines > 0) begin
+        end else if (cap_valid && burst_lines > 0 && since_line >= LINE_CYCLES) begin
           burst_broken = 1'b1;
         end
       end
-      cap_low_run = cap_ready ? 0 : cap_low_run + 1;
+      cap_low_run = (cap_ready || since_line < LINE_CYCLES) ? 0 : cap_low_run + 1;
+      since_line  = line_taken ? 1 : since_line + 1;
     end
   end
 

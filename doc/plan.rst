@@ -1,0 +1,176 @@
+==========================
+Nikau-CLE design plan
+==========================
+
+Nikau-CLE is the checkpoint log engine of one memory-controller pair in the
+memory hub of a fault-tolerant server. It compresses every dirty 64-byte line
+that the hub writes back, appends it as a record to a 48 KiB log, and streams
+the log to the backup over four source-synchronous lanes. Posted I/O writes
+are held with their epoch until the backup has acknowledged that epoch, and
+are then released in order. The block is hardened flat as one level,
+``nikau_cle``, in ASAP7 at 1.06 GHz, with 18 SRAM macros. The ports and
+registers are specified in the interface datasheet; this document gives the
+structure, the budgets, the floorplan and the clocking.
+
+1 Units
+=======
+
+A line enters at the west edge, is compressed, is written to the log, crosses
+to ``clk_tx`` through an asynchronous FIFO and leaves at the east edge. The
+posted-write path runs along the north edge. The units are listed below.
+
+=======================  ======  =====================================================
+Unit                     Clock   Function
+=======================  ======  =====================================================
+``cle_capture``          core    Input register, admission by log credit, close
+``cle_compressor``       core    SLICES ``cle_comp_slice``: deltas and fit flags
+``cle_comp_select``      core    Smallest encoding
+``cle_packer``           core    Header and payload beats
+``cle_log_manager``      core    Ring pointers, credit, bank rotation, reader, frames,
+                                 resend; twelve ``cle_log_bank``
+``cle_tx_fifo``          both    16-entry asynchronous FIFO of flits
+``cle_framer``           tx      Frames, CRC flit (``cle_crc32``), idle flits
+``cle_lane_tx``          tx      Lane output registers (four)
+``cle_clock_forward``    tx      Forwarded lane clock with its matched delay
+``cle_ack_rx``           ack     Return-lane capture and message check
+``cle_io_hold``          core    Posted-write store in six SRAMs
+``cle_commit``           core    Epochs, acknowledgement crossing, release
+``cle_apb_regs``         pclk    Registers and interrupt
+``cle_cdc_bus``          two     Held-value crossing with a toggle handshake
+=======================  ======  =====================================================
+
+The wrappers ``cle_sram_256x128``, ``cle_sram_256x64``, ``cle_clock_gate``,
+``cle_sync`` and ``cle_reset_sync`` hold every macro, clock gate and
+synchronizer.
+
+2 Pipeline
+==========
+
+The compressor never stalls. With eight slices, a line accepted at edge e
+sits in the input register from e, in the slice stage from e+1, in the select
+stage from e+2 and in the packing stage from e+3; the log write is issued at
+e+4 and reaches the SRAM pins at e+5. With four slices each slice takes two
+words over two cycles, a line is accepted every second cycle, and the second
+pass adds one cycle, so the line reaches the SRAM pins at e+6. Because the
+latency is fixed, the capture stage knows exactly how many lines and closes
+are in flight, and the credit needs no stall signal across the pipeline.
+
+2.1 Slice count
+---------------
+
+The number of compressor slices sets the area; 8 were planned and 4 to 8 are
+accepted. The first synthesis of the full design (flow/synth.tcl at SS, the
+RTL of commit d787416 with the parity-mask CRC) gave the counts below.
+
+=======  ===========  =======================  ===================
+SLICES   Cells        Area with macros, um2    Line interval
+=======  ===========  =======================  ===================
+8        53,179       30,982                   1 core cycle
+4        50,485       30,643                   2 core cycles
+=======  ===========  =======================  ===================
+
+Placement changes the count by less than 1% at this stage (53,572 cells
+synthesized against 53,447 placed in the first trial placement at 8). Four
+slices come nearest the planned 50,000 placed cells, and slices 5 to 7 would
+add cells without shortening the two-cycle interval, so the block is built
+with SLICES = 4. The sustained rate is set by the link, which drains
+0.7 log beats a nanosecond, against up to 2.6 beats a nanosecond that four
+slices take in.
+
+3 Timing budget
+===============
+
+3.1 Register paths
+------------------
+
+The core period is 943 ps. The table derives the logic and wire budget of a
+register-to-register path at the SS corner (0.63 V, 100 C).
+
+================================  ========
+Item                              ps
+================================  ========
+Period                            943
+Setup uncertainty (3%)            -28
+Clock to output (DFFHQN, SS)      -55
+Setup (DFFHQN, SS)                -20
+5% derate on the data path        -40
+Remaining for logic and wire      800
+Scan multiplexer and wire margin  -50
+Budget                            750
+================================  ========
+
+The SRAM read path (218 ps in the macro's only view, 240 ps with the 10%
+derate for a typical-only view) ends at a register in the bank's channel and
+leaves more than half the period for the wire to it. Every SRAM input needs
+about 55 ps of hold at every corner, which the flow gives by hold cells at the
+macro pins. Placed timing at SS, with scan flops, clock gates, derate and
+uncertainty, must be within 5% of the period (WNS no worse than -47 ps)
+before routing.
+
+3.2 Port budgets
+----------------
+
+Every port is timed against its clock at the mean clock arrival of the port
+registers. The budgets are listed below; the external delays come from the
+specification.
+
+=================  ==========  =================  ===========================================
+Interface          Clock       External delay     Inside the block
+=================  ==========  =================  ===========================================
+Capture            clk_core    0 to 420 ps        Input straight into the capture register
+Epoch close        clk_core    0 to 420 ps        Input register; ready from a register
+Posted writes      clk_core    0 to 380 ps        Input and output registers at the ports
+APB                pclk        0 to 5 ns          Registered outputs
+Scan               per chain   0 to 20% of period Shift paths only
+Transmit lanes     linkN_clk   430 ps either side Lane registers on the forwarding leaf
+Return lane        clk_ack     300 to 1,100 ps    Input registers at the pins
+=================  ==========  =================  ===========================================
+
+3.3 Source-synchronous lanes
+----------------------------
+
+Data and frame are launched by the rising edge of ``clk_tx``; the lane clock
+is ``clk_tx`` inverted, so its rising edge is 625 ps later. The backup needs
+430 ps of setup and 430 ps of hold at the pins, so data may arrive up to
+195 ps later or earlier than the clock edge at its pin, counted from the
+matched launch. The specification limits the spread of a lane's data, frame
+and clock pin arrivals to 60 ps at SS and FF, which the budget below shares
+out.
+
+===========================================  ========  ========
+Contribution to the pin spread               SS, ps    FF, ps
+===========================================  ========  ========
+Lane flop clock to output against the        15        10
+forwarding delay cell and inverter
+Leaf skew between the lane flops and the     15        10
+forwarding cell
+Pin wires, lane registers at the edge        10        5
+5% derate on about 150 ps of branch          15        8
+Total                                        55        33
+Limit                                        60        60
+===========================================  ========  ========
+
+Lane to lane, the spread is limited to 150 ps, which leaves 95 ps for the
+branches of the ``clk_tx`` tree to the four lane leaves.
+
+3.4 Acknowledgement to release
+------------------------------
+
+The time from the ``clk_ack`` edge that captures the last acknowledgement beat
+(t0) to the ``clk_core`` edge at which the hub first samples ``io_out_valid``
+is budgeted below.
+
+=============================================  ===========  ========
+Step                                           Clock        Cycles
+=============================================  ===========  ========
+Check the message, hold it, flip the toggle    clk_ack      1
+Phase of the first synchronizer stage          clk_core     up to 1
+Second synchronizer stage                      clk_core     1
+Edge detect, epoch compare, release enable     clk_core     1
+Staged head to the ``io_out`` register         clk_core     1
+Hub samples ``io_out_valid``                   clk_core     1
+Total, head staged                             7.22 ns      1 + 5
+Head not staged (address, read, staging)       clk_core     +3
+Total, head not staged                         10.04 ns     1 + 8
+Bound                                          15.37 ns     2 + 11
+=============================================  ===========  ========
