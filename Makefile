@@ -1,0 +1,54 @@
+# =============================================================================
+# Makefile              Build, test and sign-off of nikau_cle
+# =============================================================================
+
+SHELL    := /bin/bash
+CONFIG   := signoff/nikau_cle.toml
+SIGNOFF  := signoff run $(CONFIG)
+PYTHON   ?= python3
+
+.PHONY: all ci bench function early model model-selftest signoff clean
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Physical flow
+# -----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+
+model-selftest:
+	$(PYTHON) model/cle_model.py selftest
+
+model: model-selftest
+	$(MAKE) -C model/murphi
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci_checks.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+
+signoff: final
+	$(SIGNOFF) --out build/signoff/nikau_cle
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,81 @@
+# =============================================================================
+# flow.mk               Make targets of the nikau_cle flow
+# =============================================================================
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+export FLOW_HOME FLOW_BUILD
+
+# save_image draws without a display
+export QT_QPA_PLATFORM ?= offscreen
+
+FLOW_LOGS  := $(FLOW_BUILD)/logs
+PLACED_ODB := $(FLOW_BUILD)/4_place.odb
+YOSYS      ?= yosys
+OPENROAD   ?= openroad -no_init -no_splash -exit
+
+FLOW_RTL_SOURCES := $(wildcard rtl/*.sv)
+FLOW_COMMON      := flow/settings.tcl flow/common.tcl constraints/func.sdc
+
+# Runs one stage, keeping its log, and shows the log's end when it fails
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@grep -hE "^\[INFO FLW-00(90|51|53)\]" $(FLOW_LOGS)/$(1).log || true
+endef
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci-place flow-clean
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(PLACED_ODB)
+
+$(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/settings.tcl $(FLOW_RTL_SOURCES)
+	$(call flow_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+	$(call flow_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call flow_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(PLACED_ODB): $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON)
+	$(call flow_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+check-floorplan: $(PLACED_ODB)
+	$(call flow_stage,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
+
+# Each case spoils the placed database in memory, and the check must reject
+# it for a broken rule, not for a crash
+FLOW_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+
+check-floorplan-fault: $(PLACED_ODB)
+	@mkdir -p $(FLOW_LOGS)
+	@test -n "$(FLOW_CASES)" || { echo "flow: no floorplan cases"; exit 1; }
+	@for case in $(FLOW_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  if FLOW_CHECK_CASE=$$case $(OPENROAD) flow/check_floorplan.tcl \
+	       > $(FLOW_LOGS)/$$name.log 2>&1; then \
+	    echo "flow: $$name was not rejected"; exit 1; \
+	  fi; \
+	  grep -q "FLW-0052" $(FLOW_LOGS)/$$name.log || \
+	    { echo "flow: $$name did not run"; tail -20 $(FLOW_LOGS)/$$name.log; exit 1; }; \
+	  grep -h "FLW-0050" $(FLOW_LOGS)/$$name.log | head -3; \
+	  echo "flow: $$name rejected as expected"; \
+	done
+
+# CI: the real design through placement, scan included; each stage stops on
+# its own checks (SDC read cleanly, supplies connected, placement legal,
+# every endpoint constrained)
+ci-place: place
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
