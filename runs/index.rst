@@ -1,0 +1,56 @@
+=========
+Run table
+=========
+
+Every run of the flow that decided something is listed below, with its
+record. Timing is at the SS corner with 5% derate (10% on the SRAMs), setup
+uncertainty and ideal clocks before the clock tree. Figures come from each
+run's own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS, ps
+     - TNS, ns
+     - Hold WNS, ps
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area, um2
+     - Record
+   * - place-crc
+     - before 432da14
+     - placement
+     - -2,582 (start of repair)
+     - -2,368
+     - not read
+     - not run
+     - not run
+     - 53,447
+     - 9,145
+     - place-crc.rst
+   * - synth-slices
+     - d787416 and 432da14
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 53,179 (8) / 50,485 (4)
+     - 7,106 / 6,767
+     - synth-slices.rst
+   * - place-trial
+     - dbff7ec, SLICES = 8
+     - placement
+     - -117.0
+     - -13.2
+     - +9.3
+     - not run
+     - not run
+     - 53,670
+     - 9,155
+     - place-trial.rst
