@@ -174,3 +174,91 @@ Head not staged (address, read, staging)       clk_core     +3
 Total, head not staged                         10.04 ns     1 + 8
 Bound                                          15.37 ns     2 + 11
 =============================================  ===========  ========
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The outline is derived by flow/floorplan.tcl from the synthesized netlist:
+the cell area, grown by the scan flops' extra area and one buffer on each
+SRAM input, plus the macro area, at 52% utilization and an aspect ratio of
+1.6. For the trial netlist this gave the figures below.
+
+=================================  ==================
+Item                               Value
+=================================  ==================
+Macros (16 x 256x128, 2 x 256x64)  23,876 um2
+Planned cells                      8,731 um2
+Core                               317.14 x 198.18 um
+Die, with eight rows of margin     321.46 x 202.50 um
+Band between the macro rows        30.2 um
+Starting utilization               51.9%
+=================================  ==================
+
+The outline becomes a limit at RTL freeze.
+
+4.2 Macros
+----------
+
+The 256x128 macro is 16.72 um wide and 84 um tall, with all of its pins on
+its left edge in M4. The macros stand in two rows that abut the south and
+north core edges. In each row they form facing pairs, the left one mirrored,
+so that both pin edges face a shared channel of 12 um. The south row holds log
+banks 0 to 7 in four pairs and, at its east end, the two descriptor SRAMs
+stacked in one column. The north row holds log banks 8 to 11 and, east of
+them, the four data SRAMs under the posted-write pins; its macros are flipped
+so that their address and clock pins face the band. The band carries the log
+spine, the record bus west to east and the read bus east. The compressor
+fills the west strip of 64 um, and the FIFO, framer and lane registers fill
+the east strip. Each channel mouth has a soft placement blockage, so that the
+placer leaves room for the pin escapes.
+
+4.3 Pins
+--------
+
+Pins are placed by interface: the capture port on the west edge, the
+posted-write ports on the north edge over the data SRAMs, the lanes, the
+return lane and ``clk_tx`` on the east edge, and APB, scan, ``clk_core``,
+``pclk``, ``clk_ack`` and the resets on the south edge. Each lane's 34 pins
+are contiguous, in PHY lane order from south to north, with the lane clock in
+the middle of its group. ``clk_core`` enters at the mouth of a south-row
+channel near the centre. The floorplan check (flow/check_floorplan.tcl) holds
+the pin sides, the macro orientations, the keep-outs, the utilization, the
+scan chains and the routing layers on every placed database.
+
+5 Clocks
+========
+
+``clk_core`` enters at the south edge and its tree is built from a root in the
+band. Every register group that holds data is gated by its load enable with a
+``cle_clock_gate`` near the root of the group, and the SRAM clock pins hang on
+the register tree, not on a separate macro tree. The tree is built for at most
+80 ps of skew and 350 ps of insertion, gates included. ``clk_tx`` enters at
+the centre of the lanes. Each lane's output registers and its forwarding cells
+(an HB3xp67 delay cell and an INVx2) share one leaf; the lane registers are
+not gated, so the lane clocks run at idle. In shift mode ``scan_mode`` enables
+every clock gate and passes the reset pins through the reset synchronizers.
+
+6 Scan
+======
+
+Scan is inserted by flow/scan.tcl on the placed database: every flop except
+the synchronizer and reset-synchronizer flops becomes an ASAP7 SDFH scan flop,
+and the flops are stitched by placement into 28 chains, each within one clock
+domain (25 on ``clk_core``, one each on ``clk_tx``, ``clk_ack`` and ``pclk``),
+at most 500 flops each. SDFH has only an inverted output, so shift data is
+inverted at each stage.
+
+7 Power
+=======
+
+The IR limit is 2% of the supply on each rail. The macros draw 4 mW each
+(256x128) and 2 mW each (256x64) at full rate, 68 mW in all. Cell rails are on
+M1 and M2, a mesh on M5 (5.4 um pitch) and M6 (10.8 um pitch, leaving most M6
+tracks over the south row to the spine) reaches the macros' M4 supply pins,
+and M7 to M9 carry the upper mesh at a 21.6 um pitch, whose M9 straps are the
+block's supply pins. The block takes the whole 2% of the specification's
+limit; at chip integration the drop of the chip's own grid adds to it, so the
+integrator must share the budget out between the two levels.
