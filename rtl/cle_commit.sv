@@ -139,13 +139,16 @@ module cle_commit
   logic ack_accept;
   logic ack_repeat;
   logic unexpected;
+  logic       acked_valid;
+  logic [7:0] acked_epoch;
 
   assign well_formed   = msg_event & ack_msg_good;
   assign malformed     = msg_event & !ack_msg_good;
   assign session_match = ack_msg_session == session;
   assign epoch_match   = ack_msg_epoch == close_epoch;
   assign ack_accept    = well_formed & session_match & epoch_match & draining & !accepted;
-  assign ack_repeat    = well_formed & session_match & epoch_match & accepted;
+  assign ack_repeat    = well_formed & session_match
+                       & ((epoch_match & accepted) | (acked_valid & (ack_msg_epoch == acked_epoch)));
   assign unexpected    = well_formed & session_match & !ack_accept & !ack_repeat;
 
   // Effect once the epoch-end record of the draining epoch has been sent
@@ -178,6 +181,20 @@ module cle_commit
       pending     <= (pending | ack_accept) & !ack_effect;
       end_seen    <= end_seen | end_match;
       ack_free    <= ack_effect;
+    end
+  end
+
+  // The backup may acknowledge its last committed epoch again at any time,
+  // for instance on frames resent after the next close, so that repeat stays
+  // ignored until a core reset
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acked_valid <= 1'b0;
+      acked_epoch <= '0;
+    end else if (ack_effect) begin
+      acked_valid <= 1'b1;
+      acked_epoch <= close_epoch;
     end
   end
 
