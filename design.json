@@ -56,7 +56,9 @@
       "+test=rst_apb",
       "+test=ack_faults",
       "+test=release",
-      "+test=registers"
+      "+test=registers",
+      "+test=close_guard",
+      "+test=ack_clock_late"
     ]
   },
   "spec": "doc/interface.rst",

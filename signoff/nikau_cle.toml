@@ -43,6 +43,15 @@ stage  = "layout"
 reason = "scan flops and chains are stitched into the placed database; the RTL ties the chain outputs low"
 
 # ------------------------------------------------------------------------------
+# Power: the sustained workload's full-load window
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -53,3 +62,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "cle_reset_sync"
+text   = ["scan_mode ? rst_in_n : stage2"]
+reason = "the pin pass-through serves scan shift alone, and scan_mode is held low in every functional run"

@@ -65,6 +65,10 @@ module nikau_cle_tb;
   localparam int UNTIL_CLOSED       = 10;
   localparam int UNTIL_PROBE        = 11;
   localparam int UNTIL_WRITES_HELD  = 12;
+  localparam int UNTIL_MID_DRAINING = 13;
+  localparam int UNTIL_WRITE_OPEN   = 14;
+  localparam int UNTIL_STORE_EMPTY  = 15;
+  localparam int UNTIL_RESENT       = 16;
 
   // ===========================================================================
   // Run settings and clocks
@@ -76,6 +80,7 @@ module nikau_cle_tb;
   real   core_low_ns    = 0.472;
   real   watchdog_ns    = 60000.0;
   bit    trace          = 1'b0;
+  bit    ack_clock_held = 1'b0;
 
   logic clk_core = 1'b0;
   logic clk_tx   = 1'b0;
@@ -102,8 +107,10 @@ module nikau_cle_tb;
     end
   end
 
+  // Held low from the start in the late clk_ack run
   initial begin : ack_clock
     #0.733;
+    wait (!ack_clock_held);
     forever begin
       clk_ack = 1'b1;
       #1.25;
@@ -549,6 +556,7 @@ module nikau_cle_tb;
   logic [7:0]   core_session      = 8'd0;
   logic [7:0]   old_session       = 8'd0;
   real          session_time      = -1.0e9;
+  bit           session_used [256];
   bit           bringing_up       = 1'b1;
   longint       pclk_cycle        = 0;
   longint       irq_enable_cycle  = 0;
@@ -911,6 +919,9 @@ module nikau_cle_tb;
     end else begin
       cap_ready_reported = 1'b0;
     end
+    if (cap_close_ready && close_last_edge) begin
+      fail("cap_close_ready high in the cycle after an accepted close");
+    end
     if (cap_close_ready && draining) begin
       fail($sformatf("cap_close_ready high while epoch %0d drains", draining_epoch));
     end
@@ -1217,8 +1228,14 @@ module nikau_cle_tb;
   int           frames_total       = 0;
   int           overdue_rewinds    = 0;
   int           drop_end_frames    = 0;
+  int           drop_middle_frames = 0;
   int           corrupt_end_frames = 0;
   int           skip_acks          = 0;
+  int           bad_check_acks     = 0;
+  bit           lose_until_rewind  = 1'b0;
+  logic [7:0]   lose_epoch         = 8'd0;
+  int           restart_frames     = 0;
+  bit           ready_on_ack       = 1'b0;
   bit           ack_auto           = 1'b1;
   bit           ack_on_rewind      = 1'b0;
   real          ack_delay_ns       = 10.0;
@@ -1416,6 +1433,7 @@ module nikau_cle_tb;
     bit           continues;
     bit           acknowledged;
     bit           padded;
+    bit           rewound;
     real          since;
     real          timeout_ns;
     real          previous_end;
@@ -1496,7 +1514,9 @@ module nikau_cle_tb;
       padded_frames++;
     end
 
-    if (effect_time[epoch] > 0.0 && frame_start_time > effect_time[epoch] + 100.0) begin
+    // Frames already in the transmit FIFO wait there while TX_HOLD is set
+    if (effect_time[epoch] > 0.0 && frame_start_time > effect_time[epoch] + 100.0 &&
+        frame_start_time > hold_change_time + 100.0) begin
       fail($sformatf("frame of epoch %0d at offset %0d started %0.1f ns after its acknowledgement took effect",
                      epoch, offset, frame_start_time - effect_time[epoch]));
       effect_time[epoch] = 1.0e9;
@@ -1520,8 +1540,9 @@ module nikau_cle_tb;
     continues     = last_valid && ((epoch == last_epoch && offset == last_next) ||
                                    (last_had_end && epoch == 8'(last_epoch + 1) && offset == 0));
     reference_end = (frame_end_epoch == int'(epoch)) ? previous_end : end_last_time[epoch];
-    if (!continues && offset == 0 && draining && epoch == draining_epoch &&
-        reference_end > 0.0 && !tx_reset_since) begin
+    rewound       = !continues && offset == 0 && draining && epoch == draining_epoch &&
+                    reference_end > 0.0 && !tx_reset_since;
+    if (rewound) begin
       overdue_rewinds++;
       expect_resends++;
       if (ack_on_rewind) begin
@@ -1536,6 +1557,16 @@ module nikau_cle_tb;
       end else if (since < timeout_ns - 5.0 || since > timeout_ns + 150.0) begin
         fail($sformatf("epoch %0d resent %0.1f ns after its end record, ACK_TIMEOUT is %0.1f ns",
                        epoch, since, timeout_ns));
+      end
+    end
+
+    // Restart at the oldest unacknowledged epoch after a transmit reset
+    if (tx_reset_since) begin
+      restart_frames++;
+      if (offset != 0 || !(epoch == (draining ? draining_epoch : open_epoch) ||
+                           (effect_time[epoch] > 0.0 && frame_start_time - effect_time[epoch] < 200.0))) begin
+        fail($sformatf("first frame after a transmit reset is epoch %0d offset %0d, expected offset 0 of epoch %0d",
+                       epoch, offset, draining ? draining_epoch : open_epoch));
       end
     end
     last_valid     = 1'b1;
@@ -1561,6 +1592,18 @@ module nikau_cle_tb;
       drop_end_frames--;
       dropped_frames++;
       return;
+    end
+    if (drop_middle_frames > 0 && !has_end && offset > 0) begin
+      drop_middle_frames--;
+      dropped_frames++;
+      return;
+    end
+    if (lose_until_rewind && epoch == lose_epoch) begin
+      if (!rewound) begin
+        dropped_frames++;
+        return;
+      end
+      lose_until_rewind = 1'b0;
     end
     if (offset > held[epoch]) begin
       gaps++;
@@ -1640,6 +1683,11 @@ module nikau_cle_tb;
       skip_acks--;
       return;
     end
+    if (bad_check_acks > 0) begin
+      bad_check_acks--;
+      send_message(make_message(epoch, core_session, ACK_BAD_CHECK), $realtime + ack_delay_ns);
+      return;
+    end
     send_message(make_message(epoch, core_session, ACK_GOOD), $realtime + ack_delay_ns);
   endfunction
 
@@ -1669,6 +1717,10 @@ module nikau_cle_tb;
       ack_sent[epoch] = 1'b1;
       accepted_valid  = 1'b1;
       accepted_epoch  = epoch;
+      if (ready_on_ack) begin
+        ready_on_ack   = 1'b0;
+        out_ready_rate = 100;
+      end
       if (end_seen[epoch] && !measure_pending && head_waiting(epoch)) begin
         measure_pending = 1'b1;
         measure_start   = sampled;
@@ -1918,6 +1970,10 @@ module nikau_cle_tb;
            $realtime - last_frame_time > 200.0 * core_period_ns;
   endfunction
 
+  function automatic logic [31:0] status_word();
+    return {8'd0, core_session, 5'd0, 1'b1, 1'b0, draining, open_epoch};
+  endfunction
+
   function automatic bit open_epoch_used();
     return cap_valid || log_reference[open_epoch].size() > 0 ||
            (writes.size() > 0 && writes[writes.size() - 1].tag == open_epoch);
@@ -1940,6 +1996,11 @@ module nikau_cle_tb;
       UNTIL_CLOSED:       return closes_accepted >= argument;
       UNTIL_PROBE:        return !probe_armed;
       UNTIL_WRITES_HELD:  return writes_accepted >= argument && !write_open;
+      UNTIL_MID_DRAINING: return draining && frame_index >= 2 && frame_index <= 5 &&
+                                 held[draining_epoch] + 14 <= end_offset[draining_epoch];
+      UNTIL_WRITE_OPEN:   return write_open;
+      UNTIL_STORE_EMPTY:  return writes.size() == 0 && !write_open;
+      UNTIL_RESENT:       return overdue_rewinds >= argument;
       default:            return 1'b1;
     endcase
   endfunction
@@ -1978,7 +2039,7 @@ module nikau_cle_tb;
       expect_register(REG_FRAMES,     expect_frames,                    "FRAME_COUNT");
     end
     if (mask & CHECK_STATUS) begin
-      expect_register(REG_STATUS, {8'd0, core_session, 5'd0, 1'b1, 1'b0, draining, open_epoch}, "STATUS");
+      expect_register(REG_STATUS, status_word(), "STATUS");
       expect_register(REG_OCCUPANCY, {7'd0, 9'(store_count()), 4'd0, 12'(log_held)}, "OCCUPANCY");
     end
     if (mask & CHECK_IRQ) begin
@@ -2173,10 +2234,11 @@ module nikau_cle_tb;
 
   always @(posedge rst_core_n) begin
     if (!bringing_up) begin
-      old_session  = core_session;
-      reg_session  = reg_session + 8'd1;
-      core_session = reg_session;
-      session_time = $realtime;
+      session_used[core_session] = 1'b1;
+      old_session                = core_session;
+      reg_session                = reg_session + 8'd1;
+      core_session               = reg_session;
+      session_time               = $realtime;
     end
   end
 
@@ -2438,6 +2500,8 @@ module nikau_cle_tb;
   task automatic run_rst_core();
     logic [31:0] data;
     logic [7:0]  session_before;
+    logic [7:0]  lost_epoch;
+    int          rewinds;
     real         accepted;
     real         latency;
     real         flush_ns;
@@ -2466,6 +2530,10 @@ module nikau_cle_tb;
     if (writes.size() == 0) begin
       note("no posted write held at the reset");
     end
+    if (!draining) begin
+      fail("no epoch draining at the core reset");
+    end
+    lost_epoch = draining_epoch;
     #0.37;
     rst_core_n = 1'b0;
     note($sformatf("core reset with %0d writes held and epoch %0d draining", writes.size(), draining_epoch));
@@ -2503,15 +2571,15 @@ module nikau_cle_tb;
     end
     check_everything();
 
-    // Old session ignored
+    // Old session ignored, also for the epoch that drained at the reset
     ack_auto = 1'b0;
     close_epoch(400.0);
     wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 at the backup");
+    send_message(make_message(lost_epoch, session_before, ACK_GOOD), $realtime);
     send_message(make_message(8'd0, session_before, ACK_GOOD), $realtime);
     wait_ns(300.0);
     settle();
-    check_counters();
-    check_status();
+    check_everything();
     send_message(make_message(8'd0, core_session, ACK_GOOD), $realtime);
     wait_until(UNTIL_NOT_DRAINING, 0, 500.0, "the acknowledgement of epoch 0");
     ack_auto = 1'b1;
@@ -2521,6 +2589,31 @@ module nikau_cle_tb;
     drain(8000.0);
     final_checks();
     check_everything();
+
+    // Epoch 0 of a new session lost on the link, epoch 1 arriving first
+    strict = 1'b0;
+    write_register(REG_ACK_TIMEOUT, 32'd400);
+    #0.41;
+    rst_core_n = 1'b0;
+    wait_ns(60.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the second core reset");
+    rewinds           = overdue_rewinds;
+    lose_epoch        = 8'd0;
+    lose_until_rewind = 1'b1;
+    fill_epoch(12, 3);
+    close_epoch(500.0);
+    fill_epoch(30, 3);
+    wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the acknowledgement of epoch 0 after its resend");
+    if (overdue_rewinds == rewinds || lose_until_rewind) begin
+      fail("epoch 0 of the new session was acknowledged without an overdue resend");
+    end
+    if (held[1] == 0) begin
+      fail("no beat of epoch 1 reached the backup before epoch 0 was acknowledged");
+    end
+    drain(6000.0);
+    final_checks();
+    check_everything();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2528,21 +2621,36 @@ module nikau_cle_tb;
   // ---------------------------------------------------------------------------
 
   task automatic run_rst_tx();
-    int lines_before;
-    int beats_before;
+    int         lines_before;
+    int         beats_before;
+    int         resent_before;
+    int         restarts_before;
+    logic [7:0] cut_epoch;
     strict       = 1'b0;
     ack_delay_ns = 20.0;
     start_traffic(15, 40, 60, 8, 80);
     wait_ns(2000.0);
 
-    io_rate  = 60;
+    // Draining epoch with a backlog on the link
+    close_every_max = 0;
+    wait_until(UNTIL_NOT_DRAINING, 0, 3000.0, "the draining epoch's acknowledgement");
+    cap_kind = 8;
     cap_rate = 100;
-    wait_until(UNTIL_MID_FRAME, 0, 2000.0, "a frame in progress");
+    wait_ns(250.0);
+    close_epoch(500.0);
+    cap_kind  = -1;
+    io_rate   = 60;
+    cut_epoch = draining_epoch;
+    wait_until(UNTIL_MID_DRAINING, 0, 2000.0, "a frame of the draining epoch in progress");
+
     #0.1;
-    rst_tx_n     = 1'b0;
-    lines_before = lines_during;
-    beats_before = beats_during;
-    note($sformatf("transmit reset in flit %0d of a frame", frame_index));
+    rst_tx_n        = 1'b0;
+    lines_before    = lines_during;
+    beats_before    = beats_during;
+    resent_before   = duplicates;
+    restarts_before = restart_frames;
+    note($sformatf("transmit reset in flit %0d of a frame of epoch %0d, %0d of its %0d beats held",
+                   frame_index, cut_epoch, held[cut_epoch], end_offset[cut_epoch] + 1));
     wait_ns(14.0);
     release_after(1);
     io_start_now = 1'b1;
@@ -2550,11 +2658,16 @@ module nikau_cle_tb;
       fail("capture or posted-write port stopped during the transmit reset");
     end
     repeat (4) @(posedge clk_core);
-    cap_rate = 15;
-    io_rate  = 8;
+    start_traffic(15, 40, 60, 8, 80);
     wait_ns(2000.0);
     if (cut_frames == 0) begin
       fail("the transmit reset cut no frame");
+    end
+    if (restart_frames == restarts_before || duplicates == resent_before) begin
+      fail($sformatf("no resend of epoch %0d after the transmit reset", cut_epoch));
+    end
+    if (draining && draining_epoch == cut_epoch) begin
+      fail($sformatf("epoch %0d not acknowledged 2 us after the transmit reset", cut_epoch));
     end
 
     // TX_HOLD resent after the reset
@@ -2632,6 +2745,7 @@ module nikau_cle_tb;
 
   task automatic run_rst_apb();
     logic [31:0] data;
+    logic [7:0]  held_session;
     logic        error;
     int          closes_before;
     int          lines_before;
@@ -2667,7 +2781,7 @@ module nikau_cle_tb;
     apb_call(APB_RAW, REG_STATUS, 32'd0, "");
     data  = apb_reply_data;
     error = apb_reply_error;
-    if (error || (data != 32'd0 && data != {8'd0, core_session, 5'd0, 1'b1, 1'b0, draining, open_epoch})) begin
+    if (error || (data != 32'd0 && data != status_word())) begin
       fail($sformatf("first read after presetn gave STATUS %h, pslverr %b", data, error));
     end
     expect_register(REG_FLUSH, 32'd64, "FLUSH");
@@ -2687,6 +2801,53 @@ module nikau_cle_tb;
     wait_ns(50.0);
     release_after(0);
     wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the core reset");
+
+    // Acknowledgement of epoch 0 held back across presetn and a core reset
+    ack_auto     = 1'b0;
+    held_session = core_session;
+    fill_epoch(10, 3);
+    close_epoch(500.0);
+    wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 at the backup");
+    @(posedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    wait_ns(40.0);
+    release_after(3);
+
+    // Read set up in the cycle after the APB logic leaves reset, before or
+    // after the first status copy
+    wait (apb_sync2);
+    apb_call(APB_RAW, REG_STATUS, 32'd0, "");
+    if (apb_reply_error || (apb_reply_data != 32'd0 && apb_reply_data != status_word())) begin
+      fail($sformatf("STATUS read as the APB logic left reset gave %h, expected 0 or %h",
+                     apb_reply_data, status_word()));
+    end
+    settle();
+    clear_counts();
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    check_everything();
+
+    #1.3;
+    rst_core_n = 1'b0;
+    wait_ns(50.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the core reset");
+    settle();
+    read_register(REG_STATUS, data);
+    if (session_used[data[23:16]]) begin
+      fail($sformatf("the core reset after presetn gave session %0d, used before", data[23:16]));
+    end
+    fill_epoch(10, 3);
+    close_epoch(500.0);
+    wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 of the new session at the backup");
+    send_message(make_message(8'd0, held_session, ACK_GOOD), $realtime);
+    wait_ns(300.0);
+    settle();
+    check_everything();
+    send_message(make_message(8'd0, core_session, ACK_GOOD), $realtime);
+    wait_until(UNTIL_NOT_DRAINING, 0, 500.0, "the acknowledgement of the new epoch 0");
+    ack_auto = 1'b1;
+
     start_traffic(50, 40, 60, 8, 80);
     wait_ns(800.0);
     drain(6000.0);
@@ -2701,6 +2862,7 @@ module nikau_cle_tb;
   task automatic run_ack_faults();
     logic [7:0] epoch;
     int         rewinds;
+    int         lost;
     strict         = 1'b0;
     ack_auto       = 1'b0;
     out_ready_rate = 100;
@@ -2764,19 +2926,24 @@ module nikau_cle_tb;
     // Faults recovered by resend
     write_register(REG_ACK_TIMEOUT, 32'd500);
     ack_auto = 1'b1;
-    for (int fault = 0; fault < 4; fault++) begin
+    for (int fault = 0; fault < 7; fault++) begin
       rewinds = overdue_rewinds;
+      lost    = gaps;
       case (fault)
         0:       drop_end_frames    = 1;
         1:       corrupt_end_frames = 1;
         2:       skip_acks          = 1;
         // Acknowledgement during the resend
-        default: begin
+        3: begin
           skip_acks     = 1;
           ack_on_rewind = 1'b1;
         end
+        4:       bad_check_acks     = 1;
+        5:       drop_middle_frames = 1;
+        default: skip_acks          = 1;
       endcase
-      fill_epoch(fault == 3 ? 60 : 15, 3);
+      fill_epoch((fault == 3) ? 60 : (fault == 6) ? 80 : 15, 3);
+      epoch = open_epoch;
       if (fault == 3) begin
         cap_mode   = CAP_MIX;
         cap_rate   = 20;
@@ -2788,9 +2955,22 @@ module nikau_cle_tb;
         wait_ns(300.0);
         cap_mode = CAP_OFF;
       end
+
+      // Acknowledgement while TX_HOLD stalls the resend
+      if (fault == 6) begin
+        wait_until(UNTIL_RESENT, rewinds + 1, 3000.0, "the overdue resend");
+        write_register(REG_CTRL, 32'h1);
+        wait_ns(100.0);
+        send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+        wait_ns(100.0);
+        write_register(REG_CTRL, 32'h0);
+      end
       wait_until(UNTIL_DRAINED, 0, 3000.0, "the overdue resend and its acknowledgement");
       if (overdue_rewinds != rewinds + 1) begin
         fail($sformatf("fault %0d gave %0d overdue resends, expected one", fault, overdue_rewinds - rewinds));
+      end
+      if (fault == 5 && gaps == lost) begin
+        fail("no frame after the lost one was dropped for its gap");
       end
     end
     settle();
@@ -2799,6 +2979,18 @@ module nikau_cle_tb;
     check_interrupts();
     write_register(REG_IRQ_STATUS, 32'h6);
     check_interrupts();
+
+    // Repeat and the draining epoch's acknowledgement back to back
+    ack_auto = 1'b0;
+    fill_epoch(10, 3);
+    epoch = open_epoch;
+    close_epoch(200.0);
+    wait_until(UNTIL_EPOCH_HELD, epoch, 2000.0, "the epoch at the backup");
+    send_message(make_message(epoch - 8'd1, core_session, ACK_GOOD), $realtime);
+    send_message(make_message(epoch, core_session, ACK_GOOD), $realtime);
+    wait_until(UNTIL_DRAINED, 0, 2000.0, "the acknowledgement behind the repeat");
+    settle();
+    check_everything();
     final_checks();
   endtask
 
@@ -2817,7 +3009,7 @@ module nikau_cle_tb;
 
     // Three epochs in the store
     io_gap = 10;
-    fill_epoch(40, 160);
+    fill_epoch(40, 200);
     out_ready_rate = 20;
     close_epoch(500.0);
     for (int k = 0; k < 2; k++) begin
@@ -3083,6 +3275,143 @@ module nikau_cle_tb;
     check_everything();
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Close guard: a write left open, and a head fetch
+  // ---------------------------------------------------------------------------
+
+  task automatic run_close_guard();
+    logic [31:0] data;
+    logic [7:0]  first;
+    int          target;
+    strict         = 1'b1;
+    busy_check     = 1'b0;
+    ack_delay_ns   = 0.0;
+    out_ready_rate = 100;
+
+    // First beat of a two-beat write accepted with a close
+    io_beats_min = 2;
+    io_beats_max = 2;
+    for (int attempt = 0; attempt < 4 && write_closes == 0; attempt++) begin
+      wait_until(UNTIL_NOT_DRAINING, 0, 1000.0, "the draining epoch's acknowledgement");
+      wait_until(UNTIL_CLOSE_READY, 0, 1000.0, "cap_close_ready");
+      // A gap of 100 holds the second beat back until it is lowered
+      wait_ns(0.2);
+      io_gap         = 100;
+      io_writes_left = 1;
+      io_start_now   = 1'b1;
+      close_wanted++;
+      wait_until(UNTIL_WRITE_OPEN, 0, 200.0, "the first beat of the write");
+      if (write_closes == 0) begin
+        io_gap = 0;
+        drain(3000.0);
+      end
+    end
+    if (write_closes == 0) begin
+      fail("no first beat was accepted together with a close");
+    end
+    first = writes[writes.size() - 1].tag;
+    note($sformatf("write of epoch %0d left open after its first beat", first));
+
+    // Closes without pause, cap_close_valid held high throughout
+    target       = closes_accepted + 126;
+    close_wanted = close_raised + 400;
+    wait_until(UNTIL_CLOSED, target, 30000.0, "126 closes behind the open write");
+    wait_ns(600.0);
+    read_register(REG_STATUS, data);
+    if (closes_accepted != target || data[7:0] != 8'(first + 8'd127) || data[8]) begin
+      fail($sformatf("close accepted with the write of epoch %0d open 127 epochs behind, STATUS %h",
+                     first, data));
+    end
+
+    // Last beat lets the next close in
+    io_gap = 0;
+    wait_until(UNTIL_CLOSED, target + 1, 500.0, "the close after the last beat");
+    wait_until(UNTIL_STORE_EMPTY, 0, 500.0, "the release of the write");
+    close_wanted = close_raised;
+    wait_until(UNTIL_CLOSED, close_raised, 1000.0, "the last close offered");
+    io_beats_min = 1;
+    io_beats_max = 1;
+    drain(3000.0);
+
+    // Old writes held on io_out, acknowledgement taking effect as they leave
+    out_ready_rate = 0;
+    io_rate        = 100;
+    io_writes_left = 3;
+    wait_until(UNTIL_WRITES_SENT, 0, 200.0, "three posted writes");
+    io_rate        = 0;
+    io_writes_left = -1;
+    first          = open_epoch;
+    target         = closes_accepted + 126;
+    close_wanted   = close_raised + 126;
+    wait_until(UNTIL_CLOSED, target, 30000.0, "126 closes behind the old writes");
+    wait_until(UNTIL_NOT_DRAINING, 0, 1000.0, "the acknowledgement of the 126th close");
+    ack_delay_ns = 200.0;
+    ready_on_ack = 1'b1;
+    close_wanted = close_raised + 20;
+    wait_until(UNTIL_CLOSED, target + 1, 1000.0, "the close that puts the writes 127 behind");
+    while (writes.size() > 0 && error_count == 0) begin
+      @(posedge clk_core);
+      if (8'(open_epoch - first) > 8'd127) begin
+        fail($sformatf("close accepted with a write of epoch %0d held, epoch %0d open", first, open_epoch));
+      end
+    end
+    ack_delay_ns = 0.0;
+    wait_until(UNTIL_CLOSED, target + 2, 1000.0, "a close after the old writes left");
+    close_wanted = close_raised;
+    wait_until(UNTIL_CLOSED, close_raised, 1000.0, "the last close offered");
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // clk_ack starting after epoch 0 was closed
+  // ---------------------------------------------------------------------------
+
+  // ACK_TIMEOUT is 0 until the first acknowledgement, so that no overdue
+  // resend moves a counter while clk_ack starts
+  task automatic run_ack_clock_late();
+    strict       = 1'b1;
+    ack_auto     = 1'b0;
+    ack_delay_ns = 10.0;
+    write_register(REG_ACK_TIMEOUT, 32'd0);
+    write_register(REG_IRQ_ENABLE, 32'h7);
+
+    // Epoch 0 closed and sent, clk_ack still low
+    fill_epoch(16, 5);
+    close_epoch(200.0);
+    wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 at the backup");
+    wait_ns(100.0);
+    settle();
+    check_everything();
+
+    // No message on the lane once clk_ack runs
+    #0.37;
+    ack_clock_held = 1'b0;
+    note("clk_ack starts");
+    wait_ns(400.0);
+    settle();
+    check_everything();
+    if (writes.size() == 0) begin
+      fail("no posted write of epoch 0 held when the acknowledgement is sent");
+    end
+
+    // First real acknowledgement
+    send_message(make_message(8'd0, core_session, ACK_GOOD), $realtime);
+    wait_until(UNTIL_DRAINED, 0, 2000.0, "the acknowledgement of epoch 0");
+    settle();
+    check_everything();
+
+    ack_auto = 1'b1;
+    write_register(REG_ACK_TIMEOUT, 32'd2048);
+    start_traffic(60, 30, 60, 8, 80);
+    wait_ns(1500.0);
+    drain(6000.0);
+    final_checks();
+    check_everything();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -3173,6 +3502,22 @@ module nikau_cle_tb;
     end
   end
 
+  initial begin : close_guard_run
+    wait (run_start);
+    if (test_name == "close_guard") begin
+      run_close_guard();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ack_clock_late_run
+    wait (run_start);
+    if (test_name == "ack_clock_late") begin
+      run_ack_clock_late();
+      run_done = 1'b1;
+    end
+  end
+
   bit registers_half = 1'b0;
 
   initial begin : registers_run
@@ -3195,10 +3540,11 @@ module nikau_cle_tb;
       test_name = "workload";
     end
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    trace        = $test$plusargs("trace");
-    period_ps    = int'(core_period_ns * 1000.0 + 0.5);
-    core_high_ns = real'(period_ps / 2) / 1000.0;
-    core_low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
+    trace          = $test$plusargs("trace");
+    ack_clock_held = test_name == "ack_clock_late";
+    period_ps      = int'(core_period_ns * 1000.0 + 0.5);
+    core_high_ns   = real'(period_ps / 2) / 1000.0;
+    core_low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
 
     for (int epoch = 0; epoch < 256; epoch++) begin
       clear_epoch(epoch);
@@ -3219,7 +3565,8 @@ module nikau_cle_tb;
     void'(check_vectors());
     bring_up();
     if (!(test_name inside {"workload", "burst", "encodings", "rst_core", "rst_tx", "rst_ack",
-                            "rst_apb", "ack_faults", "release", "registers"})) begin
+                            "rst_apb", "ack_faults", "release", "registers", "close_guard",
+                            "ack_clock_late"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
