@@ -29,6 +29,10 @@ hierarchy -check -top $design
 setattr -set synchronizer 1 cle_sync/t:\$*dff* cle_sync\$*/t:\$*dff*
 setattr -set synchronizer 1 cle_reset_sync/t:\$*dff* cle_reset_sync\$*/t:\$*dff*
 
+# Each lane keeps its own output flops, which the merge of equal registers
+# would otherwise share between the lanes and pull away from their pins
+setattr -set keep 1 cle_lane_tx/t:\$*dff* cle_lane_tx\$*/t:\$*dff*
+
 # -----------------------------------------------------------------------------
 # Generic synthesis, flat
 # -----------------------------------------------------------------------------

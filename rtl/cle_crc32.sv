@@ -29,30 +29,28 @@ module cle_crc32
   // Each output bit is the parity of a fixed set of input bits. Building the
   // sets ahead lets synthesis make a balanced XOR tree for each bit, where
   // the serial form above would give a chain of WIDTH gates.
-  function automatic logic [31:0][TERMS-1:0] build_masks();
-    logic [31:0][TERMS-1:0] masks;
-    logic [31:0]            column;
+  function automatic logic [TERMS-1:0] build_mask(input int bit_index);
+    logic [TERMS-1:0] mask;
+    logic [31:0]      column;
     for (int term = 0; term < TERMS; term++) begin
       if (term < 32) begin
         column = crc_step(32'd1 << term, '0);
       end else begin
         column = crc_step('0, WIDTH'(1) << (term - 32));
       end
-      for (int bit_index = 0; bit_index < 32; bit_index++) begin
-        masks[bit_index][term] = column[bit_index];
-      end
+      mask[term] = column[bit_index];
     end
-    return masks;
+    return mask;
   endfunction
-
-  localparam logic [31:0][TERMS-1:0] MASKS = build_masks();
 
   logic [TERMS-1:0] terms;
 
   assign terms = {data, crc_in};
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-    assign crc_out[bit_index] = ^(terms & MASKS[bit_index]);
+    localparam logic [TERMS-1:0] MASK = build_mask(bit_index);
+
+    assign crc_out[bit_index] = ^(terms & MASK);
   end
 
 endmodule
