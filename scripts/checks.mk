@@ -1,0 +1,160 @@
+# =============================================================================
+# checks.mk             Project checks of targets beside sign-off
+# =============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    ?= build/flow
+CHECKS_BUILD  ?= build/checks
+CHECKS_FAULTS := $(CHECKS_BUILD)/faults
+CHECK_RUN     ?= openroad -no_init -no_splash -exit
+PYTHON        ?= python3
+export FLOW_HOME
+
+# -----------------------------------------------------------------------------
+# Databases
+# -----------------------------------------------------------------------------
+# The clock-tree check takes the final database, else the latest one after
+# clock tree synthesis; power takes the same, else the placed one.
+CHECK_FLOORPLAN_ODB ?= $(FLOW_BUILD)/2_floorplan.odb
+CHECK_SCAN_ODB      ?= $(FLOW_BUILD)/4_place.odb
+CHECK_FINAL_ODB     ?= $(FLOW_BUILD)/6_final.odb
+CHECK_FINAL_SPEF    ?= $(FLOW_BUILD)/6_final.spef
+CHECK_TREE_ODB      ?= $(firstword $(wildcard $(CHECK_FINAL_ODB)) \
+                         $(lastword $(sort $(wildcard $(FLOW_BUILD)/[5-9]_*.odb))))
+CHECK_POWER_ODB     ?= $(firstword $(CHECK_TREE_ODB) $(CHECK_SCAN_ODB))
+
+# Parasitics come from the SPEF only when it belongs to the database checked
+check_spef  = $(if $(filter $(CHECK_FINAL_ODB),$(1)),$(CHECK_FINAL_SPEF))
+check_tree  = $(if $(filter $(CHECK_SCAN_ODB),$(1)),0,1)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# The floorplan and the placed database have rules in the flow; the others are
+# taken as they stand, and a check fails when its database is missing.
+.PHONY: checks faults
+.PHONY: check-four_state check-scan_shift check-clock_tree check-lane_spread
+.PHONY: check-idle_power check-slvt_share check-utilization
+
+checks: check-four_state check-scan_shift check-clock_tree check-lane_spread \
+        check-idle_power check-slvt_share check-utilization
+
+check-four_state:
+	$(PYTHON) scripts/check_four_state.py --out $(CHECKS_BUILD)/four_state
+
+check-scan_shift: $(CHECK_SCAN_ODB)
+	CHECK_ODB=$(CHECK_SCAN_ODB) CHECK_OUT=$(CHECKS_BUILD)/scan_shift \
+	  $(CHECK_RUN) scripts/check_scan_shift.tcl
+
+# One OpenROAD session for each corner, and both run when the first fails
+check-clock_tree:
+	@status=0; \
+	for corner in SS FF; do \
+	  CHECK_ODB=$(CHECK_TREE_ODB) CHECK_SPEF=$(call check_spef,$(CHECK_TREE_ODB)) CHECK_CORNER=$$corner \
+	    $(CHECK_RUN) scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-lane_spread:
+	@status=0; \
+	for corner in SS FF; do \
+	  CHECK_ODB=$(CHECK_TREE_ODB) CHECK_SPEF=$(call check_spef,$(CHECK_TREE_ODB)) CHECK_CORNER=$$corner \
+	    $(CHECK_RUN) scripts/check_lane_spread.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-idle_power:
+	CHECK_ODB=$(CHECK_POWER_ODB) CHECK_SPEF=$(call check_spef,$(CHECK_POWER_ODB)) \
+	  CHECK_CLOCK_TREE=$(call check_tree,$(CHECK_POWER_ODB)) CHECK_OUT=$(CHECKS_BUILD)/idle_power \
+	  $(CHECK_RUN) scripts/check_idle_power.tcl
+
+check-slvt_share:
+	CHECK_ODB=$(CHECK_FINAL_ODB) $(CHECK_RUN) scripts/check_slvt_share.tcl
+
+check-utilization: $(CHECK_FLOORPLAN_ODB)
+	CHECK_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_RUN) scripts/check_utilization.tcl
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# Each fault runs its check on a deliberately bad input from tests/cases and
+# succeeds only when the check fails with the expected reason.
+.PHONY: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread
+.PHONY: fault-idle_power fault-slvt_share fault-utilization
+
+faults: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread \
+        fault-idle_power fault-slvt_share fault-utilization
+
+# Arguments: check name, command, expected reason
+define expect_failure
+	@mkdir -p $(CHECKS_FAULTS)
+	@if $(2) > $(CHECKS_FAULTS)/$(1).log 2>&1; then \
+	  echo "fault-$(1): the check passed a deliberately bad input"; exit 1; \
+	fi
+	@if ! grep -q -- "$(strip $(3))" $(CHECKS_FAULTS)/$(1).log; then \
+	  tail -20 $(CHECKS_FAULTS)/$(1).log; \
+	  echo "fault-$(1): the check failed for another reason"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(CHECKS_FAULTS)/$(1).log
+	@echo "fault-$(1): rejected as expected"
+endef
+
+# Arguments: case script, database in, database out
+define spoil_database
+	@mkdir -p $(CHECKS_FAULTS)
+	CASE_INPUT=$(strip $(2)) CASE_OUTPUT=$(strip $(3)) $(CHECK_RUN) $(strip $(1)) \
+	  > $(patsubst %.odb,%_case.log,$(strip $(3))) 2>&1 \
+	  || { tail -20 $(patsubst %.odb,%_case.log,$(strip $(3))); exit 1; }
+endef
+
+fault-four_state:
+	$(call expect_failure,four_state,\
+	  $(PYTHON) scripts/check_four_state.py --case tests/cases/four_state_x_capture.sv \
+	    --out $(CHECKS_FAULTS)/four_state,\
+	  FAIL four_state: [0-9]* control outputs unknown after reset)
+
+fault-scan_shift: $(CHECK_SCAN_ODB)
+	$(call spoil_database,tests/cases/scan_shift_enable_low.tcl,\
+	  $(CHECK_SCAN_ODB),$(CHECKS_FAULTS)/scan_shift.odb)
+	$(call expect_failure,scan_shift,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/scan_shift.odb CHECK_OUT=$(CHECKS_FAULTS)/scan_shift \
+	    $(CHECK_RUN) scripts/check_scan_shift.tcl,\
+	  FAIL scan_shift: 1 of [0-9]* chains do not shift)
+
+fault-clock_tree:
+	$(call spoil_database,tests/cases/clock_tree_slow_root.tcl,\
+	  $(CHECK_TREE_ODB),$(CHECKS_FAULTS)/clock_tree.odb)
+	$(call expect_failure,clock_tree,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/clock_tree.odb CHECK_CORNER=FF \
+	    $(CHECK_RUN) scripts/check_clock_tree.tcl,\
+	  FAIL clock_tree: at FF: .*clk_tx insertion)
+
+fault-lane_spread:
+	$(call spoil_database,tests/cases/lane_spread_far_flop.tcl,\
+	  $(CHECK_TREE_ODB),$(CHECKS_FAULTS)/lane_spread.odb)
+	$(call expect_failure,lane_spread,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/lane_spread.odb CHECK_CORNER=FF \
+	    $(CHECK_RUN) scripts/check_lane_spread.tcl,\
+	  FAIL lane_spread: at FF: .*lane 2 spread)
+
+fault-idle_power:
+	$(call spoil_database,tests/cases/idle_power_clock_load.tcl,\
+	  $(CHECK_POWER_ODB),$(CHECKS_FAULTS)/idle_power.odb)
+	$(call expect_failure,idle_power,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/idle_power.odb CHECK_CLOCK_TREE=$(call check_tree,$(CHECK_POWER_ODB)) \
+	    CHECK_OUT=$(CHECKS_FAULTS)/idle_power $(CHECK_RUN) scripts/check_idle_power.tcl,\
+	  FAIL idle_power: idle power is)
+
+fault-slvt_share:
+	$(call spoil_database,tests/cases/slvt_share_swaps.tcl,\
+	  $(CHECK_FINAL_ODB),$(CHECKS_FAULTS)/slvt_share.odb)
+	$(call expect_failure,slvt_share,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/slvt_share.odb $(CHECK_RUN) scripts/check_slvt_share.tcl,\
+	  FAIL slvt_share: .* of the cells are SLVT)
+
+fault-utilization: $(CHECK_FLOORPLAN_ODB)
+	$(call spoil_database,tests/cases/utilization_wide_core.tcl,\
+	  $(CHECK_FLOORPLAN_ODB),$(CHECKS_FAULTS)/utilization.odb)
+	$(call expect_failure,utilization,\
+	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
+	  FAIL utilization: .* is outside 52%)
