@@ -44,6 +44,9 @@ step model python3 model/cle_model.py selftest
 # Lock, design, bench and mutants
 step function verdict build/ci/function --only lock,design,bench,mutants
 
+# No control output unknown after reset, in four-state simulation
+step four_state make check-four_state
+
 # Flow through global placement, with its own checks
 step place make ci-place
 
