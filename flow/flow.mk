@@ -29,6 +29,7 @@ endef
 # Stages
 # -----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci-place flow-clean
+.PHONY: cts global-route route final views
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -46,6 +47,53 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMO
 
 $(PLACED_ODB): $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_COMMON)
 	$(call flow_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Clock trees, routing and hand-off
+# -----------------------------------------------------------------------------
+TREE_ODB   := $(FLOW_BUILD)/5_1_tree.odb
+CTS_ODB    := $(FLOW_BUILD)/5_cts.odb
+GRT_ODB    := $(FLOW_BUILD)/6_1_grt.odb
+FINAL_ODB  := $(FLOW_BUILD)/6_final.odb
+FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
+FINAL_GDS  := $(FLOW_BUILD)/6_final.gds
+VIEWS      := $(foreach view,nikau_cle.lef nikau_cle_func.sdc nikau_cle_shift.sdc \
+                nikau_cle_SS.lib nikau_cle_FF.lib,$(FLOW_BUILD)/views/$(view))
+FLOW_LATE  := $(FLOW_COMMON) flow/corners.tcl
+
+cts: $(CTS_ODB)
+global-route: $(GRT_ODB)
+route: $(FINAL_ODB)
+final: $(FINAL_GDS) $(FINAL_SPEF)
+views: $(VIEWS)
+
+$(TREE_ODB): $(PLACED_ODB) flow/cts.tcl $(FLOW_LATE)
+	$(call flow_stage,5_1_tree,$(OPENROAD) flow/cts.tcl)
+
+$(CTS_ODB): $(TREE_ODB) flow/cts_repair.tcl $(FLOW_LATE)
+	$(call flow_stage,5_cts,$(OPENROAD) flow/cts_repair.tcl)
+
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl $(FLOW_LATE)
+	$(call flow_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed route, fill and supplies; the DEF is written with the database
+$(FINAL_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_LATE)
+	$(call flow_stage,6_2_route,$(OPENROAD) flow/route.tcl)
+
+# Netlist, parasitics and the final report
+$(FINAL_SPEF): $(FINAL_ODB) flow/finish.tcl $(FLOW_LATE)
+	$(call flow_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(FINAL_GDS): $(FINAL_ODB) flow/stream.tcl flow/settings.tcl
+	$(call flow_stage,6_final_gds,$(OPENROAD) flow/stream.tcl)
+
+# Views, one session each: the abstract with the functional constraints, the
+# shift constraints, then the timing model of each corner
+$(VIEWS) &: $(FINAL_SPEF) flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+	$(call flow_stage,views_func,FLOW_VIEW=func $(OPENROAD) flow/views.tcl)
+	$(call flow_stage,views_shift,FLOW_VIEW=shift $(OPENROAD) flow/views.tcl)
+	$(call flow_stage,views_SS,FLOW_VIEW=SS $(OPENROAD) flow/views.tcl)
+	$(call flow_stage,views_FF,FLOW_VIEW=FF $(OPENROAD) flow/views.tcl)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -74,8 +122,10 @@ check-floorplan-fault: $(PLACED_ODB)
 
 # CI: the real design through placement, scan included; each stage stops on
 # its own checks (SDC read cleanly, supplies connected, placement legal,
-# every endpoint constrained)
-ci-place: place
+# every endpoint constrained). Repair is cut to the worst endpoints, and the
+# clock tree stage refuses the database that this leaves.
+ci-place: $(FLOW_BUILD)/3_pdn.odb
+	$(call flow_stage,4_place,FLOW_PLACE_SCOPE=ci $(OPENROAD) flow/place.tcl)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

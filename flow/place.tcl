@@ -65,7 +65,21 @@ step_done "scan"
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns $repair_tns_percent
+
+# The full flow repairs every endpoint, first by sizing and buffering and then
+# by swaps and sizes into SLVT on what still fails, since SLVT leaks most
+# when the block idles.
+# ci-place keeps its time budget and leaves SLVT out.
+set place_scope [expr {[info exists ::env(FLOW_PLACE_SCOPE)] ? $::env(FLOW_PLACE_SCOPE) : "full"}]
+if {$place_scope eq "ci"} {
+  repair_timing -setup -skip_last_gasp -repair_tns $ci_repair_tns_percent
+} else {
+  repair_timing -setup -repair_tns $repair_tns_percent
+  step_done "repair without SLVT"
+  unset_dont_use $slvt_cells
+  repair_timing -setup -repair_tns $repair_tns_percent -sequence $slvt_moves -skip_last_gasp
+}
+odb::dbStringProperty_create $block placement_scope $place_scope
 step_done "repair after scan"
 
 detailed_placement

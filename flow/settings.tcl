@@ -34,8 +34,9 @@ set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir      [file join $platform_dir lib NLDM]
 set lef_dir      [file join $platform_dir lef]
 
-# LVT first: it gives the flops, ties and clock buffers
-set vt_tags      {L R}
+# LVT first: it gives the flops, ties and clock buffers. SLVT is loaded for
+# repair only: dont_use below keeps it out of synthesis and first repair.
+set vt_tags      {L R SL}
 set vt_names     {L LVT R RVT SL SLVT}
 set primary_tag  [lindex $vt_tags 0]
 
@@ -62,6 +63,7 @@ foreach master $macro_masters {
 
 # The ICGs that cle_clock_gate instantiates are RVT, so RVT stays loaded
 set slow_libs [concat [cell_libs SS $vt_tags] $macro_libs]
+set fast_libs [concat [cell_libs FF $vt_tags] $macro_libs]
 
 set tech_lef  [file join $lef_dir asap7_tech_1x_201209.lef]
 set cell_lefs {}
@@ -69,7 +71,8 @@ foreach tag $vt_tags {
   lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
 }
 
-set dont_use {DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set slvt_cells *_ASAP7_75t_SL
+set dont_use   [list DFFHQx4_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $slvt_cells]
 
 set site        asap7sc7p5t
 set tap_master  TAPCELL_ASAP7_75t_$primary_tag
@@ -137,8 +140,11 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set layer_adjustment 0.25
 
-# Setup repair after scan works on the worst tenth of the failing endpoints
-set repair_tns_percent 10
+# Setup repair after scan: every failing endpoint, or the worst tenth in CI.
+# The pass that may use SLVT only swaps and sizes.
+set repair_tns_percent    100
+set ci_repair_tns_percent 10
+set slvt_moves            vt_swap,sizeup
 
 # Cells, taps and macros over the core once scan and repair are in
 set place_utilization_max 0.70
@@ -151,3 +157,48 @@ set scan_chain_max   500
 
 # Chains by clock, in port order; the SDCs give the scan ports the same clocks
 set scan_chains {clk_core 25 clk_tx 1 clk_ack 1 pclk 1}
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um; the trunks run on M5, which
+# has 19
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx16f_ASAP7_75t_SL
+set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set sram_buffer         BUFx4f_ASAP7_75t_SL
+set lane_buffer         BUFx6f_ASAP7_75t_SL
+
+# Balancing of gated and free branches, ps at SS: a gate moved up the tree
+# takes a tap buffer beside its new net, then delay buffers; the wire delay
+# is per um of branch, and the groups aim at a window of clock_skew_aim. A
+# delay chain that feeds several pins ends in a clock buffer.
+set clock_tap_buffer    BUFx4f_ASAP7_75t_SL
+set clock_tap_delay     20.0
+set clock_delay_buffer  BUFx2_ASAP7_75t_R
+set clock_feed_buffer   BUFx8_ASAP7_75t_SL
+set clock_wire_delay    0.2
+set clock_delay_step    25.0
+set clock_skew_aim      40.0
+set balance_passes      3
+
+# Lane outputs: one cell from each output register to its pin, like the
+# forwarding inverter, this far from the east core edge (um)
+set lane_inverter       INVx2_ASAP7_75t_R
+set lane_repeater       BUFx2_ASAP7_75t_R
+set lane_edge_offset    1.0
+
+# Hold repair, ps. The two short half buffers are freed for it: in a trial
+# with all four, HB4 cells on input paths took 300 ps at SS once placed.
+set hold_margin         8
+set hold_buffer_percent 40
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+# Capacity that global route leaves to the detailed router, by layer
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Every row is filled; decaps would add leakage to the idle budget
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -37,7 +37,7 @@ module cle_capture #(
 );
 
   localparam int PASSES     = (8 + SLICES - 1) / SLICES;
-  localparam int LATENCY    = PASSES + 3;
+  localparam int LATENCY    = PASSES + 5;
   localparam int LINE_BEATS = 5;
   localparam int END_BEATS  = 1;
 
@@ -50,37 +50,39 @@ module cle_capture #(
   // Credit
   // ---------------------------------------------------------------------------
 
-  // Acceptances in flight, newest in bit 0
+  // log_free is registered here on arrival from the log manager, and the
+  // acceptances are held until that copy shows their beats taken
   logic [LATENCY-1:0] line_history;
   logic [LATENCY-1:0] close_history;
+  logic [12:0]        log_free_seen;
   logic [12:0]        held_beats;
+  logic [12:0]        held_kept;
   logic [13:0]        margin;
 
-  always_comb begin
-    held_beats = '0;
-    for (int i = 0; i < LATENCY; i++) begin
-      held_beats = held_beats + (line_history[i] ? 13'(LINE_BEATS) : 13'd0);
-      held_beats = held_beats + (close_history[i] ? 13'(END_BEATS) : 13'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_free_seen <= '0;
+    end else begin
+      log_free_seen <= log_free;
     end
   end
 
+  // Beats held for the acceptances in flight, kept as a running sum
+  assign held_kept = held_beats - (line_history[LATENCY-1] ? 13'(LINE_BEATS) : 13'd0)
+                                - (close_history[LATENCY-1] ? 13'(END_BEATS) : 13'd0);
+
   // Negative when bit 13 is set
-  assign margin = {1'b0, log_free} - {1'b0, held_beats};
+  assign margin = {1'b0, log_free_seen} - {1'b0, held_beats};
 
   function automatic logic covers(input logic [13:0] room, input logic [12:0] beats);
     return !room[13] && (room[12:0] >= beats);
   endfunction
 
-  // The margin is compared against every case on registered values, and only
-  // this cycle's acceptances choose the result, because cap_valid and
-  // cap_close_valid arrive late from the west edge.
   logic room_idle;
   logic room_after_close;
   logic room_after_line;
   logic room_after_both;
   logic room_end;
-  logic line_room;
-  logic close_room;
 
   assign room_idle        = covers(margin, 13'(LINE_BEATS + END_BEATS));
   assign room_after_close = covers(margin, 13'(LINE_BEATS + 2 * END_BEATS));
@@ -88,24 +90,55 @@ module cle_capture #(
   assign room_after_both  = covers(margin, 13'(2 * LINE_BEATS + 2 * END_BEATS));
   assign room_end         = covers(margin, 13'(END_BEATS));
 
-  assign line_room  = line_accept ? (close_accept ? room_after_both : room_after_line)
-                                  : (close_accept ? room_after_close : room_idle);
-  assign close_room = line_accept ? room_idle : room_end;
-
   // ---------------------------------------------------------------------------
   // Handshakes
   // ---------------------------------------------------------------------------
 
-  logic line_ready_next;
-  logic close_ready_next;
   logic line_ready;
   logic close_ready;
+  logic line_taken;
+  logic close_taken;
+  logic line_ready_next;
+  logic close_ready_next;
+
+  // cap_valid and cap_close_valid arrive late from the west edge. Each ready's
+  // next value is formed from registered state for every outcome of this
+  // cycle, and the acceptances choose by AND-OR at the end.
+  logic line_ready_none;
+  logic line_ready_close;
+  logic line_ready_line;
+  logic line_ready_both;
+  logic close_ready_none;
+  logic close_ready_line;
 
   // With two passes a line holds the input register for two cycles
-  assign line_ready_next = port_enable & line_room & (PASSES == 1 || !line_accept);
+  assign line_ready_none  = port_enable & room_idle;
+  assign line_ready_close = port_enable & room_after_close;
+  assign line_ready_line  = port_enable & room_after_line & (PASSES == 1);
+  assign line_ready_both  = port_enable & room_after_both & (PASSES == 1);
 
-  // close_allow falls only in the cycle after a close, so that cycle is blocked here
-  assign close_ready_next = port_enable & close_allow & !close_accept & close_room;
+  // close_allow is low from the second cycle after a close, so the two
+  // cycles before are blocked here
+  assign close_ready_none = port_enable & close_allow & !close_history[0] & room_end;
+  assign close_ready_line = port_enable & close_allow & !close_history[0] & room_idle;
+
+  assign line_taken  = cap_valid & line_ready;
+  assign close_taken = cap_close_valid & close_ready;
+
+  // The acceptances choose the new sum by AND-OR, after the adders
+  logic [12:0] held_next;
+
+  assign held_next = ({13{!line_taken & !close_taken}} & held_kept)
+                   | ({13{!line_taken &  close_taken}} & (held_kept + 13'(END_BEATS)))
+                   | ({13{ line_taken & !close_taken}} & (held_kept + 13'(LINE_BEATS)))
+                   | ({13{ line_taken &  close_taken}} & (held_kept + 13'(LINE_BEATS + END_BEATS)));
+
+  assign line_ready_next = (!line_taken & !close_taken & line_ready_none)
+                         | (!line_taken &  close_taken & line_ready_close)
+                         | ( line_taken & !close_taken & line_ready_line)
+                         | ( line_taken &  close_taken & line_ready_both);
+
+  assign close_ready_next = !close_taken & ((!line_taken & close_ready_none) | (line_taken & close_ready_line));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,11 +146,13 @@ module cle_capture #(
       close_ready     <= 1'b0;
       line_history    <= '0;
       close_history   <= '0;
+      held_beats      <= '0;
     end else begin
       line_ready      <= line_ready_next;
       close_ready     <= close_ready_next;
       line_history    <= {line_history[LATENCY-2:0], line_accept};
       close_history   <= {close_history[LATENCY-2:0], close_accept};
+      held_beats      <= held_next;
     end
   end
 
@@ -134,8 +169,13 @@ module cle_capture #(
   // ---------------------------------------------------------------------------
 
   // One group per slice, holding the slice's words and its own copy of the
-  // base word, so that no slice reaches across the strip for word 0.
+  // base word, so that no slice reaches across the strip for word 0. A slice
+  // with two words finds the second one in place of the first in its second
+  // pass: the word moves down in the cycle after acceptance, when no line can
+  // be accepted. The slice then needs no select in front of its subtractors.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam bit TWO_WORDS = s + SLICES < 8;
+
     logic slice_clk;
 
     cle_clock_gate u_gate (
@@ -145,17 +185,39 @@ module cle_capture #(
       .gated_clk   (slice_clk)
     );
 
-    for (genvar w = s; w < 8; w += SLICES) begin : g_word
+    if (TWO_WORDS) begin : g_two_words
+      logic        first_clk;
+      logic [63:0] first_word;
+      logic [63:0] second_word;
+
+      cle_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (line_accept | line_history[0]),
+        .test_enable (scan_mode),
+        .gated_clk   (first_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_word <= line_history[0] ? second_word : cap_data[64*s +: 64];
+      end
+
+      always_ff @(posedge slice_clk) begin
+        second_word <= cap_data[64*(s+SLICES) +: 64];
+      end
+
+      assign out_line[64*s +: 64]          = first_word;
+      assign out_line[64*(s+SLICES) +: 64] = second_word;
+    end else begin : g_one_word
       logic [63:0] word;
 
       always_ff @(posedge slice_clk) begin
-        word <= cap_data[64*w +: 64];
+        word <= cap_data[64*s +: 64];
       end
 
-      assign out_line[64*w +: 64] = word;
+      assign out_line[64*s +: 64] = word;
     end
 
-    if (s == 0) begin : g_base_own
+    if (s == 0 && !TWO_WORDS) begin : g_base_own
       assign out_base[s] = out_line[63:0];
     end else begin : g_base_copy
       logic [63:0] base;
@@ -189,21 +251,42 @@ module cle_capture #(
 
   logic count_clk;
 
+  // A line counts from the input register, a cycle after its acceptance. One
+  // counted in the cycle of a clear is counted after it.
   cle_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (line_accept | count_clear | !rst_n),
+    .enable      (line_history[0] | count_clear | !rst_n),
     .test_enable (scan_mode),
     .gated_clk   (count_clk)
   );
 
-  // A line accepted in the cycle of a clear is counted after it
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       line_count <= '0;
     end else if (count_clear) begin
-      line_count <= {31'd0, line_accept};
+      line_count <= {31'd0, line_history[0]};
     end else begin
       line_count <= line_count + 32'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [12:0] history_beats(input logic [LATENCY-1:0] lines,
+                                                input logic [LATENCY-1:0] closes);
+    logic [12:0] beats;
+    beats = '0;
+    for (int i = 0; i < LATENCY; i++) begin
+      beats = beats + (lines[i] ? 13'(LINE_BEATS) : 13'd0) + (closes[i] ? 13'(END_BEATS) : 13'd0);
+    end
+    return beats;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (held_beats == history_beats(line_history, close_history));
     end
   end
 

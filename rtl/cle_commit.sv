@@ -123,12 +123,31 @@ module cle_commit
   // Epochs and acknowledgements
   // ===========================================================================
 
-  // close_epoch is the draining epoch while draining, and the last one
-  // acknowledged after that
-  logic [7:0] close_epoch;
+  // close_accept arrives late from the west edge, so a close is registered
+  // before it moves the epochs. In the cycle after a close the state is read
+  // as if the close had already taken effect.
+  logic       closing;
+  logic [7:0] epoch_open;
+  logic [7:0] epoch_after;
+  logic [7:0] epoch_closed;
+  logic       drain_flag;
   logic       accepted;
   logic       pending;
   logic       end_seen;
+
+  // close_epoch is the draining epoch while draining, and the last one
+  // acknowledged after that
+  logic [7:0] close_epoch;
+  logic       accepted_now;
+  logic       pending_now;
+  logic       end_seen_now;
+
+  assign open_epoch   = closing ? epoch_after : epoch_open;
+  assign close_epoch  = closing ? epoch_open : epoch_closed;
+  assign draining     = closing | drain_flag;
+  assign accepted_now = !closing & accepted;
+  assign pending_now  = !closing & pending;
+  assign end_seen_now = !closing & end_seen;
 
   // Message classes. The held message is read only in the cycle of a toggle
   // edge, by which time it has been stable for two or more cycles.
@@ -146,9 +165,9 @@ module cle_commit
   assign malformed     = msg_event & !ack_msg_good;
   assign session_match = ack_msg_session == session;
   assign epoch_match   = ack_msg_epoch == close_epoch;
-  assign ack_accept    = well_formed & session_match & epoch_match & draining & !accepted;
+  assign ack_accept    = well_formed & session_match & epoch_match & draining & !accepted_now;
   assign ack_repeat    = well_formed & session_match
-                       & ((epoch_match & accepted) | (acked_valid & (ack_msg_epoch == acked_epoch)));
+                       & ((epoch_match & accepted_now) | (acked_valid & (ack_msg_epoch == acked_epoch)));
   assign unexpected    = well_formed & session_match & !ack_accept & !ack_repeat;
 
   // Effect once the epoch-end record of the draining epoch has been sent
@@ -156,31 +175,31 @@ module cle_commit
   logic ack_effect;
 
   assign end_match  = end_sent & (end_sent_epoch == close_epoch);
-  assign ack_effect = (ack_accept | pending) & (end_seen | end_match);
+  assign ack_effect = (ack_accept | pending_now) & (end_seen_now | end_match);
 
+  // A close is accepted only while no epoch drains, so no acknowledgement
+  // takes effect in its cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_epoch  <= '0;
-      close_epoch <= '0;
-      draining    <= 1'b0;
-      accepted    <= 1'b0;
-      pending     <= 1'b0;
-      end_seen    <= 1'b0;
-      ack_free    <= 1'b0;
-    end else if (close_accept) begin
-      open_epoch  <= open_epoch + 8'd1;
-      close_epoch <= open_epoch;
-      draining    <= 1'b1;
-      accepted    <= 1'b0;
-      pending     <= 1'b0;
-      end_seen    <= 1'b0;
-      ack_free    <= 1'b0;
+      closing      <= 1'b0;
+      epoch_open   <= 8'd0;
+      epoch_after  <= 8'd1;
+      epoch_closed <= 8'd0;
+      drain_flag   <= 1'b0;
+      accepted     <= 1'b0;
+      pending      <= 1'b0;
+      end_seen     <= 1'b0;
+      ack_free     <= 1'b0;
     end else begin
-      draining    <= draining & !ack_effect;
-      accepted    <= accepted | ack_accept;
-      pending     <= (pending | ack_accept) & !ack_effect;
-      end_seen    <= end_seen | end_match;
-      ack_free    <= ack_effect;
+      closing      <= close_accept;
+      epoch_open   <= open_epoch;
+      epoch_after  <= closing ? epoch_after + 8'd1 : epoch_after;
+      epoch_closed <= close_epoch;
+      drain_flag   <= draining & !ack_effect;
+      accepted     <= accepted_now | ack_accept;
+      pending      <= (pending_now | ack_accept) & !ack_effect;
+      end_seen     <= end_seen_now | end_match;
+      ack_free     <= ack_effect;
     end
   end
 
@@ -198,12 +217,13 @@ module cle_commit
     end
   end
 
-  // Close allowed
+  // Close allowed. It falls in the second cycle after a close, and the
+  // capture port blocks the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_allow <= 1'b0;
     end else begin
-      close_allow <= cfg_valid & !draining & !close_accept & !tag_guard;
+      close_allow <= cfg_valid & !draining & !tag_guard;
     end
   end
 
@@ -213,17 +233,32 @@ module cle_commit
 
   logic [15:0] count [4];
   logic [3:0]  count_event;
+  logic [3:0]  event_held;
+  logic [3:0]  counted;
 
   assign count_event = {unexpected, malformed, well_formed, ack_effect};
 
-  // A clear in the cycle of an event leaves the count at one
+  // Events are counted two cycles after they occur. The first register keeps
+  // the message compares out of the counters' carry chains, and the second
+  // carries the events to the counters, which sit with the status crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_held <= '0;
+      counted    <= '0;
+    end else begin
+      event_held <= count_event;
+      counted    <= event_held;
+    end
+  end
+
+  // A clear in the cycle an event is counted leaves the count at one
   for (genvar i = 0; i < 4; i++) begin : g_count
     logic        count_clk;
     logic [15:0] value;
 
     cle_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (count_event[i] | count_clear | !rst_n),
+      .enable      (counted[i] | count_clear | !rst_n),
       .test_enable (scan_mode),
       .gated_clk   (count_clk)
     );
@@ -232,9 +267,9 @@ module cle_commit
       if (!rst_n) begin
         value <= '0;
       end else if (count_clear) begin
-        value <= 16'(count_event[i]);
+        value <= 16'(counted[i]);
       end else begin
-        value <= value + 16'(count_event[i]);
+        value <= value + 16'(counted[i]);
       end
     end
 
@@ -250,31 +285,38 @@ module cle_commit
   // Release
   // ===========================================================================
 
-  // Held while the tag is the open epoch or the draining one
+  // Held while the tag is the open epoch or the draining one. The compares
+  // take the registered epochs, off the close's path. In the cycle after a
+  // close these still show the closing epoch as the open one, which holds
+  // its writes all the same.
   logic       tag_open;
   logic       tag_draining;
   logic       release_head;
   logic       out_load;
   logic [1:0] beat;
+  logic [3:0] beat_select;
   logic       beat_last;
 
-  assign tag_open     = head_tag == open_epoch;
-  assign tag_draining = draining & (head_tag == close_epoch);
+  assign tag_open     = head_tag == epoch_open;
+  assign tag_draining = drain_flag & (head_tag == epoch_closed);
   assign release_head = head_valid & !head_pop & !tag_open & !tag_draining;
   assign out_load     = release_head & (!io_out_valid | io_out_ready);
   assign beat_last    = beat == head_last_beat;
 
   // Beat, valid and last. head_pop follows the load of the last beat, and
-  // blocks a second release of the same head until the store drops it.
+  // blocks a second release of the same head until the store drops it. The
+  // beat is kept one-hot as well, for the data and strobe selects.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat         <= 2'd0;
+      beat_select  <= 4'b0001;
       io_out_valid <= 1'b0;
       io_out_last  <= 1'b0;
       head_pop     <= 1'b0;
     end else begin
       if (out_load) begin
         beat         <= beat_last ? 2'd0 : beat + 2'd1;
+        beat_select  <= beat_last ? 4'b0001 : {beat_select[2:0], 1'b0};
         io_out_valid <= 1'b1;
         io_out_last  <= beat_last;
       end else if (io_out_ready) begin
@@ -285,7 +327,27 @@ module cle_commit
   end
 
   // Output registers
-  logic out_clk;
+  logic         out_clk;
+  logic [43:0]  addr_next;
+  logic [127:0] beat_data;
+  logic [15:0]  beat_strb;
+
+  always_comb begin
+    beat_data = '0;
+    beat_strb = '0;
+    for (int b = 0; b < 4; b++) begin
+      beat_data = beat_data | ({128{beat_select[b]}} & head_data[128*b +: 128]);
+      beat_strb = beat_strb | ({16{beat_select[b]}} & head_strb[16*b +: 16]);
+    end
+  end
+
+  // The address carries are AND trees over the lower bits, which keep the
+  // 44-bit increment to a few gate levels
+  assign addr_next[0] = !io_out_addr[0];
+
+  for (genvar i = 1; i < 44; i++) begin : g_addr_next
+    assign addr_next[i] = io_out_addr[i] ^ (&io_out_addr[i-1:0]);
+  end
 
   cle_clock_gate u_out_gate (
     .clk         (clk),
@@ -295,9 +357,9 @@ module cle_commit
   );
 
   always_ff @(posedge out_clk) begin
-    io_out_data <= head_data[128*beat +: 128];
-    io_out_strb <= head_strb[16*beat +: 16];
-    io_out_addr <= (beat == 2'd0) ? head_addr : io_out_addr + 44'd1;
+    io_out_data <= beat_data;
+    io_out_strb <= beat_strb;
+    io_out_addr <= (beat == 2'd0) ? head_addr : addr_next;
   end
 
   // ===========================================================================
@@ -305,6 +367,8 @@ module cle_commit
   // ===========================================================================
 
   assert property (@(posedge clk) disable iff (!rst_n) !close_accept || close_allow);
+
+  assert property (@(posedge clk) disable iff (!rst_n) beat_select == 4'b0001 << beat);
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    !$past(io_out_valid & !io_out_ready) ||

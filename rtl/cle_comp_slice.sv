@@ -41,17 +41,39 @@ module cle_comp_slice #(
   assign delta_b2_first = word[31:16] - base[15:0];
   assign delta_b2_third = word[63:48] - base[15:0];
 
-  // Sign fits in the given bytes
-  function automatic logic fits_signed(input logic [63:0] value, input int width, input int bytes);
-    logic all_ones;
-    logic all_zeros;
-    all_ones  = 1'b1;
-    all_zeros = 1'b1;
-    for (int i = 8 * bytes - 1; i < width; i++) begin
-      all_ones  = all_ones & value[i];
-      all_zeros = all_zeros & !value[i];
+  // The difference x - y, read as a signed number of the given width, lies
+  // in the signed range of the given bytes. The test waits for no carry
+  // across the width: with k the bits below the sign, the bits from k up
+  // must be equal, or one apart, the direction given by the borrow out of
+  // the bits below k. A one-apart test needs no carry either, because
+  // a + 1 differs from a in a run of low bits whose top bit a holds at zero
+  // and whose others it holds at one.
+  function automatic logic one_above(input logic [63:0] a, input logic [63:0] b, input int low,
+                                     input int width);
+    logic [63:0] differ;
+    logic        result;
+    differ = a ^ b;
+    result = differ[low];
+    for (int i = low; i < width - 1; i++) begin
+      result = result & (!differ[i+1] | differ[i]) & (!differ[i] | (b[i] == differ[i+1]));
     end
-    return all_ones | all_zeros;
+    return result;
+  endfunction
+
+  function automatic logic difference_fits(input logic [63:0] x, input logic [63:0] y, input int width,
+                                           input int bytes);
+    int          low;
+    logic [63:0] low_mask;
+    logic        borrow;
+    logic        equal;
+    low      = 8 * bytes - 1;
+    low_mask = (64'd1 << low) - 64'd1;
+    borrow   = (x & low_mask) < (y & low_mask);
+    equal    = 1'b1;
+    for (int i = low; i < width; i++) begin
+      equal = equal & (x[i] == y[i]);
+    end
+    return equal | (borrow ? one_above(x, y, low, width) : one_above(y, x, low, width));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -72,19 +94,23 @@ module cle_comp_slice #(
 
     assign delta_low = IS_BASE ? 64'd0 : delta_b8;
 
-    assign fit_b8d1 = fits_signed(delta_low, 64, 1);
-    assign fit_b8d2 = fits_signed(delta_low, 64, 2);
-    assign fit_b8d4 = fits_signed(delta_low, 64, 4);
+    logic [63:0] low_word;
 
-    assign fit_b4d1 = fits_signed({32'd0, delta_low[31:0]}, 32, 1)
-                    & fits_signed({32'd0, delta_b4_upper}, 32, 1);
-    assign fit_b4d2 = fits_signed({32'd0, delta_low[31:0]}, 32, 2)
-                    & fits_signed({32'd0, delta_b4_upper}, 32, 2);
+    assign low_word = IS_BASE ? base : word;
 
-    assign fit_b2d1 = fits_signed({48'd0, delta_low[15:0]}, 16, 1)
-                    & fits_signed({48'd0, delta_b2_first}, 16, 1)
-                    & fits_signed({48'd0, delta_b4_upper[15:0]}, 16, 1)
-                    & fits_signed({48'd0, delta_b2_third}, 16, 1);
+    assign fit_b8d1 = difference_fits(low_word, base, 64, 1);
+    assign fit_b8d2 = difference_fits(low_word, base, 64, 2);
+    assign fit_b8d4 = difference_fits(low_word, base, 64, 4);
+
+    assign fit_b4d1 = difference_fits({32'd0, low_word[31:0]}, {32'd0, base[31:0]}, 32, 1)
+                    & difference_fits({32'd0, word[63:32]}, {32'd0, base[31:0]}, 32, 1);
+    assign fit_b4d2 = difference_fits({32'd0, low_word[31:0]}, {32'd0, base[31:0]}, 32, 2)
+                    & difference_fits({32'd0, word[63:32]}, {32'd0, base[31:0]}, 32, 2);
+
+    assign fit_b2d1 = difference_fits({48'd0, low_word[15:0]}, {48'd0, base[15:0]}, 16, 1)
+                    & difference_fits({48'd0, word[31:16]}, {48'd0, base[15:0]}, 16, 1)
+                    & difference_fits({48'd0, word[47:32]}, {48'd0, base[15:0]}, 16, 1)
+                    & difference_fits({48'd0, word[63:48]}, {48'd0, base[15:0]}, 16, 1);
 
     logic word_clk;
 

@@ -122,12 +122,9 @@ module cle_compressor #(
 
     assign load = line_at[WORDS-1:0];
 
-    // The input register holds the line through the second pass
-    if (WORDS == 1) begin : g_one_word
-      assign word = in_line[64*s +: 64];
-    end else begin : g_two_words
-      assign word = stage_line[0] ? in_line[64*(s+SLICES) +: 64] : in_line[64*s +: 64];
-    end
+    // The input register moves the second word into the first one's place
+    // for the second pass
+    assign word = in_line[64*s +: 64];
 
     cle_comp_slice #(
       .WORDS      (WORDS),

@@ -145,6 +145,15 @@ module cle_io_hold
   logic [8:0] complete;
   logic       read_start;
 
+  // The counts below step by one from values formed ahead of the late
+  // head_pop and io_in_valid. They are chosen by AND-OR, because synthesis
+  // would move a multiplexer in front of the adders.
+  function automatic logic [8:0] step(input logic [8:0] count, input logic up, input logic down);
+    return ({9{up & !down}} & (count + 9'd1))
+         | ({9{down & !up}} & (count - 9'd1))
+         | ({9{up == down}} & count);
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ptr <= '0;
@@ -153,28 +162,36 @@ module cle_io_hold
     end else begin
       fill_ptr <= fill_ptr + 8'(write_end);
       head_ptr <= head_ptr + 8'(head_pop);
-      complete <= complete + 9'(write_end) - 9'(read_start);
+      complete <= step(complete, write_end, read_start);
     end
   end
 
-  // Entries held, from the first beat accepted until popped
+  // Entries held, from the first beat accepted until popped. The status copy
+  // follows a cycle later, so that the count can stay beside the port.
+  logic [8:0] store_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_used <= '0;
+      store_count <= '0;
+      store_used  <= '0;
     end else begin
-      store_used <= store_used + 9'(first_accept) - 9'(head_pop);
+      store_count <= step(store_count, first_accept, head_pop);
+      store_used  <= store_count;
     end
   end
 
-  // Port ready, a cycle ahead
-  logic full_next;
-  logic filling_next;
+  // Port ready, a cycle ahead, formed for both outcomes of this cycle's beat
+  logic full_if_first;
+  logic full_if_idle;
+  logic ready_if_accept;
+  logic ready_if_idle;
   logic ready_next;
 
-  assign full_next    = !head_pop & ((store_used == STORE_FULL) |
-                                     ((store_used == STORE_FULL - 9'd1) & first_accept));
-  assign filling_next = accept ? !ending : !first;
-  assign ready_next   = port_enable & !read_start & (filling_next | !full_next);
+  assign full_if_first   = !head_pop & ((store_count == STORE_FULL) | (store_count == STORE_FULL - 9'd1));
+  assign full_if_idle    = !head_pop & (store_count == STORE_FULL);
+  assign ready_if_accept = port_enable & !read_start & (!ending | !(first ? full_if_first : full_if_idle));
+  assign ready_if_idle   = port_enable & !read_start & (!first | !full_if_idle);
+  assign ready_next      = (accept & ready_if_accept) | (!accept & ready_if_idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,30 +330,51 @@ module cle_io_hold
   // ===========================================================================
 
   // The guard takes the tag of the last staged entry, or of the first write
-  // into an empty store. Tags only grow along the store, so this tag is never
-  // newer than the oldest one held.
+  // into an empty store, and follows the open epoch while the store is empty.
+  // Tags only grow along the store, so this tag is never newer than the
+  // oldest one held. The first write's tag is taken a cycle after its beat,
+  // from write_tag, which keeps io_in_valid off these registers.
   logic       empty_now;
+  logic       first_into_empty;
+  logic [7:0] epoch_seen;
   logic [7:0] oldest_tag;
   logic [7:0] tag_age;
+  logic       store_held;
 
-  assign empty_now = (store_used == 9'd0) | ((store_used == 9'd1) & head_pop);
-  assign tag_age   = open_epoch - oldest_tag;
+  assign empty_now = (store_count == 9'd0) | ((store_count == 9'd1) & head_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest_tag <= '0;
-    end else if (first_accept & empty_now) begin
-      oldest_tag <= open_epoch;
-    end else if (head_valid) begin
-      oldest_tag <= head_tag;
+      first_into_empty <= 1'b0;
+      epoch_seen       <= '0;
+      oldest_tag       <= '0;
+    end else begin
+      first_into_empty <= first_accept & empty_now;
+      epoch_seen       <= open_epoch;
+
+      if (first_into_empty) begin
+        oldest_tag <= write_tag;
+      end else if (head_valid) begin
+        oldest_tag <= head_tag;
+      end else if (store_count == 9'd0) begin
+        oldest_tag <= epoch_seen;
+      end
     end
   end
 
+  // The age is taken from registered epochs and registered before the
+  // compare, so the guard follows two cycles late. The age grows only at a
+  // close, and no second close is accepted until the first one's
+  // acknowledgement has taken effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_guard <= 1'b0;
+      tag_age    <= '0;
+      store_held <= 1'b0;
+      tag_guard  <= 1'b0;
     end else begin
-      tag_guard <= (store_used != 9'd0) & (tag_age >= 8'd127);
+      tag_age    <= epoch_seen - oldest_tag;
+      store_held <= store_count != 9'd0;
+      tag_guard  <= store_held & (tag_age >= 8'd127);
     end
   end
 
@@ -346,7 +384,7 @@ module cle_io_hold
 
   assert property (@(posedge clk) disable iff (!rst_n) !(accept & in_valid & read_cycle));
 
-  assert property (@(posedge clk) disable iff (!rst_n) store_used <= STORE_FULL);
+  assert property (@(posedge clk) disable iff (!rst_n) store_count <= STORE_FULL);
 
   assert property (@(posedge clk) disable iff (!rst_n) !head_pop || head_valid);
 

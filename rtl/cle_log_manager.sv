@@ -43,6 +43,7 @@ module cle_log_manager
 
   localparam int RECORD_BEATS = 5;
   localparam int END_QUEUE    = 8;
+  localparam int SOUTH_BANKS  = 8;
 
   // Ring position, beat row * 12 + bank
   typedef struct packed {
@@ -95,14 +96,10 @@ module cle_log_manager
       append_pos <= '0;
       open_beats <= '0;
       open_epoch <= '0;
-      log_free   <= 13'(LOG_BEATS);
-      log_used   <= '0;
     end else begin
       append_pos <= ring_advance(append_pos, handed_beats);
       open_beats <= rec_close ? 12'd0 : end_count_next;
       open_epoch <= rec_valid ? rec_data[HDR_EPOCH_LSB +: 8] : open_epoch;
-      log_free   <= log_free - {10'd0, handed_beats} + {1'b0, freed_beats};
-      log_used   <= log_used + {9'd0, handed_beats} - freed_beats;
     end
   end
 
@@ -188,6 +185,24 @@ module cle_log_manager
       write_close    <= rec_close;
       write_row      <= append_pos.row;
       write_row_next <= append_pos.row + 8'd1;
+    end
+  end
+
+  // Occupancy. A record's beats leave log_free at the write stage, a cycle
+  // after handover, so the capture credit counts lines in flight until then.
+  // Freed beats return a cycle after the acknowledgement, and the status
+  // count follows log_free a cycle later.
+  logic [11:0] freed_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_held <= '0;
+      log_free   <= 13'(LOG_BEATS);
+      log_used   <= '0;
+    end else begin
+      freed_held <= freed_beats;
+      log_free   <= log_free - {10'd0, write_size} + {1'b0, freed_held};
+      log_used   <= 12'(13'(LOG_BEATS) - log_free);
     end
   end
 
@@ -317,8 +332,14 @@ module cle_log_manager
     end
   end
 
+  // Both outcomes of the late ack_free are formed ahead of it
+  logic [11:0] written_kept;
+  logic [11:0] written_acked;
+
+  assign written_kept       = written_beats + {8'd0, written_advance};
+  assign written_acked      = written_kept - drain_beats;
+  assign written_beats_next = ({12{~ack_free}} & written_kept) | ({12{ack_free}} & written_acked);
   assign tail_pos_next      = draining_next ? drain_pos_next : open_pos_next;
-  assign written_beats_next = written_beats + {8'd0, written_advance} - freed_beats;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,6 +371,12 @@ module cle_log_manager
   logic [11:0] epoch_remaining;
   logic [11:0] available;
 
+  // Registered compares of available and epoch_remaining
+  logic        available_any;
+  logic        available_full;
+  logic        remaining_full;
+  logic        remaining_last;
+
   logic        frame_active;
   logic [2:0]  frame_words;
   logic [2:0]  frame_beats;
@@ -377,9 +404,9 @@ module cle_log_manager
 
   // Frame start. Once the draining epoch's end record is written, every
   // beat of the epoch up to it is available.
-  assign full_ready  = (available >= 12'd7) & (~read_in_drain | (epoch_remaining >= 12'd7));
+  assign full_ready  = available_full & (~read_in_drain | remaining_full);
   assign end_ready   = read_in_drain & end_written;
-  assign flush_ready = flush_due & (available != 12'd0);
+  assign flush_ready = flush_due & available_any;
   assign start_ready = full_ready | end_ready | flush_ready;
   assign start_count = full_ready ? 3'd7 : (end_ready ? epoch_remaining[2:0] : available[2:0]);
 
@@ -393,7 +420,7 @@ module cle_log_manager
   assign word_issue  = tx_rst_n & credit_ok & (frame_active | (start_ready & ~rewind_pending & ~skip));
   assign frame_start = word_issue & ~frame_active;
   assign read_issue  = frame_start | (word_issue & (frame_beats != 3'd0) & ~skip);
-  assign end_issue   = read_issue & read_in_drain & (epoch_remaining == 12'd1);
+  assign end_issue   = read_issue & read_in_drain & remaining_last;
 
   // Reader position
   ring_pos_t   read_pos_next;
@@ -413,6 +440,10 @@ module cle_log_manager
   assign close_remaining_read = end_count - read_offset;
   assign close_remaining      = close_remaining_read + 12'd1;
 
+  logic [11:0] remaining_read;
+
+  assign remaining_read = epoch_remaining - 12'd1;
+
   always_comb begin
     read_pos_next        = read_pos;
     read_offset_next     = read_offset;
@@ -424,7 +455,7 @@ module cle_log_manager
       read_pos_next        = ring_advance(read_pos, 3'd1);
       read_offset_next     = end_issue ? 12'd0 : read_offset + 12'd1;
       read_in_drain_next   = read_in_drain & ~end_issue;
-      epoch_remaining_next = epoch_remaining - 12'd1;
+      epoch_remaining_next = remaining_read;
       available_next       = available_read;
     end
 
@@ -442,6 +473,42 @@ module cle_log_manager
     end
   end
 
+  // The compares for the next frame start are made on every candidate value,
+  // and read_issue and jump choose among the results by AND-OR, because
+  // synthesis would move a multiplexer in front of the compares
+  logic [3:0] available_case;
+  logic [3:0] remaining_case;
+  logic       available_any_next;
+  logic       available_full_next;
+  logic       remaining_full_next;
+  logic       remaining_last_next;
+
+  assign available_case = {jump & ack_free, jump & ~ack_free, ~jump & read_issue, ~jump & ~read_issue};
+  assign remaining_case = {jump,
+                           ~jump & close_now & read_issue,
+                           ~jump & close_now & ~read_issue,
+                           ~jump & ~close_now & read_issue};
+
+  assign available_any_next  = |(available_case & {written_acked != 12'd0,
+                                                   written_kept != 12'd0,
+                                                   available_read != 12'd0,
+                                                   available_grown != 12'd0});
+  assign available_full_next = |(available_case & {written_acked >= 12'd7,
+                                                   written_kept >= 12'd7,
+                                                   available_read >= 12'd7,
+                                                   available_grown >= 12'd7});
+
+  assign remaining_full_next = |(remaining_case & {drain_beats_next >= 12'd7,
+                                                   close_remaining_read >= 12'd7,
+                                                   close_remaining >= 12'd7,
+                                                   remaining_read >= 12'd7})
+                             | (~|remaining_case & remaining_full);
+  assign remaining_last_next = |(remaining_case & {drain_beats_next == 12'd1,
+                                                   close_remaining_read == 12'd1,
+                                                   close_remaining == 12'd1,
+                                                   remaining_read == 12'd1})
+                             | (~|remaining_case & remaining_last);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pos        <= '0;
@@ -449,12 +516,20 @@ module cle_log_manager
       read_in_drain   <= 1'b0;
       epoch_remaining <= '0;
       available       <= '0;
+      available_any   <= 1'b0;
+      available_full  <= 1'b0;
+      remaining_full  <= 1'b0;
+      remaining_last  <= 1'b0;
     end else begin
       read_pos        <= read_pos_next;
       read_offset     <= read_offset_next;
       read_in_drain   <= read_in_drain_next;
       epoch_remaining <= epoch_remaining_next;
       available       <= available_next;
+      available_any   <= available_any_next;
+      available_full  <= available_full_next;
+      remaining_full  <= remaining_full_next;
+      remaining_last  <= remaining_last_next;
     end
   end
 
@@ -479,7 +554,7 @@ module cle_log_manager
 
   // Flush wait
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_active || word_issue || jump || available == 12'd0) begin
+    if (!rst_n || frame_active || word_issue || jump || !available_any) begin
       flush_wait <= '0;
     end else if (flush_wait != 8'hFF) begin
       flush_wait <= flush_wait + 8'd1;
@@ -496,8 +571,9 @@ module cle_log_manager
 
   // FIFO credit. fifo_free counts a word from the cycle after its write, and
   // credit_ok, a register, sees fifo_free one cycle late. A word therefore
-  // stays in credit_used until two cycles after its write. Both outcomes of
-  // the late word_issue are compared ahead of it.
+  // stays in credit_used from its issue until two cycles after its write,
+  // however many read stages lie between. Both outcomes of the late
+  // word_issue are compared ahead of it.
   assign credit_kept  = credit_used - {4'd0, write_seen};
   assign credit_taken = credit_kept + 5'd1;
 
@@ -521,8 +597,10 @@ module cle_log_manager
   word_flags_t          stage1_flags;
   word_flags_t          stage2_flags;
   word_flags_t          stage3_flags;
+  word_flags_t          stage4_flags;
   logic [LOG_BANKS-1:0] stage2_bank;
   logic [LOG_BANKS-1:0] stage3_bank;
+  logic                 stage4_north;
   logic                 output_valid;
 
   logic                 frame_clk;
@@ -543,8 +621,10 @@ module cle_log_manager
       stage1_flags     <= '0;
       stage2_flags     <= '0;
       stage3_flags     <= '0;
+      stage4_flags     <= '0;
       stage2_bank      <= '0;
       stage3_bank      <= '0;
+      stage4_north     <= 1'b0;
       output_valid     <= 1'b0;
       read_command     <= '0;
       read_command_row <= '0;
@@ -552,15 +632,17 @@ module cle_log_manager
       stage1_flags     <= issue_flags;
       stage2_flags     <= tx_rst_n ? stage1_flags : '0;
       stage3_flags     <= tx_rst_n ? stage2_flags : '0;
+      stage4_flags     <= tx_rst_n ? stage3_flags : '0;
       stage2_bank      <= read_command;
       stage3_bank      <= stage2_bank;
-      output_valid     <= tx_rst_n & stage3_flags.valid;
+      stage4_north     <= |stage3_bank[LOG_BANKS-1:SOUTH_BANKS];
+      output_valid     <= tx_rst_n & stage4_flags.valid;
       read_command     <= read_issue ? LOG_BANKS'(1) << read_pos.bank : '0;
       read_command_row <= read_issue ? read_pos.row : read_command_row;
     end
   end
 
-  // Frame sideband; it stays put for the three cycles its first word needs
+  // Frame sideband; it stays put for the four cycles its first word needs
   // to reach the output, because frames start at least seven cycles apart
   cle_clock_gate u_frame_gate (
     .clk         (clk),
@@ -576,7 +658,7 @@ module cle_log_manager
   end
 
   // Pads take the epoch of the last frame start that reached the output
-  assign output_epoch_load = stage3_flags.valid & stage3_flags.start;
+  assign output_epoch_load = stage4_flags.valid & stage4_flags.start;
 
   cle_clock_gate u_output_epoch_gate (
     .clk         (clk),
@@ -593,6 +675,12 @@ module cle_log_manager
   // FIFO word
   // ===========================================================================
 
+  logic [BEAT_BITS-1:0]      south_mux;
+  logic [BEAT_BITS-1:0]      north_mux;
+  logic                      south_clk;
+  logic                      north_clk;
+  logic [BEAT_BITS-1:0]      south_flit;
+  logic [BEAT_BITS-1:0]      north_flit;
   logic [BEAT_BITS-1:0]      read_flit;
   logic [BEAT_BITS-1:0]      pad_flit;
   logic [FIFO_WORD_BITS-1:0] output_word;
@@ -604,20 +692,53 @@ module cle_log_manager
     pad_flit[HDR_EPOCH_LSB +: 8] = output_epoch;
   end
 
-  // 12:1 read mux
+  // Read mux of each macro row. The rows lie on both sides of the band and
+  // the FIFO at the east edge, so each row's beat is registered before the
+  // row select and pad insertion.
   always_comb begin
-    read_flit = '0;
-    for (int b = 0; b < LOG_BANKS; b++) begin
-      read_flit = read_flit | ({BEAT_BITS{stage3_bank[b]}} & channel_data[b]);
+    south_mux = '0;
+    for (int b = 0; b < SOUTH_BANKS; b++) begin
+      south_mux = south_mux | ({BEAT_BITS{stage3_bank[b]}} & channel_data[b]);
     end
   end
 
   always_comb begin
+    north_mux = '0;
+    for (int b = SOUTH_BANKS; b < LOG_BANKS; b++) begin
+      north_mux = north_mux | ({BEAT_BITS{stage3_bank[b]}} & channel_data[b]);
+    end
+  end
+
+  cle_clock_gate u_south_gate (
+    .clk         (clk),
+    .enable      (|stage3_bank[SOUTH_BANKS-1:0]),
+    .test_enable (scan_mode),
+    .gated_clk   (south_clk)
+  );
+
+  cle_clock_gate u_north_gate (
+    .clk         (clk),
+    .enable      (|stage3_bank[LOG_BANKS-1:SOUTH_BANKS]),
+    .test_enable (scan_mode),
+    .gated_clk   (north_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    south_flit <= south_mux;
+  end
+
+  always_ff @(posedge north_clk) begin
+    north_flit <= north_mux;
+  end
+
+  assign read_flit = stage4_north ? north_flit : south_flit;
+
+  always_comb begin
     output_word                = '0;
-    output_word[BEAT_BITS-1:0] = stage3_flags.pad ? pad_flit : read_flit;
-    output_word[FW_START]      = stage3_flags.start;
-    output_word[FW_END]        = stage3_flags.epoch_end;
-    if (stage3_flags.start) begin
+    output_word[BEAT_BITS-1:0] = stage4_flags.pad ? pad_flit : read_flit;
+    output_word[FW_START]      = stage4_flags.start;
+    output_word[FW_END]        = stage4_flags.epoch_end;
+    if (stage4_flags.start) begin
       output_word[FW_OFFSET_LSB +: 12] = frame_offset;
       output_word[FW_COUNT_LSB +: 3]   = frame_count;
       output_word[FW_EPOCH_LSB +: 8]   = frame_epoch;
@@ -627,7 +748,7 @@ module cle_log_manager
 
   cle_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (stage3_flags.valid),
+    .enable      (stage4_flags.valid),
     .test_enable (scan_mode),
     .gated_clk   (output_clk)
   );
@@ -689,11 +810,18 @@ module cle_log_manager
     end_sent_epoch <= end_queue[end_read_ptr];
   end
 
+  // The end record of the draining epoch is recognized as it is popped, from
+  // the epoch state of the next cycle, which keeps the epoch compare off the
+  // timeout's paths
+  logic drain_end_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      end_sent <= 1'b0;
+      end_sent       <= 1'b0;
+      drain_end_sent <= 1'b0;
     end else begin
-      end_sent <= end_pop;
+      end_sent       <= end_pop;
+      drain_end_sent <= end_pop & draining_next & (end_queue[end_read_ptr] == drain_epoch_next);
     end
   end
 
@@ -704,11 +832,10 @@ module cle_log_manager
   logic        ack_timer_run;
   logic [15:0] ack_timer;
   logic        ack_expired;
-  logic        drain_end_sent;
   logic        overdue_fire;
+  logic        resend_counted;
 
-  assign drain_end_sent = end_sent & draining & (end_sent_epoch == drain_epoch);
-  assign overdue_fire   = ack_timer_run & ack_expired & ~ack_free & ~drain_end_sent;
+  assign overdue_fire = ack_timer_run & ack_expired & ~ack_free & ~drain_end_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -717,6 +844,7 @@ module cle_log_manager
       ack_expired    <= 1'b0;
       overdue        <= 1'b0;
       rewind_pending <= 1'b0;
+      resend_counted <= 1'b0;
       resend_count   <= '0;
     end else begin
       if (ack_free || overdue_fire) begin
@@ -747,9 +875,12 @@ module cle_log_manager
         rewind_pending <= 1'b0;
       end
 
+      // The count follows the resend a cycle later, off the timer's path
+      resend_counted <= overdue_fire;
+
       if (count_clear) begin
         resend_count <= '0;
-      end else if (overdue_fire) begin
+      end else if (resend_counted) begin
         resend_count <= resend_count + 16'd1;
       end
     end
@@ -762,9 +893,16 @@ module cle_log_manager
   always @(posedge clk) begin
     if (rst_n) begin
       // Credit never lets a record land on a beat not yet acknowledged
-      assert ({10'd0, handed_beats} <= log_free);
+      assert ({10'd0, write_size} <= log_free);
 
       assert (!ack_free || (draining && written_beats >= drain_beats));
+
+      assert (available_any == (available != 12'd0));
+      assert (available_full == (available >= 12'd7));
+      assert (remaining_full == (epoch_remaining >= 12'd7));
+      assert (remaining_last == (epoch_remaining == 12'd1));
+
+      assert (drain_end_sent == (end_sent & draining & (end_sent_epoch == drain_epoch)));
     end
 
     if (rst_n && tx_rst_n) begin

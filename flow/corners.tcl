@@ -1,0 +1,139 @@
+# =============================================================================
+# corners.tcl           Two-corner sessions of the back-half stages
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Session
+# -----------------------------------------------------------------------------
+# Slow and fast Liberty in one session, so that repair sees both corners. The
+# SRAMs have one view, read for each corner.
+proc open_corners {name tree_built} {
+  define_corners SS FF
+  source [file join $::platform_dir liberty_suppressions.tcl]
+  foreach lib $::slow_libs {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner FF $lib
+  }
+  read_db [file join $::build_dir $name.odb]
+  set ::clock_tree_built $tree_built
+  read_constraints $::sdc_func
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Setup by sizing and buffering first, then by swaps and sizes into SLVT on
+# what still fails, since SLVT leaks most when the block idles
+proc repair_setup {} {
+  repair_timing -setup -repair_tns 100
+  unset_dont_use $::slvt_cells
+  repair_timing -setup -repair_tns 100 -sequence $::slvt_moves -skip_last_gasp
+  set_dont_use $::slvt_cells
+}
+
+# Hold with the delay cells that dont_use bars elsewhere: plain buffers give
+# about 10 ps each at FF, and each SRAM input needs about 55 ps.
+#
+# Hold repair times the input ports without the reference pin of their
+# delays, as if the tree had no insertion, and padded each input path by
+# over 250 ps at SS in a trial; their hold, which holds with the reference
+# pin, is left out of this session from here on. Later sessions time it.
+proc repair_hold {} {
+  set_false_path -hold -from [all_inputs]
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  set_dont_use $::hold_cells
+}
+
+# The lane outputs are balanced against the forwarded clocks, which a
+# two-corner session times wrongly (slow data against a fast clock), so
+# repair leaves each pin's net and its driver from here on
+proc hold_lane_outputs {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^link[0-9]+_(data|frame)} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+proc corner_slack {corner min_max} {
+  set scene [sta::find_scene $corner]
+  return [list [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+               [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
+}
+
+# Timing at both corners, the trees, cells by threshold voltage, area and a
+# picture, under reports/STAGE_*
+proc report_corners {stage} {
+  set file [file join $::report_dir $stage]
+  set lines {}
+  foreach corner {SS FF} {
+    lassign [corner_slack $corner max] wns tns
+    lappend lines [format "%-22s %10.1f ps %12.1f ps TNS" "setup WNS ($corner)" $wns $tns]
+    lassign [corner_slack $corner min] wns tns
+    lappend lines [format "%-22s %10.1f ps %12.1f ps TNS" "hold WNS ($corner)" $wns $tns]
+  }
+
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set counts {}
+  set total  0
+  set area   0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $size}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} continue
+    regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
+    dict incr counts $vt
+    incr total
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($units * $units)}]
+  lappend lines [format "%-22s %10d" "cells" $total]
+  lappend lines [format "%-22s %10.0f um2" "cell area" $area]
+  lappend lines [format "%-22s %10.1f %%" "utilization" [expr {100.0 * ($area + $macros) / $core_area}]]
+  foreach vt [lsort [dict keys $counts]] {
+    set count [dict get $counts $vt]
+    lappend lines [format "%-22s %10d %6.1f %%" "cells ${vt}VT" $count [expr {100.0 * $count / $total}]]
+  }
+  lappend lines [format "%-22s %10.0f s" "runtime" \
+                   [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+
+  set channel [open ${file}_summary.txt w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  foreach line $lines {
+    utl::info FLW 92 $line
+  }
+
+  foreach corner {SS FF} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew capacitance fanout} -digits 1 > ${file}_paths_[string tolower $corner].txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -fields {slew capacitance fanout} -digits 1 > ${file}_hold_[string tolower $corner].txt
+    report_clock_latency -clocks {clk_core clk_tx clk_ack pclk} -scenes $corner \
+      -include_internal_latency -digits 1 > ${file}_clocks_[string tolower $corner].txt
+  }
+
+  save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    ${file}_layout.png
+}

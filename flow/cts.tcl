@@ -1,0 +1,501 @@
+# =============================================================================
+# cts.tcl               Clock trees of nikau_cle
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir corners.tcl]
+
+open_corners 4_place 0
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+set scope [odb::dbStringProperty_find $block placement_scope]
+if {$scope eq "NULL" || [$scope getValue] ne "full"} {
+  utl::error FLW 60 "4_place.odb was not repaired in full (ci-place?): run make place"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Buffers and inverters: one signal input and one output
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
+}
+
+proc register_clock_terms {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend found [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+  }
+  return $found
+}
+
+proc micron_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]]
+}
+
+# Output registers of a lane: back from each data and frame pin through
+# buffers and inverters
+proc lane_registers {lane} {
+  set clocks {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp "^link${lane}_(data|frame)" [$bterm getName]]} continue
+    set inst [[driver_of [$bterm getNet]] getInst]
+    while {[$inst findITerm CLK] eq "NULL"} {
+      set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+    }
+    lappend clocks [$inst findITerm CLK]
+  }
+  return $clocks
+}
+
+# Forwarding delay cell of a lane: two cells back from its clock pin
+proc forwarding_input {lane} {
+  set block [ord::get_db_block]
+  set inverter [[driver_of [[$block findBTerm link${lane}_clk] getNet]] getInst]
+  return [[[driver_of [[$inverter findITerm A] getNet]] getInst] findITerm A]
+}
+
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $held
+}
+
+# The forwarding cells are buffers too, but sinks of the tree
+proc is_tree_buffer {inst} {
+  return [expr {[is_repeater $inst] && ![$inst isDoNotTouch]}]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Nets of a tree from its root net down through buffers, above any clock gate
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_tree_buffer $inst]} continue
+      set output [driver_of_inst $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A chain of buffers from a net to some pins, one for each master named;
+# the first stands at the origin where one is given, the others at the pins
+set fed 0
+proc feed {iterms net masters {origin {}}} {
+  lassign [micron_xy [lindex $iterms 0]] x y
+  foreach master_name $masters {
+    set name clk_feed_[incr ::fed]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+    if {[llength $origin]} {
+      lassign $origin x y
+      set origin {}
+    } else {
+      lassign [micron_xy [lindex $iterms 0]] x y
+    }
+    $buffer setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach iterm $iterms {
+    reconnect $iterm $net
+  }
+}
+
+proc pin_arrival {iterm} {
+  set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+                 arrival_max_rise]
+  return [expr {[string is double -strict $arrival] ? $arrival : 0.0}]
+}
+
+# Groups of sinks: a clock gate with everything behind it, fed at its clock
+# pin, or the registers of one tree net, fed as a set
+proc clock_groups {root} {
+  set groups {}
+  foreach net [tree_nets $root] {
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_tree_buffer $inst]} continue
+      if {[is_gate $inst]} {
+        set sinks {}
+        foreach branch [tree_nets [[driver_of_inst $inst] getNet]] {
+          foreach sink [$branch getITerms] {
+            if {[$sink isInputSignal] && ![is_tree_buffer [$sink getInst]]} {
+              lappend sinks $sink
+            }
+          }
+        }
+        lappend groups [list gate $net [list $iterm] $sinks]
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] && [driver_of $net] ne ""} {
+      lappend groups [list free $net $registers $registers]
+    }
+  }
+  return $groups
+}
+
+proc group_arrivals {sinks} {
+  set arrivals [lsort -real [lmap sink $sinks {pin_arrival $sink}]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Tree buffers left without loads
+proc remove_idle_buffers {} {
+  while {1} {
+    set idle {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+      set driver [driver_of $net]
+      if {$driver ne "" && [is_repeater [$driver getInst]]} {
+        lappend idle $net
+      }
+    }
+    if {![llength $idle]} break
+    foreach net $idle {
+      odb::dbInst_destroy [[driver_of $net] getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the registers; they join the register tree once it stands
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [register_clock_terms $inst] {
+    lappend sram_clocks $term
+    $term disconnect
+  }
+}
+utl::info FLW 61 "[llength $sram_clocks] SRAM clock pins held off the tree"
+
+# The forwarding cells join their lanes' leaves after the tree, as the tree
+# builder cannot take a dont_touch cell for a sink
+set forwarding {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  lappend forwarding [forwarding_input $lane]
+  reconnect [lindex $forwarding end] NULL
+}
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+# Gates are balanced by hand below, so the builder adds no delay of its own
+# for them. The trees are SLVT, whose leakage is small beside their
+# switching.
+unset_dont_use [concat $clock_root_buffer $clock_buffers]
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -no_insertion_delay \
+  -apply_ndr none
+step_done "clock trees"
+
+# -----------------------------------------------------------------------------
+# clk_core root in the band between the macro rows
+# -----------------------------------------------------------------------------
+set core     [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_y0  [$core yMin]
+set band_y1  [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle_y} {
+    set band_y0 [expr {max($band_y0, [$box yMax])}]
+  } else {
+    set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
+# The root buffer stands at the middle of the band, where the trunk branches
+set root [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+lassign [$root getLocation] root_x root_y
+set root_y [expr {($band_y0 + $band_y1) / 2}]
+$root setLocation $root_x $root_y
+utl::info FLW 62 [format "clk_core root %s at %.1f %.1f um, band %.1f to %.1f um" [$root getName] \
+                    [expr {$root_x / double($units)}] [expr {$root_y / double($units)}] \
+                    [expr {$band_y0 / double($units)}] [expr {$band_y1 / double($units)}]]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# -----------------------------------------------------------------------------
+# Each SRAM gets a buffer of its own beside its pin, fed from the net that
+# feeds the nearest leaf without a clock gate, so that it sits level with the
+# registers; the 25 fF pin would slow a shared leaf
+set leaves {}
+foreach net [tree_nets [[$root findITerm Y] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getMTerm] eq [[[$iterm getInst] getMaster] findMTerm CLK]
+        && ![is_gate [$iterm getInst]]} {
+      dict set leaves $net [micron_xy [driver_of $net]]
+      break
+    }
+  }
+}
+
+foreach term $sram_clocks {
+  lassign [micron_xy $term] x y
+  set best ""
+  foreach net [dict keys $leaves] {
+    lassign [dict get $leaves $net] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+  feed [list $term] $parent [list $sram_buffer]
+  utl::info FLW 63 [format "%s fed beside %s, %.0f um from it" [[$term getInst] getName] \
+                      [$best getName] $best_distance]
+}
+
+# -----------------------------------------------------------------------------
+# Lane leaves
+# -----------------------------------------------------------------------------
+# Each lane's output registers and its forwarding delay cell share one leaf
+# buffer, driven from the net that feeds the tree's leaves for most of them
+# Each data and frame pin is driven like the lane clock pin: by one cell at
+# the pin, an inverter where the path inverts, else a buffer, with its
+# register beside it at the edge. Placement put port buffers and repair
+# buffers there; they go.
+set lane_outputs 0
+set edge_x [expr {[[$block getCoreArea] xMax] - round($lane_edge_offset * $units)}]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^link[0-9]+_(data|frame)} [$bterm getName]]} continue
+  set inverted 0
+  set inst [[driver_of [$bterm getNet]] getInst]
+  while {[$inst findITerm CLK] eq "NULL"} {
+    if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_inverter]} {
+      incr inverted
+    }
+    set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+  }
+  set master [$db findMaster [expr {$inverted % 2 ? $lane_inverter : $lane_repeater}]]
+  set name lane_output_[incr lane_outputs]
+  set cell [odb::dbInst_create $block $master $name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $inst setLocation [expr {$edge_x - [[$inst getMaster] getWidth]}] $pin_y
+  $cell setLocation $edge_x $pin_y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect [[driver_of_inst $inst] getNet]
+  $bterm disconnect
+  set net [odb::dbNet_create $block $name]
+  [$cell findITerm Y] connect $net
+  $bterm connect $net
+}
+remove_idle_buffers
+
+set lane_master [$db findMaster $lane_buffer]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set registers [lane_registers $lane]
+  set parents {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach clock $registers {
+    set leaf_driver [driver_of [$clock getNet]]
+    if {$leaf_driver ne "" && [is_repeater [$leaf_driver getInst]]} {
+      dict incr parents [[[$leaf_driver getInst] findITerm A] getNet]
+    }
+    lassign [micron_xy $clock] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
+
+  set buffer [odb::dbInst_create $block $lane_master clk_tx_lane$lane]
+  set net [odb::dbNet_create $block clk_tx_lane$lane]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($sum_x / [llength $registers] * $units)}] \
+    [expr {round($sum_y / [llength $registers] * $units)}]
+  $buffer setPlacementStatus PLACED
+  foreach sink [concat $registers [list [lindex $forwarding $lane]]] {
+    reconnect $sink $net
+  }
+  utl::info FLW 64 "lane $lane: [llength $registers] registers and the forwarding cell on\
+                    clk_tx_lane$lane, from [$parent getName]"
+}
+
+remove_idle_buffers
+
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Clock gates level with the free leaves
+# -----------------------------------------------------------------------------
+# The tree builder reaches every gate at about the same time, so the gated
+# registers come 80 to 160 ps after the free ones. Each gate moves up to the
+# tree net whose arrival leaves its own branch ending level with the free
+# leaves, with delay buffers for the rest; then every group that is still
+# early is delayed at its feed. Arrivals are the slow corner's.
+#
+# The SDC read here serves the clock arrivals only: a second read in one
+# session keeps the port delays taken before the tree beside the new ones,
+# so repair runs in a session of its own.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+foreach clock {clk_core clk_tx} {
+  set clock_net [[$block findBTerm $clock] getNet]
+  set free_end 0.0
+  set gates {}
+  foreach group [clock_groups $clock_net] {
+    lassign $group kind net pins sinks
+    lassign [group_arrivals $sinks] first last
+    if {$kind eq "gate"} {
+      lappend gates [list [lindex $pins 0] [expr {$last - [pin_arrival [lindex $pins 0]]}]]
+    } else {
+      set free_end [expr {max($free_end, $last)}]
+    }
+  }
+  set taps {}
+  foreach net [tree_nets $clock_net] {
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_repeater [$driver getInst]]} {
+      lappend taps [list $net [pin_arrival $driver] {*}[micron_xy $driver]]
+    }
+  }
+  set moved 0
+  foreach gate $gates {
+    lassign $gate feed branch
+    set wanted [expr {$free_end - $branch}]
+    lassign [micron_xy $feed] x y
+    set best ""
+    set earliest ""
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y
+      set reach [expr {$arrival + $clock_tap_delay + $clock_wire_delay * (abs($tap_x - $x) + abs($tap_y - $y))}]
+      if {$earliest eq "" || $reach < [lindex $earliest 1]} {
+        set earliest [list $net $reach [list $tap_x $tap_y]]
+      }
+      if {$reach > $wanted} continue
+      if {$best eq "" || $reach > $best_reach} {
+        set best $net
+        set best_reach $reach
+        set best_origin [list $tap_x $tap_y]
+      }
+    }
+    # A branch too long for any tap takes the earliest one
+    if {$best eq ""} {
+      lassign $earliest best best_reach best_origin
+    }
+    if {[pin_arrival $feed] <= $best_reach} continue
+    set masters [list $clock_tap_buffer]
+    for {set step 0} {$step < int(($wanted - $best_reach) / $clock_delay_step)} {incr step} {
+      lappend masters $clock_delay_buffer
+    }
+    feed [list $feed] $best $masters $best_origin
+    incr moved
+  }
+  utl::info FLW 65 [format "%s: %d of %d gates moved up the tree, free leaves end at %.1f ps" \
+                      $clock $moved [llength $gates] $free_end]
+}
+
+remove_idle_buffers
+
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach clock {clk_core clk_tx} {
+    set groups {}
+    set latest 0.0
+    set earliest ""
+    foreach group [clock_groups [[$block findBTerm $clock] getNet]] {
+      lassign $group kind net pins sinks
+      lassign [group_arrivals $sinks] first last
+      lappend groups [list $net $pins $last]
+      set latest [expr {max($latest, $last)}]
+      if {$earliest eq "" || $last < $earliest} {
+        set earliest $last
+      }
+    }
+    set delayed 0
+    foreach group $groups {
+      lassign $group net pins last
+      set steps [expr {int(($latest - $clock_skew_aim - $last) / $clock_delay_step)}]
+      if {$steps <= 0} continue
+      set masters [lrepeat $steps $clock_delay_buffer]
+      if {[llength $pins] > 1} {
+        lset masters end $clock_feed_buffer
+      }
+      feed $pins $net $masters
+      incr delayed
+    }
+    utl::info FLW 66 [format "%s pass %d: groups end from %.1f to %.1f ps, %d delayed" \
+                        $clock $pass $earliest $latest $delayed]
+  }
+}
+
+detailed_placement
+check_placement
+connect_supplies
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file join $report_dir 5_1_tree_layout.png]
+save_stage 5_1_tree
+
