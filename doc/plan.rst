@@ -70,7 +70,8 @@ SLICES   Cells        Area with macros, um2    Line interval
 =======  ===========  =======================  ===================
 
 Placement changes the count by less than 1% at this stage (53,572 cells
-synthesized against 53,447 placed in the first trial placement at 8). Four
+synthesized against 53,447 placed in the first trial placement at 8, and
+52,478 against 52,059 at 4 in run place-fix). Four
 slices come nearest the planned 50,000 placed cells, and slices 5 to 7 would
 add cells without shortening the two-cycle interval, so the block is built
 with SLICES = 4. The sustained rate is set by the link, which drains
@@ -184,17 +185,21 @@ Bound                                          15.37 ns     2 + 11
 The outline is derived by flow/floorplan.tcl from the synthesized netlist:
 the cell area, grown by the scan flops' extra area and one buffer on each
 SRAM input, plus the macro area, at 52% utilization and an aspect ratio of
-1.6. For the trial netlist this gave the figures below.
+1.6. For the netlist of commit e22fec9 (run place-fix) this gave the
+figures below.
 
 =================================  ==================
 Item                               Value
 =================================  ==================
 Macros (16 x 256x128, 2 x 256x64)  23,876 um2
-Planned cells                      8,731 um2
-Core                               317.14 x 198.18 um
-Die, with eight rows of margin     321.46 x 202.50 um
-Band between the macro rows        30.2 um
-Starting utilization               51.9%
+Synthesized cells                  7,482 um2
+Planned cells                      8,593 um2
+Core                               316.28 x 197.64 um
+Die, with eight rows of margin     320.60 x 201.96 um
+Band between the macro rows        29.6 um
+Utilization, planned cells         51.9%
+Utilization, synthesized cells     50.2%
+Utilization after placement        53.0%
 =================================  ==================
 
 The outline becomes a limit at RTL freeze.

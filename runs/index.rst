@@ -54,3 +54,14 @@ run's own reports.
      - 53,670
      - 9,155
      - place-trial.rst
+   * - place-fix
+     - e22fec9, SLICES = 4
+     - placement
+     - -0.4
+     - -0.0004
+     - +9.0
+     - not run
+     - not run
+     - 52,059
+     - 8,958
+     - place-fix.rst
