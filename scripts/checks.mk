@@ -158,3 +158,13 @@ fault-utilization: $(CHECK_FLOORPLAN_ODB)
 	$(call expect_failure,utilization,\
 	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
 	  FAIL utilization: .* is outside 52%)
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+# Cell power by unit in both windows, from the activity of check-idle_power
+.PHONY: report-power_groups
+
+report-power_groups:
+	CHECK_ODB=$(CHECK_POWER_ODB) CHECK_OUT=$(CHECKS_BUILD)/idle_power \
+	  $(CHECK_RUN) scripts/power_groups.tcl
