@@ -74,4 +74,17 @@ The project's own checks on this run's databases::
    FIGURE slvt_share_pct 0.00
    PASS slvt_share: 0.00% of the cells are SLVT, at most 32%
 
-Not checked in this run: clock trees, routing, FF corner, power.
+The idle-power check on the placed netlist, with the testbench's two windows
+and placement parasitics, missed its limit by 0.02 points::
+
+   FIGURE full_load_cell_power_mw 11.424
+   FIGURE idle_cell_power_mw 1.716
+   FIGURE idle_power_ratio_pct 15.02
+   FAIL idle_power: idle power is 15.02% of full load, above 15%
+
+A report of the same activity on an earlier stand-in placement put most of
+the idle power in the log manager's ungated control registers and in the
+status crossing, which hands its word over continuously; both are the next
+candidates for gating.
+
+Not checked in this run: clock trees, routing, FF corner.

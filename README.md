@@ -59,7 +59,7 @@ Each figure names the run that made it; the runs are described in runs/.
 | clk_core skew, insertion | 80 ps, 350 ps max | not measured: no tree | |
 | Lane spread, lane to lane | 60 ps, 150 ps max | not measured: no tree | |
 | clk_tx insertion | 350 ps max | not measured: no tree | |
-| Idle against full-load cell power | 15% max | 12.4%, an estimate without a clock tree | own check on a placed stand-in |
+| Idle against full-load cell power | 15% max | 15.02% (missed; estimate without a clock tree) | own check on place-fix, e22fec9 |
 | Setup and hold, both modes, SS and FF | 0 ps min | not measured: no route | |
 | Static IR drop per rail | 2% max | not measured | |
 
