@@ -65,3 +65,47 @@ run's own reports.
      - 52,059
      - 8,958
      - place-fix.rst
+   * - place-wip-1
+     - working tree between 4fd7eb7 and e22fec9, full repair
+     - placement
+     - -169.3
+     - -2.6
+     - +9.0
+     - not run
+     - not run
+     - 51,217
+     - not read
+     - none; intermediate steps towards place-fix
+   * - place-wip-2
+     - working tree between 4fd7eb7 and e22fec9, CI repair
+     - placement
+     - -94.4
+     - -3.5
+     - +9.1
+     - not run
+     - not run
+     - 50,900
+     - not read
+     - none; intermediate steps towards place-fix
+   * - place-wip-3
+     - working tree between 4fd7eb7 and e22fec9, CI repair
+     - placement
+     - -15.2
+     - -0.091
+     - +9.1
+     - not run
+     - not run
+     - 51,882
+     - not read
+     - none; intermediate steps towards place-fix
+   * - place-wip-4
+     - working tree between 4fd7eb7 and e22fec9, full repair
+     - placement
+     - -6.8
+     - -0.021
+     - +9.1
+     - not run
+     - not run
+     - 51,892
+     - not read
+     - none; intermediate steps towards place-fix

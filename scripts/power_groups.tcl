@@ -1,5 +1,5 @@
 # =============================================================================
-# power_groups.tcl      Cell power by register group, full load and idle
+# power_groups.tcl      Cell power by unit, full load and idle
 # =============================================================================
 
 proc fail {reason} {
@@ -25,8 +25,8 @@ open_design TT 0
 # -----------------------------------------------------------------------------
 # Groups: the top-level unit of each instance
 # -----------------------------------------------------------------------------
-# The flat netlist keeps the unit in each instance name (u_log_manager.x);
-# cells without one, such as the port buffers, count as top.
+# Registers keep their unit in the flat netlist (u_log_manager.x); gates that
+# synthesis names anew, port buffers and repair buffers count as top.
 proc group_of {name} {
   if {[regexp {^(u_[A-Za-z0-9_]+?)(_[0-9]+)?[.\\]} $name -> unit]} {
     return $unit
