@@ -13,6 +13,7 @@ write_verilog [file join $build_dir 6_final.v]
 # Parasitics
 # -----------------------------------------------------------------------------
 # The kit has one set of extraction rules, read for both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 set spef [file join $build_dir 6_final.spef]
 write_spef $spef

@@ -76,9 +76,15 @@ $(CTS_ODB): $(TREE_ODB) flow/cts_repair.tcl $(FLOW_LATE)
 $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl $(FLOW_LATE)
 	$(call flow_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-# Detailed route, fill and supplies; the DEF is written with the database
-$(FINAL_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_LATE)
+# Detailed route, then fill and supplies; the DEF is written with the
+# final database
+ROUTE_ODB  := $(FLOW_BUILD)/6_2_route.odb
+
+$(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_LATE)
 	$(call flow_stage,6_2_route,$(OPENROAD) flow/route.tcl)
+
+$(FINAL_ODB): $(ROUTE_ODB) flow/fill.tcl $(FLOW_COMMON)
+	$(call flow_stage,6_2_fill,$(OPENROAD) flow/fill.tcl)
 
 # Netlist, parasitics and the final report
 $(FINAL_SPEF): $(FINAL_ODB) flow/finish.tcl $(FLOW_LATE)

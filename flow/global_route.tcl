@@ -15,7 +15,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 # Overflow stops the stage, with the congestion map and a picture to read
-if {[catch {global_route -congestion_iterations 100 \
+if {[catch {global_route -congestion_iterations 100 -verbose \
               -congestion_report_file [file join $report_dir 6_1_congestion.rpt]} message]} {
   save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     [file join $report_dir 6_1_grt_failed_layout.png]

@@ -28,17 +28,5 @@ if {$antenna_nets} {
   utl::error FLW 81 "$antenna_nets nets break antenna rules"
 }
 
-# -----------------------------------------------------------------------------
-# Fill and supplies
-# -----------------------------------------------------------------------------
-filler_placement $fill_cells
-check_placement
-connect_supplies
-
-# extract_parasitics drops the router's patches, so the database and the DEF
-# are written first
-write_db [file join $build_dir 6_final.odb]
-write_def [file join $build_dir 6_final.def]
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file join $report_dir 6_2_route_layout.png]
-step_done "6_final written"
+# The routed database is saved ahead of fill, so that fill can be redone alone
+save_stage 6_2_route

@@ -167,6 +167,10 @@ set clock_wire_layer    M5
 set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_buffer         BUFx4f_ASAP7_75t_SL
+# Levels above the nearest register leaf that feed an SRAM's clock pin: the
+# SRAM's 50 ps input hold then comes from the tree, not from about five
+# delay cells on each of its inputs
+set sram_clock_levels   3
 set lane_buffer         BUFx6f_ASAP7_75t_SL
 
 # Balancing of gated and free branches, ps at SS: a gate moved up the tree
@@ -200,5 +204,10 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 # Capacity that global route leaves to the detailed router, by layer
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
-# Every row is filled; decaps would add leakage to the idle budget
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled; decaps would add leakage to the idle budget. The
+# filler placer wants fillers of each threshold voltage that stands in a row
+# (DPL-0050 with the LVT ones alone).
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -50,7 +50,7 @@ foreach lib [concat [cell_libs $view $vt_tags] $macro_libs] {
 }
 read_db [file join $build_dir 6_final.odb]
 read_spef -corner $view $spef
-read_constraints $model_sdc
+read_sdc $model_sdc
 
 set scene [sta::find_scene $view]
 set lines {}

@@ -6,10 +6,14 @@ include = "signoff/nikau_cle.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder; another run's folder is judged with -D flow=PATH
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -71,3 +75,52 @@ model = ["tb/models/fakeram_256x64.sv"]
 module = "cle_reset_sync"
 text   = ["scan_mode ? rst_in_n : stage2"]
 reason = "the pin pass-through serves scan shift alone, and scan_mode is held low in every functional run"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]",
+          "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register of the map is wider than 16 bits; bits 31 to 16 of every write are reserved (interface datasheet, register map)"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings (plan, clocking; interface datasheet, resets)
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tx_n", "rst_ack_n", "presetn"]
+reason = "each raw reset reaches only its own two-stage reset synchroniser, asserted asynchronously and released on its clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_rst.stage2", "u_tx_rst.stage2", "u_ack_rst.stage2", "u_p_rst.stage2"]
+reason = "each domain's synchronised reset resets the receiving side of its crossings through a reset synchroniser in the receiving domain (review finding R-15)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ack_toggle", "u_cfg_core.src_request", "u_cfg_core.dst_acknowledge",
+          "u_cfg_tx.src_request", "u_cfg_tx.dst_acknowledge",
+          "u_sts_core.src_request", "u_sts_core.dst_acknowledge",
+          "u_sts_tx.src_request", "u_sts_tx.dst_acknowledge",
+          "u_tx_fifo.rd_gray", "u_tx_fifo.rd_binary[4]", "u_tx_fifo.u_wr_sync.async_in"]
+reason = "toggle handshakes of the bus crossings and the acknowledgement, and the Gray pointers of the transmit FIFO, each through a two-stage synchroniser; the top bit of the read pointer is the same register in Gray and binary, so synthesis keeps one"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.entry"]
+reason = "FIFO words written in clk_core are read in clk_tx only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_core.src_hold", "u_cfg_tx.src_hold", "u_sts_core.src_hold", "u_sts_tx.src_hold"]
+reason = "bus crossings: the held word is stable from the request toggle until its acknowledgement, and the receiver loads it on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_msg_epoch", "ack_msg_session", "ack_msg_good"]
+reason = "acknowledgement fields are held in clk_ack from the toggle until the next message, which the return lane spaces by more than the synchroniser's latency; clk_core loads them on the synchronised toggle"
