@@ -48,8 +48,13 @@ ci:
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
+# Every result from the sources to GDS, then sign-off and the project's own
+# checks on the final database; both run when the first fails
 signoff: final
-	$(SIGNOFF) --out build/signoff/nikau_cle
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/nikau_cle || status=1; \
+	$(MAKE) checks CHECK_SCAN_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

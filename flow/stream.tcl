@@ -36,7 +36,12 @@ exec klayout -zz \
 set channel [open $log]
 set text [read $channel]
 close $channel
-if {[regexp -line {^\[ERROR\].*$} $text line] || [regexp -line {^.*[Ww]arning.*$} $text line]} {
+# Two warnings are expected: the SRAMs have no layout, and KLayout reads the
+# DEF's 1000 units per micron into the kit's grid of 4000
+set unexpected [lsearch -all -inline -regexp -not [split $text "\n"] \
+                  {LEF Cell 'fakeram_[0-9x]+' ignored|DEF UNITS does not match reader DBU}]
+if {[regexp -line {^\[ERROR\].*$} $text line] ||
+    [regexp -line {^.*[Ww]arning.*$} [join $unexpected "\n"] line]} {
   puts $text
   error "stream: $line"
 }
