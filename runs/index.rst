@@ -109,3 +109,14 @@ run's own reports.
      - 51,892
      - not read
      - none; intermediate steps towards place-fix
+   * - route-1
+     - e22fec9, SLICES = 4
+     - routed, GDS, full sign-off
+     - -32.5 (signoff, SS)
+     - -0.45 (37 endpoints)
+     - -45.6 (signoff, SS)
+     - 0
+     - 1 router marker
+     - 67,413
+     - 10,591
+     - route-1.rst

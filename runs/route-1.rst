@@ -55,7 +55,7 @@ Stage figures from the flow's own two-corner reports (reports/STAGE_summary.txt)
 The FF hold misses of the lane outputs in the flow's reports come from its
 two-corner session, which gives the forwarded clocks the slow corner's
 latency; sign-off, one corner at a time, finds no lane output among its
-hold misses. Hold repair inserted 9,640 buffers after the tree, most of them
+hold misses. Hold repair inserted 9,640 buffers after the tree and 1,212 more at global route, most of them
 on SRAM inputs, whose 50 ps hold the tree had made worse by clocking the
 SRAMs 56 ps after their writers (5_1_tree hold report at FF)::
 

@@ -11,35 +11,55 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 1.06 GHz, with four clocks (`clk_core`, `clk_tx`, `clk_ack`, `pclk`), two modes
 (`func`, `shift`) and 18 SRAM macros.
 
-![Placed nikau_cle, run place-fix](runs/place-fix.png)
+![Routed nikau_cle, run route-1](runs/route-1.png)
 
 ## Status
 
-**Not signed off.** The trial netlist is complete and placed within its
-timing target: the specification, the review table, the reference and
-protocol models, the full RTL, the testbench and the flow through placement
-have landed, and CI passes. No clock tree, routing, GDS or full
-`signoff run` has been made on the design yet, so every layout, timing,
-power and deck check of the sign-off is still open, and so is RTL freeze.
-signoff/pending lists the open items of the project's own checks.
+**Not signed off.** The design has been routed, filled and streamed to GDS
+once (run route-1, RTL of e22fec9, flow of 1948b60), and
+`signoff run signoff/nikau_cle.toml` has judged it in full in both modes at
+SS, TT and FF: SIGNOFF FAIL, with 24 checks passed and routing, slack,
+clocks, electrical and record open. Each miss stands in signoff/pending with
+its figure and cause, and runs/route-1.rst gives the report lines. RTL freeze
+is not declared: the idle-power miss (39.58%) may call for more clock gating
+in the RTL, and its cause has not been settled yet.
 
-What is closed:
+What is closed, in route-1 unless stated:
 
-- Testbench: all twelve runs pass on the RTL, with 100% of lines and
-  branches covered (one reasoned exclusion) and the mutant bars met
-  (`signoff run --only design,bench,coverage,mutants`).
+- Sign-off checks passed: lock, design, bench, coverage, mutants, gatesim
+  (synthesized and final netlists), size, equiv, rtl, structure, crossings,
+  placement, macros, grid, power, ir, drc, lvs, corners, parasitics,
+  constrained, exceptions, sdc and goals. ASAP7 has no antenna rules and no
+  LVS deck, so antenna is not applicable and lvs traced metal and vias only
+  (signoff's notes).
+- Own checks passed on the final database: lane spread, SLVT share, scan
+  shift through all 28 chains, starting utilization, four-state.
 - Protocol models: both Murphi models pass (`make model`).
-- Placed timing at SS within 5% of the period, in run place-fix.
-- Four-state check: no control output unknown after reset.
+
+What is open:
+
+- Setup -32 ps at SS on 37 endpoints, hold -46 ps on input ports, one router
+  marker, 20 clock pins over the slew limit, `scan_mode` unbuffered to the
+  clock gates, and no `--record` row yet.
+- clk_core skew 125.3 ps and insertion 415.6 ps at SS, clk_tx insertion
+  398.7 ps (own clock-tree check).
+- Idle cell power 39.58% of full load (own check), against 15%.
+- A second back half from the same placement (build only, not recorded as a
+  run) fed the SRAM clocks three levels above their leaves: hold repair then
+  took 6,873 buffers in place of 10,852 and the global-routed design had
+  4,244 fewer cells, but setup at global route was -78.5 ps against -66.3;
+  its sign-off run had not ended at the time of this commit.
 
 Known weaknesses: four mutants survive within the bars (a reset value of
 `written_close` in the log manager, which only lets the first epoch-end frame
-after a core reset start a cycle early; the new fit test of the compressor
+after a core reset start a cycle early; the fit test of the compressor
 slice; the close term of the capture stage's line credit; and a counter's
 clock-gate enable in the commit controller, which affects power only), and
 no test yet catches them. The bench does not exercise shift mode, the
 430 ps lane window (simulation has no delays), or epoch numbers wrapping
-past 255.
+past 255. The `make signoff` target, which rebuilds everything from the
+sources, has not yet been run from a clean checkout in one piece; route-1
+was made by its stages.
 
 ## Targets
 
@@ -49,19 +69,20 @@ Each figure names the run that made it; the runs are described in runs/.
 |---|---|---|---|
 | Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, e22fec9 |
 | Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, e22fec9 |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | -32.5 ps (missed) | route-1, e22fec9 |
+| Hold WNS, both modes, SS / FF (signoff) | 0 ps min | -45.6 / -36.8 ps (missed) | route-1, e22fec9 |
 | Placed setup WNS at SS (ideal clocks) | -47 ps min | -0.4 ps | place-fix, e22fec9 |
-| Placed hold WNS at SS (ideal clocks) | 0 ps min | +9.0 ps | place-fix, e22fec9 |
-| Starting utilization | 52% | 51.9% planned, 50.2% synthesized | place-fix, e22fec9 |
-| Placed cells (planned 50,000) | 100,000 max (lock) | 52,059 | place-fix, e22fec9 |
-| SLVT share of cells | 32% max | 0% (placed) | place-fix, e22fec9 |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max | place-fix, e22fec9 |
-| Line and branch coverage | 90% min | 100%, 100% | coverage, d5b16fc |
-| clk_core skew, insertion | 80 ps, 350 ps max | not measured: no tree | |
-| Lane spread, lane to lane | 60 ps, 150 ps max | not measured: no tree | |
-| clk_tx insertion | 350 ps max | not measured: no tree | |
-| Idle against full-load cell power | 15% max | 15.02% (missed; estimate without a clock tree) | own check on place-fix, e22fec9 |
-| Setup and hold, both modes, SS and FF | 0 ps min | not measured: no route | |
-| Static IR drop per rail | 2% max | not measured | |
+| Starting utilization | 52% | 50.17% | route-1, e22fec9 |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,059 placed, 67,413 routed | place-fix, route-1 |
+| SLVT share of cells | 32% max | 3.94% | route-1, e22fec9 |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max | route-1, e22fec9 |
+| Line and branch coverage | 90% min | 100%, 100% | route-1 sign-off, e22fec9 |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 125.3 ps, 415.6 ps (missed) | route-1, e22fec9 |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 56.9 ps, 81.5 ps | route-1, e22fec9 |
+| clk_tx insertion at SS | 350 ps max | 398.7 ps (missed) | route-1, e22fec9 |
+| Idle against full-load cell power | 15% max | 39.58% (missed) | own check on route-1, e22fec9 |
+| Static IR drop per rail | 2% max | 1.89% (13.2 mV) | route-1, e22fec9 |
+| Routing DRC | none | 1 M4 spacing marker | route-1, e22fec9 |
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -74,7 +95,9 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 | `make model` | Reference model self test and the Murphi protocol models |
 | `make place` | Synthesis, floorplan, power grid, placement and scan |
 | `make checks` | The project's own checks (`make faults` shows each one failing on a spoiled input) |
-| `make cts route final views` | Clock trees, routing, GDS and hand-off views (scripts in progress, not yet run through) |
+| `make route final` | Clock trees, routing, fill, extraction and GDS |
+| `make signoff` | Every result from the sources, then `signoff run` and the own checks on the final database |
+| `make views` | Hand-off views (not yet run) |
 
 The test command is `make ci`. Builds go to build/, which may be a link to a
 folder elsewhere.
