@@ -117,8 +117,10 @@ The project's own checks on the same database (build/checks/routeA):
    * - four_state
      - passes: no control output unknown
 
-The idle-power figure now includes the clock trees and the 9,640 hold
-buffers. Of the 6.601 mW idle cell power that the unit report assigns,
-5.279 mW falls on cells named by the flow (tree, repair and hold buffers)
-and 0.585 mW on the log manager; the unit report read placement parasitics,
-not the SPEF.
+The idle-power figure now includes the clock trees and the hold buffers. Of
+the 6.601 mW idle cell power that the unit report assigns, 5.279 mW falls on
+cells without a unit prefix: the trees, repair and hold buffers, gates that
+synthesis named anew, and registers whose unit name synthesis dropped (such as
+capture_line and slice_word); 0.585 mW falls on the log manager. The report
+read placement parasitics, not the SPEF, and does not yet separate the tree
+from the logic, so the cause of the miss is not settled.
