@@ -44,6 +44,7 @@ module nikau_cle_tb;
   localparam int CAP_OFF     = 0;
   localparam int CAP_MIX     = 1;
   localparam int CAP_VECTORS = 2;
+  localparam int CAP_QUEUE   = 3;
 
   // Acknowledgement faults
   localparam int ACK_GOOD      = 0;
@@ -696,6 +697,7 @@ module nikau_cle_tb;
   int  core_resets     = 0;
   int  capture_resets  = 0;
   int  code_count [9];
+  logic [511:0] line_queue [$];
 
   function automatic logic [511:0] random_bits();
     logic [511:0] value;
@@ -735,6 +737,61 @@ module nikau_cle_tb;
     return line;
   endfunction
 
+  // One word lies outside the delta range by a difference whose upper bits,
+  // from the delta's sign bit up to bit k, all differ from the base's: the
+  // base holds zeros there and the word ones, or the base ones and the word
+  // zeros with a borrow from below. The fit test's carry-free compare sees
+  // a run that a base one above or below would also give, and must tell
+  // them apart by the bits alone. Lines step through the word's position,
+  // then k, then the side.
+  function automatic int edge_lines(int code);
+    return (64 / word_bytes(code) - 1) * (8 * word_bytes(code) - 8 * delta_bytes(code)) * 2;
+  endfunction
+
+  function automatic logic [511:0] edge_line(int code, int index);
+    logic [511:0] line;
+    logic [63:0]  mask;
+    logic [63:0]  run;
+    logic [63:0]  base;
+    logic [63:0]  word;
+    longint       limit;
+    int           size;
+    int           low;
+    int           tops;
+    int           positions;
+    int           position;
+    int           top;
+    bit           below;
+    size      = word_bytes(code);
+    low       = 8 * delta_bytes(code) - 1;
+    limit     = longint'(1) << low;
+    mask      = word_mask(size);
+    positions = 64 / size - 1;
+    tops      = 8 * size - 1 - low;
+    position  = 1 + index % positions;
+    top       = low + (index / positions) % tops;
+    below     = (index / (positions * tops)) % 2 == 1;
+
+    run  = ((64'd1 << (top + 1)) - 64'd1) & ~((64'd1 << low) - 64'd1);
+    base = {$urandom, $urandom} & mask;
+    base = below ? base | run | 64'd1 : base & ~run;
+    line = '0;
+    for (int j = 0; j < 64 / size; j++) begin
+      if (j == position) begin
+        word = below ? base & ~run & ~64'd1 : base | run;
+      end else if (j == 0) begin
+        word = base;
+      end else begin
+        word = base + 64'(longint'($urandom_range(32'(limit - 1))) - limit / 2);
+      end
+      word = word & mask;
+      for (int m = 0; m < size; m++) begin
+        line[8 * (size * j + m) +: 8] = word[8 * m +: 8];
+      end
+    end
+    return line;
+  endfunction
+
   function automatic int mixed_kind();
     int draw;
     draw = $urandom_range(99);
@@ -766,6 +823,9 @@ module nikau_cle_tb;
           cap_data <= encoding_rows[vector_next][1023:512];
           cap_addr <= encoding_rows[vector_next][1069:1024];
           vector_next++;
+        end else if (cap_mode == CAP_QUEUE) begin
+          cap_data <= line_queue.pop_front();
+          cap_addr <= {$urandom_range(16'h3FFF), $urandom};
         end else begin
           cap_data <= random_line(cap_kind >= 0 ? cap_kind : mixed_kind());
           cap_addr <= {$urandom_range(16'h3FFF), $urandom};
@@ -2424,6 +2484,27 @@ module nikau_cle_tb;
     drain(10000.0);
     final_checks();
     check_everything();
+
+    // Close alone with room left for one line and its end record only
+    cap_mode   = CAP_MIX;
+    cap_kind   = 8;
+    lines_left = (LOG_BEATS - log_held - 6) / 5;
+    wait_until(UNTIL_LINES_SENT, 0, 3000.0, "the raw lines");
+    cap_kind   = 0;
+    lines_left = LOG_BEATS - log_held - 6;
+    wait_until(UNTIL_LINES_SENT, 0, 200.0, "the zero lines");
+    cap_mode = CAP_OFF;
+    wait_ns(50.0);
+    if (LOG_BEATS - log_held != 6) begin
+      fail($sformatf("%0d log beats free before the lone close, expected 6", LOG_BEATS - log_held));
+    end
+    close_epoch(200.0);
+    wait_ns(50.0);
+    cap_kind   = -1;
+    lines_left = -1;
+    drain(10000.0);
+    final_checks();
+    check_everything();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2475,6 +2556,21 @@ module nikau_cle_tb;
       group++;
     end
     cap_mode = CAP_OFF;
+
+    // Deltas just past each encoding's range, in epochs of up to 240 lines
+    for (int code = 2; code <= 7; code++) begin
+      for (int first = 0; first < edge_lines(code); first += 240) begin
+        for (int index = first; index < first + 240 && index < edge_lines(code); index++) begin
+          line_queue.push_back(edge_line(code, index));
+        end
+        lines_left = line_queue.size();
+        cap_mode   = CAP_QUEUE;
+        wait_until(UNTIL_LINES_SENT, 0, 3000.0, "the edge lines");
+        cap_mode = CAP_OFF;
+        close_epoch(5000.0);
+      end
+    end
+    lines_left = -1;
     note($sformatf("%0d vectors in %0d groups, %0d closes with a line, %0d alone, %0d with a posted write",
                    vector_next, group, same_cycle_close, lone_close, write_closes));
     if (write_closes < group / 3) begin
@@ -2502,6 +2598,7 @@ module nikau_cle_tb;
     logic [7:0]  session_before;
     logic [7:0]  lost_epoch;
     int          rewinds;
+    int          together;
     real         accepted;
     real         latency;
     real         flush_ns;
@@ -2612,6 +2709,34 @@ module nikau_cle_tb;
       fail("no beat of epoch 1 reached the backup before epoch 0 was acknowledged");
     end
     drain(6000.0);
+    final_checks();
+    check_everything();
+
+    // First close after a core reset, taken with a raw line behind a held
+    // partial frame. Nine beats then wait, six of them in the closing record.
+    write_register(REG_FLUSH, 32'd0);
+    #0.43;
+    rst_core_n = 1'b0;
+    wait_ns(60.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the third core reset");
+    cap_mode   = CAP_MIX;
+    cap_kind   = 3;
+    lines_left = 1;
+    wait_until(UNTIL_LINES_SENT, 0, 200.0, "the held line");
+    wait_ns(300.0);
+    together        = same_cycle_close;
+    cap_kind        = 8;
+    close_with_line = 1'b1;
+    lines_left      = 1;
+    wait_until(UNTIL_CLOSED, 1, 500.0, "the close with the raw line");
+    if (same_cycle_close == together) begin
+      fail("the raw line and the first close after the core reset were not accepted together");
+    end
+    cap_mode   = CAP_OFF;
+    cap_kind   = -1;
+    lines_left = -1;
+    drain(4000.0);
     final_checks();
     check_everything();
   endtask

@@ -50,12 +50,12 @@ What is open:
   4,244 fewer cells, but setup at global route was -78.5 ps against -66.3;
   its sign-off run had not ended at the time of this commit.
 
-Known weaknesses: four mutants survive within the bars (a reset value of
-`written_close` in the log manager, which only lets the first epoch-end frame
-after a core reset start a cycle early; the fit test of the compressor
-slice; the close term of the capture stage's line credit; and a counter's
-clock-gate enable in the commit controller, which affects power only), and
-no test yet catches them. The bench does not exercise shift mode, the
+Known weaknesses: one mutant survives within the bars, the clock-gate
+enable of the commit controller's message counter held on. It changes only
+the counter's clock activity, which no port shows, so it is an equivalent
+mutant for the bench and affects power only (mutants run on the bench of
+this commit: survivors 1, 2 and 4 of the earlier draw are now caught by the
+runs encodings, rst_core and burst). The bench does not exercise shift mode, the
 430 ps lane window (simulation has no delays), or epoch numbers wrapping
 past 255. The `make signoff` target, which rebuilds everything from the
 sources, has not yet been run from a clean checkout in one piece; route-1
