@@ -189,16 +189,6 @@ proc clock_groups {root} {
   return $groups
 }
 
-# SRAM clock pins are fed early on purpose and take no part in balancing
-proc is_sram_group {sinks} {
-  foreach sink $sinks {
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc group_arrivals {sinks} {
   set arrivals [lsort -real [lmap sink $sinks {pin_arrival $sink}]]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
@@ -315,17 +305,10 @@ foreach term $sram_clocks {
       set best_distance $distance
     }
   }
-  # Up the tree from that leaf, so that the SRAM is clocked ahead of the
-  # registers that write it: its inputs need 50 ps of hold at every corner
-  set parent $best
-  for {set level 0} {$level < $sram_clock_levels} {incr level} {
-    set driver [driver_of $parent]
-    if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
-    set parent [[[$driver getInst] findITerm A] getNet]
-  }
+  set parent [[[[driver_of $best] getInst] findITerm A] getNet]
   feed [list $term] $parent [list $sram_buffer]
-  utl::info FLW 63 [format "%s fed from %s, above %s, %.0f um from it" [[$term getInst] getName] \
-                      [$parent getName] [$best getName] $best_distance]
+  utl::info FLW 63 [format "%s fed beside %s, %.0f um from it" [[$term getInst] getName] \
+                      [$best getName] $best_distance]
 }
 
 # -----------------------------------------------------------------------------
@@ -424,7 +407,6 @@ foreach clock {clk_core clk_tx} {
   set gates {}
   foreach group [clock_groups $clock_net] {
     lassign $group kind net pins sinks
-    if {[is_sram_group $sinks]} continue
     lassign [group_arrivals $sinks] first last
     if {$kind eq "gate"} {
       lappend gates [list [lindex $pins 0] [expr {$last - [pin_arrival [lindex $pins 0]]}]]
@@ -486,7 +468,6 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     set earliest ""
     foreach group [clock_groups [[$block findBTerm $clock] getNet]] {
       lassign $group kind net pins sinks
-      if {[is_sram_group $sinks]} continue
       lassign [group_arrivals $sinks] first last
       lappend groups [list $net $pins $last]
       set latest [expr {max($latest, $last)}]
@@ -509,22 +490,6 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     utl::info FLW 66 [format "%s pass %d: groups end from %.1f to %.1f ps, %d delayed" \
                         $clock $pass $earliest $latest $delayed]
   }
-}
-
-# SRAM clock arrivals against the registers' leaves, at the slow corner
-estimate_parasitics -placement
-set leaf_ends {}
-foreach group [clock_groups [[$block findBTerm clk_core] getNet]] {
-  lassign $group kind net pins sinks
-  if {![is_sram_group $sinks]} {
-    lappend leaf_ends {*}[group_arrivals $sinks]
-  }
-}
-set leaf_ends [lsort -real $leaf_ends]
-foreach term $sram_clocks {
-  utl::info FLW 67 [format "%s clock at %.1f ps, registers from %.1f to %.1f ps" \
-                      [[$term getInst] getName] [pin_arrival $term] \
-                      [lindex $leaf_ends 0] [lindex $leaf_ends end]]
 }
 
 detailed_placement

@@ -167,10 +167,6 @@ set clock_wire_layer    M5
 set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_buffer         BUFx4f_ASAP7_75t_SL
-# Levels above the nearest register leaf that feed an SRAM's clock pin: the
-# SRAM's 50 ps input hold then comes from the tree, not from about five
-# delay cells on each of its inputs
-set sram_clock_levels   3
 set lane_buffer         BUFx6f_ASAP7_75t_SL
 
 # Balancing of gated and free branches, ps at SS: a gate moved up the tree

@@ -120,3 +120,14 @@ run's own reports.
      - 67,413
      - 10,591
      - route-1.rst
+   * - route-sram
+     - e22fec9, SLICES = 4
+     - routed, GDS, full sign-off
+     - -113.4 (signoff, SS)
+     - -5.69 (180 endpoints)
+     - -83.1 (signoff, SS)
+     - 0
+     - 1 router marker
+     - 63,169
+     - 10,289
+     - route-sram.rst

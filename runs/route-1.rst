@@ -82,9 +82,10 @@ The causes, as read from the reports:
   false for hold (it times them without the port budget's reference to the
   tree) and no later stage repairs them, so the capture and scan inputs
   whose registers sit on late leaves miss by up to 46 ps.
-- Setup: the SRAM write paths of the log manager lose the tree's skew
-  (SRAMs clocked late), and the compressor's fit paths carry hold buffers
-  that repair put on nets shared with SRAM-bound fanout.
+- Setup: the worst paths write the log manager's SRAMs. The skew helps them
+  (select register at 324 ps, SRAM at 364 ps), but each carries up to three
+  hold buffers (HB2xp67) added for the SRAM's 50 ps hold, behind a select
+  register that fans out through six buffer stages.
 - Electrical: ``scan_mode`` drives every clock gate's test enable with no
   buffer, because the port is under case analysis and repair_design leaves
   it alone.

@@ -44,11 +44,11 @@ What is open:
 - clk_core skew 125.3 ps and insertion 415.6 ps at SS, clk_tx insertion
   398.7 ps (own clock-tree check).
 - Idle cell power 39.58% of full load (own check), against 15%.
-- A second back half from the same placement (build only, not recorded as a
-  run) fed the SRAM clocks three levels above their leaves: hold repair then
-  took 6,873 buffers in place of 10,852 and the global-routed design had
-  4,244 fewer cells, but setup at global route was -78.5 ps against -66.3;
-  its sign-off run had not ended at the time of this commit.
+- Run route-sram fed the SRAM clocks three levels above their leaves: hold
+  repair took 6,873 buffers in place of 10,852, but the SRAMs led their
+  writers by up to 114 ps, and sign-off found setup -113.4 ps, hold -83.1 ps
+  and IR drop 2.43%. The change was withdrawn; the flow's clock-tree script
+  is that of route-1.
 
 Known weaknesses: one mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on. It changes only
