@@ -459,7 +459,55 @@ foreach clock {clk_core clk_tx} {
 
 remove_idle_buffers
 
-for {set pass 0} {$pass < $balance_passes} {incr pass} {
+# -----------------------------------------------------------------------------
+# Sharp edges at the sinks
+# -----------------------------------------------------------------------------
+# The tree builder leaves a small gated group on its gate, and a gate or
+# buffer whose sinks are spread out then gives slow edges (route-1: 20 pins
+# behind one gate at 133 ps at TT, 60 allowed). Each clock driver whose
+# slowest sink edge at SS exceeds clock_slew_target takes the next size up,
+# before the groups are balanced and again after.
+proc sharpen_clock_edges {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [$iterm getNet] 1
+      }
+    }
+  }
+  set resized 0
+  foreach net [dict keys $nets] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::clock_sizes $master] || [$inst isDoNotTouch]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst <= $::clock_slew_target} continue
+    set bigger [dict get $::clock_sizes $master]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    utl::info FLW 67 [format "%s: %s to %s, sink edge %.1f ps at SS" [$inst getName] $master $bigger $worst]
+    incr resized
+  }
+  utl::info FLW 68 "$resized clock drivers sized up for sharp edges"
+}
+
+sharpen_clock_edges
+sharpen_clock_edges
+
+proc balance_groups {} {
+  set block [ord::get_db_block]
   detailed_placement
   estimate_parasitics -placement
   foreach clock {clk_core clk_tx} {
@@ -478,19 +526,28 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
     set delayed 0
     foreach group $groups {
       lassign $group net pins last
-      set steps [expr {int(($latest - $clock_skew_aim - $last) / $clock_delay_step)}]
+      set steps [expr {int(($latest - $::clock_skew_aim - $last) / $::clock_delay_step)}]
       if {$steps <= 0} continue
-      set masters [lrepeat $steps $clock_delay_buffer]
+      set masters [lrepeat $steps $::clock_delay_buffer]
       if {[llength $pins] > 1} {
-        lset masters end $clock_feed_buffer
+        lset masters end $::clock_feed_buffer
       }
       feed $pins $net $masters
       incr delayed
     }
-    utl::info FLW 66 [format "%s pass %d: groups end from %.1f to %.1f ps, %d delayed" \
-                        $clock $pass $earliest $latest $delayed]
+    utl::info FLW 66 [format "%s: groups end from %.1f to %.1f ps, %d delayed" \
+                        $clock $earliest $latest $delayed]
   }
 }
+
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  balance_groups
+}
+
+# A last pass sizes what balancing added, and the groups that it made early
+# are delayed once more
+sharpen_clock_edges
+balance_groups
 
 detailed_placement
 check_placement

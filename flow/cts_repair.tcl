@@ -10,6 +10,8 @@ estimate_parasitics -placement
 report_corners 5_1_tree
 
 hold_lane_outputs
+buffer_held_input scan_mode $held_input_port_buffer $held_input_group_buffer $held_input_group_size
+estimate_parasitics -placement
 repair_design
 repair_setup
 step_done "setup repair"

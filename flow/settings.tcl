@@ -173,14 +173,27 @@ set lane_buffer         BUFx6f_ASAP7_75t_SL
 # takes a tap buffer beside its new net, then delay buffers; the wire delay
 # is per um of branch, and the groups aim at a window of clock_skew_aim. A
 # delay chain that feeds several pins ends in a clock buffer.
-set clock_tap_buffer    BUFx4f_ASAP7_75t_SL
+set clock_tap_buffer    BUFx8_ASAP7_75t_SL
 set clock_tap_delay     20.0
 set clock_delay_buffer  BUFx2_ASAP7_75t_R
-set clock_feed_buffer   BUFx8_ASAP7_75t_SL
+set clock_feed_buffer   BUFx12f_ASAP7_75t_SL
 set clock_wire_delay    0.2
 set clock_delay_step    25.0
 set clock_skew_aim      40.0
 set balance_passes      3
+
+# Clock drivers whose slowest sink edge at SS (placement wires) exceeds the
+# target take the next size up; sign-off allows 60 ps at TT
+set clock_slew_target   70.0
+set clock_sizes {
+  ICGx1_ASAP7_75t_R    ICGx2_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R    ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R    ICGx5_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R    BUFx4f_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL   BUFx12f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
 
 # Lane outputs: one cell from each output register to its pin, like the
 # forwarding inverter, this far from the east core edge (um)
@@ -188,11 +201,22 @@ set lane_inverter       INVx2_ASAP7_75t_R
 set lane_repeater       BUFx2_ASAP7_75t_R
 set lane_edge_offset    1.0
 
+# Buffers for scan_mode, which case analysis keeps from repair: a port
+# buffer, then one buffer for each group of loads
+set held_input_port_buffer  BUFx12f_ASAP7_75t_R
+set held_input_group_buffer BUFx4f_ASAP7_75t_R
+set held_input_group_size   16
+
 # Hold repair, ps. The two short half buffers are freed for it: in a trial
 # with all four, HB4 cells on input paths took 300 ps at SS once placed.
 set hold_margin         8
 set hold_buffer_percent 40
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+# ECO on the routed database: input-port paths that miss hold take one
+# delay cell a round at their register pin
+set eco_input_delay_cell HB2xp67_ASAP7_75t_R
+set eco_input_rounds     4
 
 # -----------------------------------------------------------------------------
 # Routing

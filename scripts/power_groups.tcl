@@ -34,20 +34,83 @@ proc group_of {name} {
   return top
 }
 
+# -----------------------------------------------------------------------------
+# Classes: what each cell does, whatever its unit
+# -----------------------------------------------------------------------------
+# Clock buffers and clock gates are found from the clock ports down through
+# buffers, inverters and gates; registers and hold buffers by their masters.
+set block [ord::get_db_block]
+set clock_class [dict create]
+set pending {}
+foreach port {clk_core clk_tx clk_ack pclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no clock port $port"
+  }
+  lappend pending [$bterm getNet]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $clock_class [$inst getName]]} continue
+    set name [$master getName]
+    if {[string match ICG* $name]} {
+      set class "clock gates"
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name] && ![$inst isDoNotTouch]} {
+      set class "clock buffers"
+    } else {
+      continue
+    }
+    dict set clock_class [$inst getName] $class
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend pending [$out getNet]
+      }
+    }
+  }
+}
+
+proc class_of {inst_name master} {
+  if {[dict exists $::clock_class $inst_name]} {
+    return [dict get $::clock_class $inst_name]
+  }
+  if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} {
+    return registers
+  }
+  if {[string match HB* $master]} {
+    return "hold buffers"
+  }
+  return "other cells"
+}
+
 set scene [sta::cmd_scene]
+set count [dict create]
 foreach window {full idle} {
   read_saif -scope check_idle_power_harness/bench/dut [file join $out_dir $window.saif]
   foreach inst [get_cells *] {
     set cell [$inst liberty_cell]
     if {$cell eq "NULL" || $cell eq ""} continue
     if {[string match fakeram* [get_name $cell]]} continue
-    set group [group_of [get_full_name $inst]]
-    set power [lindex [sta::instance_power $inst $scene] 3]
+    set name [get_full_name $inst]
+    set group [group_of $name]
+    lassign [sta::instance_power $inst $scene] internal switching leakage power
     set key [list $window $group]
     if {![info exists total($key)]} {
       set total($key) 0.0
     }
     set total($key) [expr {$total($key) + $power}]
+    set class [class_of [[sta::sta_to_db_inst $inst] getName] [get_name $cell]]
+    foreach {part value} [list dynamic [expr {$internal + $switching}] leakage $leakage] {
+      set key [list $window $class $part]
+      if {![info exists by_class($key)]} {
+        set by_class($key) 0.0
+      }
+      set by_class($key) [expr {$by_class($key) + $value}]
+    }
+    dict incr count $class
   }
 }
 
@@ -66,3 +129,20 @@ foreach group $groups {
   puts [format "%-16s %12.3f %12.3f" $group $full $idle]
 }
 puts [format "%-16s %12.3f %12.3f" total $sum_full $sum_idle]
+
+# -----------------------------------------------------------------------------
+# Second table: by class, dynamic and leakage
+# -----------------------------------------------------------------------------
+puts ""
+puts [format "%-16s %8s %12s %12s %12s %12s" class cells "full dyn" "full leak" "idle dyn" "idle leak"]
+foreach class {"clock buffers" "clock gates" registers "hold buffers" "other cells"} {
+  set row {}
+  foreach window {full idle} {
+    foreach part {dynamic leakage} {
+      set key [list $window $class $part]
+      lappend row [expr {[info exists by_class($key)] ? 1000.0 * $by_class($key) : 0.0}]
+    }
+  }
+  set cells [expr {[dict exists $count $class] ? [dict get $count $class] / 2 : 0}]
+  puts [format "%-16s %8d %12.3f %12.3f %12.3f %12.3f" $class $cells {*}$row]
+}
