@@ -53,7 +53,7 @@ early: place
 signoff: final
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/nikau_cle || status=1; \
-	$(MAKE) checks CHECK_SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) -k checks CHECK_SCAN_ODB=$(FINAL_ODB) || status=1; \
 	exit $$status
 
 clean:

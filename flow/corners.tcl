@@ -50,6 +50,46 @@ proc repair_hold {} {
   set_dont_use $::hold_cells
 }
 
+# The input ports' budgets count from the tree's mean arrival, so a register
+# on a late leaf misses hold by its lateness less its path. repair_hold
+# leaves the input ports out (above), so each round here finds every path
+# from an input that ends with less than the hold margin, at either corner,
+# and puts one delay cell on it where only the port's paths pass: at the
+# first pin after the port buffer (at its register pin, the cell would also
+# slow the register paths into that pin). Each cell stands at the pin that
+# it feeds. Call it ahead of repair_hold, which sets the inputs false.
+proc pad_input_hold {cell rounds} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set padded 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Pins are kept as objects: their names hold brackets, which get_pins
+    # would read as patterns
+    set pins {}
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $::hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set points [get_property $path points]
+      set pin [get_property [lindex $points 1] pin]
+      if {[llength $points] > 3 && [string match input* [get_full_name $pin]]} {
+        set pin [get_property [lindex $points 3] pin]
+      }
+      dict set pins [get_full_name $pin] $pin
+    }
+    if {![dict size $pins]} break
+    foreach pin [dict values $pins] {
+      set name port_hold_[incr padded]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    utl::info FLW 95 "input hold round $round: [dict size $pins] pins padded"
+  }
+  set left [llength [find_timing_paths -from [all_inputs] -path_delay min -slack_max 0 \
+                       -group_path_count 100000 -endpoint_path_count 1]]
+  utl::info FLW 96 "$padded delay cells on input paths, $left input paths still missing hold"
+}
+
 # The lane outputs are balanced against the forwarded clocks, which a
 # two-corner session times wrongly (slow data against a fast clock), so
 # repair leaves each pin's net and its driver from here on

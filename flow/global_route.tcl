@@ -33,6 +33,7 @@ report_corners 6_1_grt_before_repair
 hold_lane_outputs
 repair_design
 repair_setup
+pad_input_hold $input_hold_cell $input_hold_rounds
 repair_hold
 step_done "repair"
 

@@ -213,10 +213,10 @@ set hold_margin         8
 set hold_buffer_percent 40
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
-# ECO on the routed database: input-port paths that miss hold take one
-# delay cell a round at their register pin
-set eco_input_delay_cell HB2xp67_ASAP7_75t_R
-set eco_input_rounds     4
+# Input-port paths that miss hold take one delay cell a round at their
+# register pin, on global-route wires
+set input_hold_cell   HB2xp67_ASAP7_75t_R
+set input_hold_rounds 4
 
 # -----------------------------------------------------------------------------
 # Routing

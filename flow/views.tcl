@@ -35,7 +35,7 @@ if {$view in {func shift}} {
     close $channel
   }
   utl::info FLW 95 "$view constraints written"
-  return
+  exit 0
 }
 
 # -----------------------------------------------------------------------------
