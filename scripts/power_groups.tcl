@@ -39,6 +39,9 @@ proc group_of {name} {
 # -----------------------------------------------------------------------------
 # Clock buffers and clock gates are found from the clock ports down through
 # buffers, inverters and gates; registers and hold buffers by their masters.
+# Clock buffers are split by where they stand: the tree builder's ahead of
+# any gate (trunk), the flow's delay and feed chains ahead of any gate
+# (named clk_feed_*), and every buffer behind a gate, which the gate stops.
 set block [ord::get_db_block]
 set clock_class [dict create]
 set pending {}
@@ -47,27 +50,36 @@ foreach port {clk_core clk_tx clk_ack pclk} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "no clock port $port"
   }
-  lappend pending [$bterm getNet]
+  lappend pending [list [$bterm getNet] 0]
 }
 while {[llength $pending]} {
-  set pending [lassign $pending net]
+  set pending [lassign $pending item]
+  lassign $item net gated
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [dict exists $clock_class [$inst getName]]} continue
     set name [$master getName]
+    set behind $gated
     if {[string match ICG* $name]} {
       set class "clock gates"
+      set behind 1
     } elseif {[regexp {^(BUF|INV|HB|CKINV)} $name] && ![$inst isDoNotTouch]} {
-      set class "clock buffers"
+      if {$gated} {
+        set class "clock, gated"
+      } elseif {[string match clk_feed_* [$inst getName]]} {
+        set class "clock, chains"
+      } else {
+        set class "clock, trunk"
+      }
     } else {
       continue
     }
     dict set clock_class [$inst getName] $class
     foreach out [$inst getITerms] {
       if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend pending [$out getNet]
+        lappend pending [list [$out getNet] $behind]
       }
     }
   }
@@ -135,7 +147,8 @@ puts [format "%-16s %12.3f %12.3f" total $sum_full $sum_idle]
 # -----------------------------------------------------------------------------
 puts ""
 puts [format "%-16s %8s %12s %12s %12s %12s" class cells "full dyn" "full leak" "idle dyn" "idle leak"]
-foreach class {"clock buffers" "clock gates" registers "hold buffers" "other cells"} {
+foreach class {"clock, trunk" "clock, chains" "clock gates" "clock, gated" registers "hold buffers" \
+                 "other cells"} {
   set row {}
   foreach window {full idle} {
     foreach part {dynamic leakage} {
