@@ -109,14 +109,53 @@ proc hold_lane_outputs {} {
 # -----------------------------------------------------------------------------
 # Buffers for an input under case analysis
 # -----------------------------------------------------------------------------
-# repair_design leaves a port alone while case analysis holds it, so
-# scan_mode would drive every clock gate's test enable straight from its pin.
-# It gets a port buffer beside the pin, and that drives one buffer for each
-# group of at most group_size loads, split by halves along the wider side and
-# placed at the group's centre; detailed placement legalises them.
+# repair_design leaves a port alone while case analysis holds it, and leaves
+# the nets behind it alone too, so scan_mode would drive every clock gate's
+# test enable straight from its pin (route-1: 1.9 ns at SS). It gets a tree
+# of its own: a port buffer beside the pin, then the loads split by halves
+# along the wider side, with a buffer at the centre of each part, down to
+# parts of at most group_size loads; each net then spans one part only.
+# Buffers that drive buffers are of the port buffer's size. The
+# port keeps its net, whose name a Verilog netlist gives the port; the loads
+# move to new nets. Detailed placement legalises the buffers.
+proc held_input_tree {loads parent masters group_size name} {
+  set block [ord::get_db_block]
+  lassign $masters inner_master leaf_master
+  set master [expr {[llength $loads] <= $group_size ? $leaf_master : $inner_master}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  if {[llength $loads] <= $group_size} {
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return 1
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide_x >= $wide_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set count 1
+  incr count [held_input_tree [lrange $sorted 0 [expr {$half - 1}]] $net $masters $group_size ${name}0]
+  incr count [held_input_tree [lrange $sorted $half end] $net $masters $group_size ${name}1]
+  return $count
+}
+
 proc buffer_held_input {port port_master group_master group_size} {
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set loads {}
@@ -133,59 +172,19 @@ proc buffer_held_input {port port_master group_master group_size} {
     utl::error FLW 75 "$port has no loads to buffer"
   }
 
-  set groups {}
-  set pending [list $loads]
-  while {[llength $pending]} {
-    set pending [lassign $pending group]
-    if {[llength $group] <= $group_size} {
-      lappend groups $group
-      continue
-    }
-    set xs [lmap load $group {lindex $load 1}]
-    set ys [lmap load $group {lindex $load 2}]
-    set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$wide_x >= $wide_y ? 1 : 2}] $group]
-    set half [expr {[llength $sorted] / 2}]
-    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-  }
-
-  set db [ord::get_db]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  # The port buffer stands at the pin, inside the core
   set core [$block getCoreArea]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set port_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set port_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  set root [odb::dbInst_create $block [$db findMaster $port_master] ${port}_port_buffer]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $port_master] ${port}_port_buffer]
   $root setLocation $port_x $port_y
   $root setPlacementStatus PLACED
-  $bterm disconnect
-  set port_net [odb::dbNet_create $block ${port}_port]
-  $bterm connect $port_net
-  [$root findITerm A] connect $port_net
-  [$root findITerm Y] connect $net
-
-  set index 0
-  foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set name ${port}_group_[incr index]
-    set buffer [odb::dbInst_create $block [$db findMaster $group_master] $name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block $name]
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $group_net
-  }
-  utl::info FLW 76 "$port: port buffer and [llength $groups] group buffers for [llength $loads] loads"
+  set root_net [odb::dbNet_create $block ${port}_port_buffer_net]
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $root_net
+  set count [held_input_tree $loads $root_net [list $port_master $group_master] $group_size ${port}_tree_]
+  utl::info FLW 76 "$port: port buffer and $count tree buffers for [llength $loads] loads"
 }
 
 # -----------------------------------------------------------------------------
