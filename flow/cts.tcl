@@ -253,6 +253,56 @@ clock_tree_synthesis \
 step_done "clock trees"
 
 # -----------------------------------------------------------------------------
+# Leaves that reach too far
+# -----------------------------------------------------------------------------
+# The builder can give one leaf buffer sinks far apart (route-2: flops
+# 125 um from their leaf buffer, whose edges reached 199 ps at TT). Sinks
+# beyond clock_leaf_reach of their leaf buffer get a buffer of the same size
+# of their own, beside them, fed from the leaf buffer's input, so the depth
+# of the tree stays as it was.
+set split 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  # Leaves only: nets that feed no further buffer (the builder's dummy
+  # loads drive nothing)
+  set far {}
+  set leaf_net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      set output [driver_of_inst [$iterm getInst]]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        set leaf_net 0
+      }
+    }
+  }
+  if {!$leaf_net} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units) > $clock_leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $far {
+    lassign [micron_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  feed $far [[$leaf findITerm A] getNet] [list [[$leaf getMaster] getName]] \
+    [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  incr split
+  utl::info FLW 73 [format "%s: %d sinks beyond %.0f um fed apart" [$net getName] [llength $far] \
+                      $clock_leaf_reach]
+}
+utl::info FLW 74 "$split leaves split"
+
+# -----------------------------------------------------------------------------
 # clk_core root in the band between the macro rows
 # -----------------------------------------------------------------------------
 set core     [$block getCoreArea]
@@ -459,53 +509,6 @@ foreach clock {clk_core clk_tx} {
 
 remove_idle_buffers
 
-# -----------------------------------------------------------------------------
-# Sharp edges at the sinks
-# -----------------------------------------------------------------------------
-# The tree builder leaves a small gated group on its gate, and a gate or
-# buffer whose sinks are spread out then gives slow edges (route-1: 20 pins
-# behind one gate at 133 ps at TT, 60 allowed). Each clock driver whose
-# slowest sink edge at SS exceeds clock_slew_target takes the next size up,
-# before the groups are balanced and again after.
-proc sharpen_clock_edges {} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set nets {}
-  foreach inst [$block getInsts] {
-    foreach name {CLK clk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [$iterm getNet] 1
-      }
-    }
-  }
-  set resized 0
-  foreach net [dict keys $nets] {
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::clock_sizes $master] || [$inst isDoNotTouch]} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-      if {[string is double -strict $slew]} {
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
-    if {$worst <= $::clock_slew_target} continue
-    set bigger [dict get $::clock_sizes $master]
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    utl::info FLW 67 [format "%s: %s to %s, sink edge %.1f ps at SS" [$inst getName] $master $bigger $worst]
-    incr resized
-  }
-  utl::info FLW 68 "$resized clock drivers sized up for sharp edges"
-}
-
-sharpen_clock_edges
-sharpen_clock_edges
-
 proc balance_groups {} {
   set block [ord::get_db_block]
   detailed_placement
@@ -543,11 +546,6 @@ proc balance_groups {} {
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
   balance_groups
 }
-
-# A last pass sizes what balancing added, and the groups that it made early
-# are delayed once more
-sharpen_clock_edges
-balance_groups
 
 detailed_placement
 check_placement

@@ -173,27 +173,17 @@ set lane_buffer         BUFx6f_ASAP7_75t_SL
 # takes a tap buffer beside its new net, then delay buffers; the wire delay
 # is per um of branch, and the groups aim at a window of clock_skew_aim. A
 # delay chain that feeds several pins ends in a clock buffer.
-set clock_tap_buffer    BUFx8_ASAP7_75t_SL
+set clock_tap_buffer    BUFx4f_ASAP7_75t_SL
 set clock_tap_delay     20.0
 set clock_delay_buffer  BUFx2_ASAP7_75t_R
-set clock_feed_buffer   BUFx12f_ASAP7_75t_SL
+set clock_feed_buffer   BUFx8_ASAP7_75t_SL
 set clock_wire_delay    0.2
 set clock_delay_step    25.0
 set clock_skew_aim      40.0
 set balance_passes      3
 
-# Clock drivers whose slowest sink edge at SS (placement wires) exceeds the
-# target take the next size up; sign-off allows 60 ps at TT
-set clock_slew_target   70.0
-set clock_sizes {
-  ICGx1_ASAP7_75t_R    ICGx2_ASAP7_75t_R
-  ICGx2_ASAP7_75t_R    ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R    ICGx5_ASAP7_75t_R
-  BUFx2_ASAP7_75t_R    BUFx4f_ASAP7_75t_R
-  BUFx4f_ASAP7_75t_SL  BUFx8_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL   BUFx12f_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-}
+# Sinks farther than this from their leaf buffer get one of their own, um
+set clock_leaf_reach    60.0
 
 # Lane outputs: one cell from each output register to its pin, like the
 # forwarding inverter, this far from the east core edge (um)
@@ -213,8 +203,8 @@ set hold_margin         8
 set hold_buffer_percent 40
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
-# Input-port paths that miss hold take one delay cell a round at their
-# register pin, on global-route wires
+# Input-port paths that miss hold take one delay cell a round after their
+# port buffer, on global-route wires
 set input_hold_cell   HB2xp67_ASAP7_75t_R
 set input_hold_rounds 4
 
