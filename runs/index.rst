@@ -131,3 +131,36 @@ run's own reports.
      - 63,169
      - 10,289
      - route-sram.rst
+   * - make-1
+     - e22fec9, flow of 5a21aad
+     - ``make signoff`` from a clean checkout
+     - -32.5 (signoff, SS)
+     - -0.45 (37 endpoints)
+     - -45.6 (signoff, SS)
+     - 0
+     - 1 router marker
+     - 67,413
+     - 10,593
+     - make-1.rst
+   * - route-2
+     - e22fec9, flow of e22d7b1
+     - routed, GDS, full sign-off
+     - -45.2 (signoff, SS)
+     - -0.35 (32 endpoints)
+     - -22.5 (signoff, FF)
+     - 0
+     - 1 router marker
+     - 67,269
+     - 10,613
+     - route-2.rst
+   * - make-2
+     - e22fec9, flow of a90ada8
+     - ``make signoff`` from a clean checkout
+     - -36.5 (signoff, SS)
+     - -0.89 (55 endpoints)
+     - -13.4 (signoff, FF)
+     - 0
+     - 1 router marker
+     - 68,541
+     - 10,684
+     - make-2.rst
