@@ -272,9 +272,7 @@ The table below gives cell power by unit in the workload's full-load and idle
 windows, on the routed netlist of run route-1 (typical corner, placement
 parasitics, SRAMs excluded). Units under 0.02 mW in both windows are left
 out. The row "top" holds the clock trees, repair and hold buffers, gates that
-synthesis named anew, and registers whose unit name synthesis dropped, so it
-is not yet a register group of its own; splitting it is open, and so is the
-idle budget, since idle power is 39.58% of full load against 15%.
+synthesis named anew, and registers whose unit name synthesis dropped.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +319,48 @@ idle budget, since idle power is 39.58% of full load against 15%.
    * - all units
      - 18.682
      - 6.601
+
+The second table splits the same power by class instead, on the final
+netlist of run make-1 (the same netlist as route-1) with its extracted
+parasitics and the bench of 9570e2f, in mW. Clock buffers are split by where
+they stand: ahead of every gate from the tree builder (trunk), ahead of
+every gate from the flow's balancing and feed chains (chains), and behind a
+gate.
+
+=============  ======  =========  ==========  ==========  ==========
+Class          Cells   Full, dyn  Full, leak  Idle, dyn   Idle, leak
+=============  ======  =========  ==========  ==========  ==========
+Clock, trunk   504     2.333      0.009       2.333       0.009
+Clock, chains  646     3.744      0.008       3.744       0.008
+Clock gates    96      0.079      0.000       0.038       0.000
+Clock, gated   2,563   2.586      0.150       0.000       0.165
+Registers      12,893  5.426      0.037       1.563       0.036
+Hold buffers   11,425  0.288      0.000       0.005       0.000
+Other cells    39,326  5.830      0.011       0.062       0.014
+=============  ======  =========  ==========  ==========  ==========
+
+Idle power is 38.92% of full load against 15% (7.978 mW against
+20.501 mW). The cause is the clock tree ahead of the gates: the chains and
+the trunk draw 6.1 mW of the 7.98. Most chain buffers (462 of 646) delay the
+free leaves to meet gated branches that end up to 90 ps after them, so the
+remedy is physical: shorter gated branches or gates nearer the root, so that
+the free leaves need no delay, and a slimmer trunk. The registers that stay
+clocked (1,616, control state, synchronizers, the lane registers and the
+status crossing's source-hold flops) draw 1.6 mW; gating the largest
+ungated groups, the status crossing's 151 source-hold flops and the log
+manager's 96 rotation flops, would save a few tenths of a milliwatt at
+most. The idle budget by group is therefore open on the clock tree, not on
+the RTL.
+
+8 RTL freeze
+============
+
+RTL freeze is declared on the RTL of commit e22fec9, which has not changed
+since; this section was written after runs route-1 and make-1. The full pass (route-1, and make-1, which rebuilt
+everything from a clean checkout) and its reports call for no RTL change:
+the sign-off misses are of the flow (input-port hold, clock slew,
+``scan_mode`` buffering, one router marker, setup on the SRAM write paths
+behind their hold buffers), and the idle-power miss lies in the clock tree
+ahead of the gates (section 7). From here on an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names it.
+The outline of section 4.1 is a limit from here on.
