@@ -47,7 +47,7 @@ Sign-off ended in SIGNOFF FAIL with 23 checks passed::
    OPEN  electrical   7 of 13 items passed
    FAIL  record       nothing fails under the pending row nikau_cle:record: remove the row
                       note: 19 figures were written to runs/signoff.csv, not compared
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the checkout, so nothing was compared)
 
 The open items are route-1's, with the same figures and causes
 (route-1.rst). The record check fails only because ``--record`` wrote the
