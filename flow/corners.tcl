@@ -83,11 +83,11 @@ proc pad_input_hold {cell rounds} {
         -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
         -buffer_name $name -net_name ${name}_net
     }
-    utl::info FLW 95 "input hold round $round: [dict size $pins] pins padded"
+    utl::info FLW 77 "input hold round $round: [dict size $pins] pins padded"
   }
   set left [llength [find_timing_paths -from [all_inputs] -path_delay min -slack_max 0 \
                        -group_path_count 100000 -endpoint_path_count 1]]
-  utl::info FLW 96 "$padded delay cells on input paths, $left input paths still missing hold"
+  utl::info FLW 78 "$padded delay cells on input paths, $left input paths still missing hold"
 }
 
 # The lane outputs are balanced against the forwarded clocks, which a
