@@ -75,9 +75,12 @@ The project's own checks, run by the same ``make signoff``::
    PASS utilization: 50.17% is within 52% +/- 2 points
 
 ``make signoff`` passes the final database as the scan database, and the
-checks' Makefile then runs idle power with clocks not propagated; the
-activity and power do not depend on it, but it is not what the check
-intends.
+checks' Makefile of a90ada8 then ran idle power with clocks not propagated,
+which the check does not intend. The Makefile now names the placed database
+instead, and the check was run again on this database with clocks
+propagated::
+
+   FAIL idle_power: idle power is 39.45% of full load, above 15% (8.320 mW idle, 21.089 mW full)
 
 Lane 0's spread rose from 56.9 ps (route-1) to 64.9 ps and the lanes moved
 apart (81.5 to 131.2 ps); the cause is not settled.

@@ -25,7 +25,9 @@ CHECK_POWER_ODB     ?= $(firstword $(CHECK_TREE_ODB) $(CHECK_SCAN_ODB))
 
 # Parasitics come from the SPEF only when it belongs to the database checked
 check_spef  = $(if $(filter $(CHECK_FINAL_ODB),$(1)),$(CHECK_FINAL_SPEF))
-check_tree  = $(if $(filter $(CHECK_SCAN_ODB),$(1)),0,1)
+# Every database after placement has its clock trees built; make signoff
+# passes the final one as the scan database too, so the placed one is named
+check_tree  = $(if $(filter $(FLOW_BUILD)/4_place.odb,$(1)),0,1)
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -56,7 +56,7 @@ What is open:
   wires yet); one M4 spacing marker at an SRAM pin, the same in every run.
 - Own checks: clk_core skew 104.0 ps and insertion 405.0 ps at SS, clk_tx
   insertion 447.9 ps; lane 0 spread 64.9 ps at SS (route-1: 56.9 ps, cause
-  not settled); idle cell power 38.84% of full load against 15%.
+  not settled); idle cell power 39.45% of full load against 15%.
 - Idle power: the cause is settled (runs/make-1.rst, plan section 7): the
   clock buffers ahead of the gates draw 6.1 mW of the 7.98 mW at idle,
   mostly delay chains that hold the free leaves back to the gated branches.
@@ -73,10 +73,10 @@ enable of the commit controller's message counter held on. It changes only
 the counter's clock activity, which no port shows, so it is an equivalent
 mutant for the bench and affects power only. The bench does not exercise
 shift mode, the 430 ps lane window (simulation has no delays), or epoch
-numbers wrapping past 255. The idle-power check ran in make-2 with clocks
-not propagated (the checks' Makefile treats the scan database as unrouted
-when make signoff hands it the final one), which changes no activity but is
-not what the check intends.
+numbers wrapping past 255. The idle-power check of a90ada8 ran in make-2 with clocks not
+propagated (38.84%); it was run again on that database with the corrected
+Makefile (39.45%), and its spoiled-input fault case was not rerun after
+that change.
 
 ## Targets
 
@@ -97,7 +97,7 @@ Each figure names the run that made it; the runs are described in runs/.
 | clk_core skew, insertion at SS | 80 ps, 350 ps max | 104.0 ps, 405.0 ps (missed) | make-2, a90ada8 |
 | Lane spread, lane to lane at SS | 60 ps, 150 ps max | 64.9 ps (missed), 131.2 ps | make-2, a90ada8 |
 | clk_tx insertion at SS | 350 ps max | 447.9 ps (missed) | make-2, a90ada8 |
-| Idle against full-load cell power | 15% max | 38.84% (missed) | own check on make-2, a90ada8 |
+| Idle against full-load cell power | 15% max | 39.45% (missed) | own check on make-2 database, checks of this commit |
 | Static IR drop per rail | 2% max | 1.89% (13.2 mV) | make-2, a90ada8 |
 | Routing DRC | none | 1 M4 spacing marker | make-2, a90ada8 |
 
