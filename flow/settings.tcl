@@ -25,7 +25,8 @@ set rtl_files   [concat [list $rtl_package] \
 
 set sdc_func [file join $project_dir constraints func.sdc]
 
-set threads 8
+# Results repeat exactly at one thread count; FLOW_THREADS serves side runs
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # -----------------------------------------------------------------------------
 # Kit
