@@ -128,16 +128,19 @@ proc driver_of_inst {inst} {
 }
 
 # A chain of buffers from a net to some pins, one for each master named;
-# the first stands at the origin where one is given, the others at the pins
+# the first stands at the origin where one is given (the whole chain, with
+# whole_chain set), the others at the pins
 set fed 0
-proc feed {iterms net masters {origin {}}} {
+proc feed {iterms net masters {origin {}} {whole_chain 0}} {
   lassign [micron_xy [lindex $iterms 0]] x y
   foreach master_name $masters {
     set name clk_feed_[incr ::fed]
     set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
     if {[llength $origin]} {
       lassign $origin x y
-      set origin {}
+      if {!$whole_chain} {
+        set origin {}
+      }
     } else {
       lassign [micron_xy [lindex $iterms 0]] x y
     }
@@ -237,6 +240,110 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # -----------------------------------------------------------------------------
+# clk_tx registers beside the transmit logic
+# -----------------------------------------------------------------------------
+# Placement pulls the clk_tx side of the status and configuration crossings
+# and the framer's counters toward the APB registers in the south-west, which
+# would stretch the clk_tx tree across the die. They move to a 20 by 40 um
+# window in the east strip, south of the band. The paths that grow are
+# crossings under a maximum delay, or counters with a cycle to spare.
+set tx_net [[$block findBTerm clk_tx] getNet]
+set tx_sinks {}
+foreach iterm [$tx_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    lappend tx_sinks $inst
+    foreach sink [[[driver_of_inst $inst] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend tx_sinks [$sink getInst]
+      }
+    }
+  } else {
+    lappend tx_sinks $inst
+  }
+}
+set west_edge [expr {round($clock_tx_west_edge * $units)}]
+set moved 0
+foreach inst $tx_sinks {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $west_edge} continue
+  $inst setLocation [expr {$west_edge + ($x % round(20 * $units))}] \
+    [expr {round($clock_tx_south_edge * $units) + ($y % round(40 * $units))}]
+  incr moved
+}
+utl::info FLW 69 "$moved clk_tx registers and gates moved east"
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Band between the macro rows
+# -----------------------------------------------------------------------------
+set core     [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_y0  [$core yMin]
+set band_y1  [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $middle_y} {
+    set band_y0 [expr {max($band_y0, [$box yMax])}]
+  } else {
+    set band_y1 [expr {min($band_y1, [$box yMin])}]
+  }
+}
+set clock_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set root_y [expr {($band_y0 + $band_y1) / 2}]
+
+# -----------------------------------------------------------------------------
+# clk_core gates and free tap at the root
+# -----------------------------------------------------------------------------
+# Every clk_core gate stands in a block around the root, one level below
+# it, and the registers without a gate hang on one free tap buffer there.
+# Each gate and the tap then get a tree of their own, balanced behind the
+# gate, so that no buffer ahead of a gate exists only to delay a free leaf.
+set core_net [[$block findBTerm clk_core] getNet]
+set core_gates {}
+set core_free {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[is_gate [$iterm getInst]]} {
+    lappend core_gates [$iterm getInst]
+  } else {
+    lappend core_free $iterm
+  }
+}
+set columns [expr {int(ceil(sqrt([llength $core_gates])))}]
+set index 0
+foreach gate $core_gates {
+  set x [expr {$root_x + round((($index % $columns) - $columns / 2.0) * $clock_gate_pitch * $units)}]
+  set y [expr {$root_y + round((($index / $columns) - $columns / 2.0) * $clock_gate_pitch * $units)}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  incr index
+}
+set free_tap [odb::dbInst_create $block [$db findMaster $clock_free_buffer] clk_core_free]
+set free_net [odb::dbNet_create $block clk_core_free]
+$free_net setSigType CLOCK
+[$free_tap findITerm A] connect $core_net
+[$free_tap findITerm Y] connect $free_net
+$free_tap setLocation $root_x $root_y
+$free_tap setPlacementStatus PLACED
+foreach iterm $core_free {
+  reconnect $iterm $free_net
+}
+utl::info FLW 67 [format "clk_core: %d gates around the root at %.1f %.1f um, %d free sinks on clk_core_free" \
+                    [llength $core_gates] [expr {$root_x / double($units)}] [expr {$root_y / double($units)}] \
+                    [llength $core_free]]
+detailed_placement
+
+# The tree builder moves clock gates toward their sinks unless they are fixed
+foreach gate $core_gates {
+  $gate setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
 # Gates are balanced by hand below, so the builder adds no delay of its own
@@ -251,6 +358,9 @@ clock_tree_synthesis \
   -no_insertion_delay \
   -apply_ndr none
 step_done "clock trees"
+foreach gate $core_gates {
+  $gate setPlacementStatus PLACED
+}
 
 # -----------------------------------------------------------------------------
 # Leaves that reach too far
@@ -303,29 +413,32 @@ foreach net [$block getNets] {
 utl::info FLW 74 "$split leaves split"
 
 # -----------------------------------------------------------------------------
-# clk_core root in the band between the macro rows
+# clk_core root at its pin
 # -----------------------------------------------------------------------------
-set core     [$block getCoreArea]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set band_y0  [$core yMin]
-set band_y1  [$core yMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] < $middle_y} {
-    set band_y0 [expr {max($band_y0, [$box yMax])}]
-  } else {
-    set band_y1 [expr {min($band_y1, [$box yMin])}]
+# The port's weak driver would take 50 ps to cross the south row, so the
+# root buffer stands at the pin. It drives the builder's last level above
+# the gates directly, without the two levels between.
+set root [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+$root setLocation $root_x [expr {[$core yMin] + round($clock_root_inset * $units)}]
+set root_net [[$root findITerm Y] getNet]
+set top_buffers {}
+foreach net [tree_nets $root_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([is_gate $inst] || $inst eq $free_tap)} {
+      set driver [driver_of $net]
+      if {[$driver getInst] ne $root && [lsearch -exact $top_buffers [$driver getInst]] < 0} {
+        lappend top_buffers [$driver getInst]
+      }
+    }
   }
 }
-# The root buffer stands at the middle of the band, where the trunk branches
-set root [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
-lassign [$root getLocation] root_x root_y
-set root_y [expr {($band_y0 + $band_y1) / 2}]
-$root setLocation $root_x $root_y
-utl::info FLW 62 [format "clk_core root %s at %.1f %.1f um, band %.1f to %.1f um" [$root getName] \
-                    [expr {$root_x / double($units)}] [expr {$root_y / double($units)}] \
-                    [expr {$band_y0 / double($units)}] [expr {$band_y1 / double($units)}]]
+foreach buffer $top_buffers {
+  reconnect [$buffer findITerm A] $root_net
+}
+remove_idle_buffers
+utl::info FLW 62 [format "clk_core root %s at its pin drives %d buffers above the gates" [$root getName] \
+                    [llength $top_buffers]]
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -435,10 +548,10 @@ remove_idle_buffers
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Clock gates level with the free leaves
+# clk_tx gates level with the free leaves
 # -----------------------------------------------------------------------------
-# The tree builder reaches every gate at about the same time, so the gated
-# registers come 80 to 160 ps after the free ones. Each gate moves up to the
+# The tree builder reaches every clk_tx gate at about the same time, so the
+# gated registers come later than the free ones. Each gate moves up to the
 # tree net whose arrival leaves its own branch ending level with the free
 # leaves, with delay buffers for the rest; then every group that is still
 # early is delayed at its feed. Arrivals are the slow corner's.
@@ -451,7 +564,7 @@ read_constraints $sdc_func
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-foreach clock {clk_core clk_tx} {
+foreach clock {clk_tx} {
   set clock_net [[$block findBTerm $clock] getNet]
   set free_end 0.0
   set gates {}
@@ -513,7 +626,7 @@ proc balance_groups {} {
   set block [ord::get_db_block]
   detailed_placement
   estimate_parasitics -placement
-  foreach clock {clk_core clk_tx} {
+  foreach clock {clk_tx} {
     set groups {}
     set latest 0.0
     set earliest ""
@@ -545,6 +658,87 @@ proc balance_groups {} {
 
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
   balance_groups
+}
+
+# -----------------------------------------------------------------------------
+# clk_core branches level
+# -----------------------------------------------------------------------------
+# Each gated branch and the free branch is delayed right behind its gate or
+# tap, where the delay stops with the clock, until the middles of all
+# branches meet; the chain ends in a clock buffer that drives the branch.
+proc branch_roots {} {
+  set roots {}
+  foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_gate $inst] || [$inst getName] eq "clk_core_free")} {
+        lappend roots [driver_of_inst $inst]
+      }
+    }
+  }
+  return $roots
+}
+
+proc branch_sinks {output} {
+  set sinks {}
+  foreach net [tree_nets [$output getNet]] {
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && ![is_tree_buffer [$sink getInst]]} {
+        lappend sinks $sink
+      }
+    }
+  }
+  return $sinks
+}
+
+# The first pass sets the target, so that a branch delayed too far does
+# not pull the others after it
+set ::branch_target ""
+proc balance_branches {} {
+  set block [ord::get_db_block]
+  detailed_placement
+  estimate_parasitics -placement
+  set branches {}
+  set target ""
+  foreach output [branch_roots] {
+    set sinks [branch_sinks $output]
+    if {![llength $sinks]} continue
+    lassign [group_arrivals $sinks] first last
+    set middle [expr {($first + $last) / 2.0}]
+    lappend branches [list $output $middle $first $last]
+    if {$target eq "" || $middle > $target} {
+      set target $middle
+    }
+  }
+  if {$::branch_target eq ""} {
+    set ::branch_target $target
+  }
+  set target $::branch_target
+  set delayed 0
+  set spread 0.0
+  foreach branch $branches {
+    lassign $branch output middle first last
+    set spread [expr {max($spread, $last - $first)}]
+    set gap [expr {$target - $middle}]
+    if {$gap < $::clock_branch_slack} continue
+    set steps [expr {max(0, round(($gap - $::clock_feed_delay) / $::clock_delay_step))}]
+    set masters [concat [lrepeat $steps $::clock_delay_buffer] [list $::clock_feed_buffer]]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    feed $loads $net $masters [micron_xy $output] 1
+    incr delayed
+  }
+  utl::info FLW 68 [format "clk_core: %d branches, latest middle %.1f ps, target %.1f ps, widest branch %.1f ps, %d delayed" \
+                      [llength $branches] [lindex [lsort -real -index 1 $branches] end 1] $target $spread $delayed]
+}
+
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  balance_branches
 }
 
 detailed_placement
