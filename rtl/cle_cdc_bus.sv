@@ -6,6 +6,8 @@ module cle_cdc_bus #(
   parameter int               WIDTH       = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
+  input  logic             scan_mode,
+
   // Source
   input  logic             src_clk,
   input  logic             src_rst_n,
@@ -27,6 +29,7 @@ module cle_cdc_bus #(
   logic             src_request;
   logic             src_acknowledge;
   logic             src_take;
+  logic             src_hold_clk;
   logic [WIDTH-1:0] src_hold;
 
   logic             dst_handshake_rst_n;
@@ -60,11 +63,18 @@ module cle_cdc_bus #(
     end
   end
 
-  // Hold register
-  always_ff @(posedge src_clk) begin
+  // Hold register. Its gate also opens in reset, so that the reset is taken.
+  cle_clock_gate u_hold_gate (
+    .clk         (src_clk),
+    .enable      (src_take | !src_rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (src_hold_clk)
+  );
+
+  always_ff @(posedge src_hold_clk) begin
     if (!src_rst_n) begin
       src_hold <= RESET_VALUE;
-    end else if (src_take) begin
+    end else begin
       src_hold <= src_data;
     end
   end

@@ -206,6 +206,22 @@ module cle_log_manager
     end
   end
 
+  // Rotation gate. With no record or close handed over, the selects load
+  // zero and next_row keeps its value, except in the cycle after a handover
+  // (write_pending), which clears the selects and moves next_row. A record
+  // has at most five beats, so every handover sets write_pending.
+  logic rotation_load;
+  logic rotation_clk;
+
+  assign rotation_load = rec_valid | rec_close | write_pending | !rst_n;
+
+  cle_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (rotation_load),
+    .test_enable (scan_mode),
+    .gated_clk   (rotation_clk)
+  );
+
   // Beat selects are decoded at handover and registered beside each bank,
   // which leaves a one-hot AND-OR between the record register and the SRAM
   for (genvar b = 0; b < LOG_BANKS; b++) begin : g_rotation
@@ -219,7 +235,7 @@ module cle_log_manager
     assign bank_offset = (4'(b) >= append_pos.bank) ? 5'(b) - {1'b0, append_pos.bank}
                                                     : 5'(b + LOG_BANKS) - {1'b0, append_pos.bank};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rotation_clk) begin
       if (!rst_n) begin
         line_select  <= '0;
         end_select   <= 1'b0;
@@ -892,6 +908,9 @@ module cle_log_manager
 
   always @(posedge clk) begin
     if (rst_n) begin
+      // The rotation gate needs every handover to set write_pending
+      assert (!rec_valid || rec_beats <= 3'(RECORD_BEATS));
+
       // Credit never lets a record land on a beat not yet acknowledged
       assert ({10'd0, write_size} <= log_free);
 

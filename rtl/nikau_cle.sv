@@ -209,6 +209,7 @@ module nikau_cle
     .WIDTH       (CFG_CORE_BITS),
     .RESET_VALUE (CFG_CORE_RESET)
   ) u_cfg_core (
+    .scan_mode     (scan_mode),
     .src_clk       (pclk),
     .src_rst_n     (p_rst_n),
     .src_far_rst_n (core_rst_p_n),
@@ -227,6 +228,7 @@ module nikau_cle
     .WIDTH       (CFG_TX_BITS),
     .RESET_VALUE (CFG_TX_RESET)
   ) u_cfg_tx (
+    .scan_mode     (scan_mode),
     .src_clk       (pclk),
     .src_rst_n     (p_rst_n),
     .src_far_rst_n (tx_rst_p_n),
@@ -246,6 +248,7 @@ module nikau_cle
     .WIDTH       (STS_CORE_BITS),
     .RESET_VALUE ('0)
   ) u_sts_core (
+    .scan_mode     (scan_mode),
     .src_clk       (clk_core),
     .src_rst_n     (core_rst_n),
     .src_far_rst_n (p_rst_core_n),
@@ -264,6 +267,7 @@ module nikau_cle
     .WIDTH       (STS_TX_BITS),
     .RESET_VALUE ('0)
   ) u_sts_tx (
+    .scan_mode     (scan_mode),
     .src_clk       (clk_tx),
     .src_rst_n     (tx_rst_n),
     .src_far_rst_n (p_rst_tx_n),
