@@ -239,9 +239,12 @@ scan chains and the routing layers on every placed database.
 ``clk_core`` enters at the south edge and its tree is built from a root in the
 band. Every register group that holds data is gated by its load enable with a
 ``cle_clock_gate`` near the root of the group, and the SRAM clock pins hang on
-the register tree, not on a separate macro tree. The tree is built for at most
-80 ps of skew and 350 ps of insertion, gates included. ``clk_tx`` enters at
-the centre of the lanes. Each lane's output registers and its forwarding cells
+the register tree, not on a separate macro tree. The hold register of each
+bus crossing (``cle_cdc_bus``) is gated by its take, and the log manager's
+bank rotation selects by one gate that opens while a record or close is
+handed over and in the cycle after it. A gate whose registers have a reset
+also opens in reset. The tree is built for at most 80 ps of skew and 350 ps
+of insertion, gates included. ``clk_tx`` enters at the centre of the lanes. Each lane's output registers and its forwarding cells
 (an HB3xp67 delay cell and an INVx2) share one leaf; the lane registers are
 not gated, so the lane clocks run at idle. In shift mode ``scan_mode`` enables
 every clock gate and passes the reset pins through the reset synchronizers.
@@ -352,15 +355,38 @@ manager's 96 rotation flops, would save a few tenths of a milliwatt at
 most. The idle budget by group is therefore open on the clock tree, not on
 the RTL.
 
+The tables above were measured before these two groups were gated. Commit
+5e69254 gates them (section 5), because this class table shows them as the
+largest groups of registers that stay clocked through idle while holding
+still. The hold registers of the three other bus crossings (67 flops) are
+gated with them, as they share the module. Idle power has not been
+measured on a netlist with these gates yet, and the rest of the miss stays
+with the clock tree.
+
 8 RTL freeze
 ============
 
-RTL freeze is declared on the RTL of commit e22fec9, which has not changed
-since; this section was written after runs route-1 and make-1. The full pass (route-1, and make-1, which rebuilt
-everything from a clean checkout) and its reports call for no RTL change:
-the sign-off misses are of the flow (input-port hold, clock slew,
+RTL freeze is declared on the RTL of commit e22fec9; this section was
+written after runs route-1 and make-1. The full pass (route-1, and make-1,
+which rebuilt everything from a clean checkout) and its reports call for no
+RTL change: the sign-off misses are of the flow (input-port hold, clock slew,
 ``scan_mode`` buffering, one router marker, setup on the SRAM write paths
 behind their hold buffers), and the idle-power miss lies in the clock tree
 ahead of the gates (section 7). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
 The outline of section 4.1 is a limit from here on.
+
+The RTL has changed once since the freeze, as listed below.
+
+=======  ======================================  ==============================================
+Commit   Change                                  Reason
+=======  ======================================  ==============================================
+5e69254  Clock gates on the hold registers of    Idle-power report of the routed netlist. Its
+         the bus crossings (151 flops in the     class table (section 7) shows 1,616 registers
+         ``clk_core`` status crossing, 218 in    clocked at idle drawing 1.6 mW, and these two
+         all four) and on the log manager's 96   groups are the largest that hold still.
+         rotation flops
+=======  ======================================  ==============================================
+
+The function is unchanged. Bench, coverage and mutants pass on the new RTL,
+and the checks that need its routed netlist wait for the next full pass.
