@@ -547,6 +547,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   balance_groups
 }
 
+source [file join $flow_dir restitch.tcl]
 detailed_placement
 check_placement
 connect_supplies
