@@ -741,6 +741,8 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   balance_branches
 }
 
+source [file join $flow_dir restitch.tcl]
+
 detailed_placement
 check_placement
 connect_supplies

@@ -67,7 +67,7 @@ route: $(FINAL_ODB)
 final: $(FINAL_GDS) $(FINAL_SPEF)
 views: $(VIEWS)
 
-$(TREE_ODB): $(PLACED_ODB) flow/cts.tcl $(FLOW_LATE)
+$(TREE_ODB): $(PLACED_ODB) flow/cts.tcl flow/restitch.tcl $(FLOW_LATE)
 	$(call flow_stage,5_1_tree,$(OPENROAD) flow/cts.tcl)
 
 $(CTS_ODB): $(TREE_ODB) flow/cts_repair.tcl $(FLOW_LATE)
