@@ -338,6 +338,25 @@ utl::info FLW 67 [format "clk_core: %d gates around the root at %.1f %.1f um, %d
                     [llength $core_free]]
 detailed_placement
 
+# The ICG is too weak for the wire to its branch, so a clock buffer beside
+# it drives the branch
+set index 0
+foreach gate $core_gates {
+  set gated_net [[driver_of_inst $gate] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  set driver [odb::dbInst_create $block [$db findMaster $clock_gate_driver] clk_drive_[incr index]]
+  set driven [odb::dbNet_create $block clk_drive_net_$index]
+  $driven setSigType CLOCK
+  [$driver findITerm A] connect $gated_net
+  [$driver findITerm Y] connect $driven
+  $driver setLocation {*}[$gate getLocation]
+  $driver setPlacementStatus PLACED
+  foreach iterm $loads {
+    reconnect $iterm $driven
+  }
+}
+detailed_placement
+
 # The tree builder moves clock gates toward their sinks unless they are fixed
 foreach gate $core_gates {
   $gate setPlacementStatus FIRM
@@ -347,7 +366,7 @@ foreach gate $core_gates {
 # Trees
 # -----------------------------------------------------------------------------
 # Gates are balanced by hand below, so the builder adds no delay of its own
-# for them. The trees are SLVT, whose leakage is small beside their
+# for them, nor dummy loads, which would draw power at idle. The trees are SLVT, whose leakage is small beside their
 # switching.
 unset_dont_use [concat $clock_root_buffer $clock_buffers]
 clock_tree_synthesis \
@@ -356,6 +375,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -no_insertion_delay \
+  -dont_use_dummy_load \
   -apply_ndr none
 step_done "clock trees"
 foreach gate $core_gates {
@@ -416,8 +436,9 @@ utl::info FLW 74 "$split leaves split"
 # clk_core root at its pin
 # -----------------------------------------------------------------------------
 # The port's weak driver would take 50 ps to cross the south row, so the
-# root buffer stands at the pin. It drives the builder's last level above
-# the gates directly, without the two levels between.
+# root buffer stands at the pin. Through one repeater halfway across the
+# row, it drives the builder's last level above the gates directly, without
+# the two levels between.
 set root [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
 $root setLocation $root_x [expr {[$core yMin] + round($clock_root_inset * $units)}]
 set root_net [[$root findITerm Y] getNet]
@@ -437,6 +458,8 @@ foreach buffer $top_buffers {
   reconnect [$buffer findITerm A] $root_net
 }
 remove_idle_buffers
+feed [lmap buffer $top_buffers {$buffer findITerm A}] $root_net [list $clock_root_buffer] \
+  [list [expr {$root_x / double($units)}] [expr {($root_y + [$core yMin]) / 2.0 / $units}]] 1
 utl::info FLW 62 [format "clk_core root %s at its pin drives %d buffers above the gates" [$root getName] \
                     [llength $top_buffers]]
 
@@ -665,7 +688,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 # -----------------------------------------------------------------------------
 # Each gated branch and the free branch is delayed right behind its gate or
 # tap, where the delay stops with the clock, until the middles of all
-# branches meet; the chain ends in a clock buffer that drives the branch.
+# branches meet.
 proc branch_roots {} {
   set roots {}
   foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
@@ -721,8 +744,9 @@ proc balance_branches {} {
     set spread [expr {max($spread, $last - $first)}]
     set gap [expr {$target - $middle}]
     if {$gap < $::clock_branch_slack} continue
-    set steps [expr {max(0, round(($gap - $::clock_feed_delay) / $::clock_delay_step))}]
-    set masters [concat [lrepeat $steps $::clock_delay_buffer] [list $::clock_feed_buffer]]
+    set steps [expr {round($gap / $::clock_delay_step)}]
+    if {$steps == 0} continue
+    set masters [lrepeat $steps $::clock_delay_buffer]
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {

@@ -182,13 +182,12 @@ set clock_wire_delay    0.2
 set clock_delay_step    25.0
 set clock_skew_aim      40.0
 
-# clk_core gates stand on a grid of this pitch around the root; a branch is
-# delayed once it is clock_branch_slack early, by delay steps after the
-# clock_feed_delay of the buffer that ends its chain
+# clk_core gates stand on a grid of this pitch around the root, each with a
+# driver; a branch is delayed once it is clock_branch_slack early
 set clock_gate_pitch    2.0
+set clock_gate_driver   BUFx12f_ASAP7_75t_SL
 set clock_free_buffer   BUFx12f_ASAP7_75t_SL
 set clock_branch_slack  12.0
-set clock_feed_delay    15.0
 set clock_tx_west_edge  270.0
 set clock_tx_south_edge 40.0
 set clock_root_inset    1.0
