@@ -236,18 +236,71 @@ scan chains and the routing layers on every placed database.
 5 Clocks
 ========
 
-``clk_core`` enters at the south edge and its tree is built from a root in the
-band. Every register group that holds data is gated by its load enable with a
-``cle_clock_gate`` near the root of the group, and the SRAM clock pins hang on
-the register tree, not on a separate macro tree. The hold register of each
-bus crossing (``cle_cdc_bus``) is gated by its take, and the log manager's
-bank rotation selects by one gate that opens while a record or close is
-handed over and in the cycle after it. A gate whose registers have a reset
-also opens in reset. The tree is built for at most 80 ps of skew and 350 ps
-of insertion, gates included. ``clk_tx`` enters at the centre of the lanes. Each lane's output registers and its forwarding cells
-(an HB3xp67 delay cell and an INVx2) share one leaf; the lane registers are
-not gated, so the lane clocks run at idle. In shift mode ``scan_mode`` enables
-every clock gate and passes the reset pins through the reset synchronizers.
+Every register group that holds data is gated by its load enable with a
+``cle_clock_gate``. The hold register of each bus crossing (``cle_cdc_bus``)
+is gated by its take, and the log manager's bank rotation selects by one gate
+that opens while a record or close is handed over and in the cycle after it.
+A gate whose registers have a reset also opens in reset. In shift mode
+``scan_mode`` enables every clock gate and passes the reset pins through the
+reset synchronizers.
+
+5.1 clk_core
+------------
+
+The ``clk_core`` tree is built so that every clock buffer ahead of a gate is
+needed for distribution, and none exists only to delay a free register. It
+is built by flow/cts.tcl in the levels below.
+
+=========================  ==========================================================
+Level                      Structure
+=========================  ==========================================================
+Root                       BUFx16f at the pin on the south edge
+Trunk                      One BUFx16f halfway across the south row, then eight
+                           BUFx16f taps in the band, above the pin
+Gates                      Every ``clk_core`` gate in a block of 2 um pitch around
+                           the taps, one level below the root, each followed by a
+                           BUFx12f driver
+Free tap                   One BUFx12f among the gates, which drives every ungated
+                           register and, through one BUFx4f each, the SRAM clocks
+Branches                   A tree of its own behind each gate driver and the free
+                           tap, from the tree builder without dummy loads
+Balance                    BUFx2 delay cells right behind each gate or the free tap,
+                           until the middles of all branches meet
+=========================  ==========================================================
+
+Because each gate stands at the root, a branch that is early is delayed
+behind its gate, where the delay stops with the clock. Only the free tap's
+own delay cells run at idle. Gates are not cloned, as every gate already
+stands at the centre of the die and its branch can reach any region. The
+tree builder would move gates toward their sinks, so they are held in place
+while it runs.
+
+The tree is built for at most 80 ps of skew and 350 ps of insertion at SS
+and FF, gates included. The insertion is shared out as below, at SS on
+placement wires.
+
+===============================================  ========
+Stage                                            ps
+===============================================  ========
+Pin to the taps (root, repeater, 100 um)          80
+Tap and gate (ICG) with its driver                60
+Branch, longest (150 um and four levels)          170
+Half the widest branch's own spread               35
+Total                                             345
+Limit                                             350
+===============================================  ========
+
+5.2 clk_tx
+----------
+
+``clk_tx`` enters at the centre of the lanes. Each lane's output registers and
+its forwarding cells (an HB3xp67 delay cell and an INVx2) share one leaf. The
+lane registers are not gated, so the lane clocks run at idle. Placement pulls
+the ``clk_tx`` side of the status and configuration crossings and the
+framer's counters toward the APB registers in the south-west, so the tree
+script moves them into a window in the east strip before the tree is built.
+The paths that grow are crossings under a maximum delay or counters with a
+cycle to spare.
 
 6 Scan
 ======
@@ -257,7 +310,10 @@ the synchronizer and reset-synchronizer flops becomes an ASAP7 SDFH scan flop,
 and the flops are stitched by placement into 28 chains, each within one clock
 domain (25 on ``clk_core``, one each on ``clk_tx``, ``clk_ack`` and ``pclk``),
 at most 500 flops each. SDFH has only an inverted output, so shift data is
-inverted at each stage.
+inverted at each stage. Once the clock trees stand, flow/restitch.tcl orders
+each chain's flops by clock leaf, so that a chain steps between leaves only
+where it must and, where it does, toward a leaf that is clocked no later.
+Each chain keeps its flops, ports and clock.
 
 7 Power
 =======
@@ -362,6 +418,34 @@ still. The hold registers of the three other bus crossings (67 flops) are
 gated with them, as they share the module. Idle power has not been
 measured on a netlist with these gates yet, and the rest of the miss stays
 with the clock tree.
+
+7.1 Idle budget
+---------------
+
+The specification allows idle cell power of 15% of full load, 3.16 mW of the
+21.09 mW of run make-2. The budget below shares it by class. Each figure is
+derived from the class table above: clock buffers at the 4.6 uW each that
+the trunk drew there, registers at the 0.97 uW each that the ungated
+registers drew, and the leakage and other cells as measured.
+
+==============================================  ======  ===========
+Class at idle                                   Cells   Budget, mW
+==============================================  ======  ===========
+Trunk (root, repeater, taps, free tap)          11      0.15
+Clock gates, clock pins                         94      0.04
+``clk_core`` free branch with the SRAM feeds     140     0.65
+``pclk`` and ``clk_ack`` trees                   60      0.28
+``clk_tx`` tree                                 55      0.25
+Free registers, lane registers included         1,300   1.26
+Leakage, gated branches and registers           --      0.20
+Other cells                                     --      0.08
+Total                                           --      2.91
+Allowed                                         --      3.16
+==============================================  ======  ===========
+
+The margin is small, so the free branch must stay lean. The branches behind
+the gates, their drivers and their delay cells draw nothing at idle except
+leakage.
 
 8 RTL freeze
 ============
