@@ -715,7 +715,8 @@ proc branch_sinks {output} {
 }
 
 # The first pass sets the target, so that a branch delayed too far does
-# not pull the others after it
+# not pull the others after it. A delay cell can take more than its
+# nominal step on a slow edge, so each pass fills the gap from below.
 set ::branch_target ""
 proc balance_branches {} {
   set block [ord::get_db_block]
@@ -744,7 +745,7 @@ proc balance_branches {} {
     set spread [expr {max($spread, $last - $first)}]
     set gap [expr {$target - $middle}]
     if {$gap < $::clock_branch_slack} continue
-    set steps [expr {round($gap / $::clock_delay_step)}]
+    set steps [expr {int($gap / $::clock_branch_step)}]
     if {$steps == 0} continue
     set masters [lrepeat $steps $::clock_delay_buffer]
     set net [$output getNet]
