@@ -366,38 +366,6 @@ foreach term $sram_clocks {
 # -----------------------------------------------------------------------------
 # Each lane's output registers and its forwarding delay cell share one leaf
 # buffer, driven from the net that feeds the tree's leaves for most of them
-# Each data and frame pin is driven like the lane clock pin: by one cell at
-# the pin, an inverter where the path inverts, else a buffer, with its
-# register beside it at the edge. Placement put port buffers and repair
-# buffers there; they go.
-set lane_outputs 0
-set edge_x [expr {[[$block getCoreArea] xMax] - round($lane_edge_offset * $units)}]
-foreach bterm [$block getBTerms] {
-  if {![regexp {^link[0-9]+_(data|frame)} [$bterm getName]]} continue
-  set inverted 0
-  set inst [[driver_of [$bterm getNet]] getInst]
-  while {[$inst findITerm CLK] eq "NULL"} {
-    if {[get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_inverter]} {
-      incr inverted
-    }
-    set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
-  }
-  set master [$db findMaster [expr {$inverted % 2 ? $lane_inverter : $lane_repeater}]]
-  set name lane_output_[incr lane_outputs]
-  set cell [odb::dbInst_create $block $master $name]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $inst setLocation [expr {$edge_x - [[$inst getMaster] getWidth]}] $pin_y
-  $cell setLocation $edge_x $pin_y
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect [[driver_of_inst $inst] getNet]
-  $bterm disconnect
-  set net [odb::dbNet_create $block $name]
-  [$cell findITerm Y] connect $net
-  $bterm connect $net
-}
-remove_idle_buffers
-
 set lane_master [$db findMaster $lane_buffer]
 for {set lane 0} {$lane < 4} {incr lane} {
   set registers [lane_registers $lane]
