@@ -54,10 +54,12 @@ proc repair_hold {} {
 # on a late leaf misses hold by its lateness less its path. repair_hold
 # leaves the input ports out (above), so each round here finds every path
 # from an input that ends with less than the hold margin, at either corner,
-# and puts one delay cell on it where only the port's paths pass: at the
-# first pin after the port buffer (at its register pin, the cell would also
-# slow the register paths into that pin). Each cell stands at the pin that
-# it feeds. Call it ahead of repair_hold, which sets the inputs false.
+# and puts one delay cell on it at the last pin that only the port's paths
+# pass. Nearer the port, the cell would also slow the port's other loads,
+# such as the enables of clock gates that stand at the root; at a register
+# pin, it would slow the register paths into that pin. Each cell stands at
+# the pin that it feeds. Call it ahead of repair_hold, which sets the
+# inputs false.
 proc pad_input_hold {cell rounds} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -69,10 +71,19 @@ proc pad_input_hold {cell rounds} {
     foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $::hold_margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set points [get_property $path points]
-      set pin [get_property [lindex $points 1] pin]
-      if {[llength $points] > 3 && [string match input* [get_full_name $pin]]} {
-        set pin [get_property [lindex $points 3] pin]
+      set port [get_full_name [get_property [lindex $points 0] pin]]
+      set pin ""
+      for {set index [expr {[llength $points] - 1}]} {$index > 1} {incr index -1} {
+        set candidate [get_property [lindex $points $index] pin]
+        if {[get_property $candidate direction] ne "input"} continue
+        set starts [lsort -unique [lmap start [all_fanin -to $candidate -startpoints_only -flat] \
+                                     {get_full_name $start}]]
+        if {$starts eq [list $port]} {
+          set pin $candidate
+          break
+        }
       }
+      if {$pin eq ""} continue
       dict set pins [get_full_name $pin] $pin
     }
     if {![dict size $pins]} break

@@ -240,43 +240,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # -----------------------------------------------------------------------------
-# clk_tx registers beside the transmit logic
-# -----------------------------------------------------------------------------
-# Placement pulls the clk_tx side of the status and configuration crossings
-# and the framer's counters toward the APB registers in the south-west, which
-# would stretch the clk_tx tree across the die. They move to a 20 by 40 um
-# window in the east strip, south of the band. The paths that grow are
-# crossings under a maximum delay, or counters with a cycle to spare.
-set tx_net [[$block findBTerm clk_tx] getNet]
-set tx_sinks {}
-foreach iterm [$tx_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  if {[is_gate $inst]} {
-    lappend tx_sinks $inst
-    foreach sink [[[driver_of_inst $inst] getNet] getITerms] {
-      if {[$sink isInputSignal]} {
-        lappend tx_sinks [$sink getInst]
-      }
-    }
-  } else {
-    lappend tx_sinks $inst
-  }
-}
-set west_edge [expr {round($clock_tx_west_edge * $units)}]
-set moved 0
-foreach inst $tx_sinks {
-  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  if {$x >= $west_edge} continue
-  $inst setLocation [expr {$west_edge + ($x % round(20 * $units))}] \
-    [expr {round($clock_tx_south_edge * $units) + ($y % round(40 * $units))}]
-  incr moved
-}
-utl::info FLW 69 "$moved clk_tx registers and gates moved east"
-detailed_placement
-
-# -----------------------------------------------------------------------------
 # Band between the macro rows
 # -----------------------------------------------------------------------------
 set core     [$block getCoreArea]

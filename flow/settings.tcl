@@ -189,8 +189,6 @@ set clock_gate_driver   BUFx12f_ASAP7_75t_SL
 set clock_free_buffer   BUFx12f_ASAP7_75t_SL
 set clock_branch_slack  12.0
 set clock_branch_step   32.0
-set clock_tx_west_edge  270.0
-set clock_tx_south_edge 40.0
 set clock_root_inset    1.0
 set balance_passes      3
 
