@@ -76,7 +76,7 @@ proc pad_input_hold {cell rounds} {
       for {set index [expr {[llength $points] - 1}]} {$index > 1} {incr index -1} {
         set candidate [get_property [lindex $points $index] pin]
         if {[get_property $candidate direction] ne "input"} continue
-        set starts [lsort -unique [lmap start [all_fanin -to $candidate -startpoints_only -flat] \
+        set starts [lsort -unique [lmap start [get_fanin -to $candidate -startpoints_only -flat] \
                                      {get_full_name $start}]]
         if {$starts eq [list $port]} {
           set pin $candidate
