@@ -147,7 +147,7 @@ proc feed {iterms net masters {origin {}} {whole_chain 0}} {
     $buffer setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
@@ -287,7 +287,7 @@ foreach gate $core_gates {
   incr index
 }
 set free_tap [odb::dbInst_create $block [$db findMaster $clock_free_buffer] clk_core_free]
-set free_net [odb::dbNet_create $block clk_core_free]
+set free_net [odb::dbNet_create $block clk_core_free_net]
 $free_net setSigType CLOCK
 [$free_tap findITerm A] connect $core_net
 [$free_tap findITerm Y] connect $free_net
@@ -483,7 +483,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
 
   set buffer [odb::dbInst_create $block $lane_master clk_tx_lane$lane]
-  set net [odb::dbNet_create $block clk_tx_lane$lane]
+  set net [odb::dbNet_create $block clk_tx_lane_net$lane]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

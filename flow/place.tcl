@@ -86,7 +86,7 @@ foreach bterm [$block getBTerms] {
 
   [$cell findITerm A] connect $register_net
   $bterm disconnect
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$cell findITerm Y] connect $net
   $bterm connect $net
 
@@ -97,7 +97,7 @@ foreach bterm [$block getBTerms] {
     odb::dbNet_destroy $output
   }
 }
-utl::info FLW 83 "$lane_outputs lane outputs driven from the east edge"
+utl::info FLW 42 "$lane_outputs lane outputs driven from the east edge"
 
 # Repair leaves the lane outputs alone: each pin's net, its cell and the net
 # from the register. Scan swaps the registers, which a held net refuses, so
@@ -237,7 +237,7 @@ foreach entry [lsort -index 0 [lsort -integer -index 1 $port_buffers]] {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 84 "no free site for port buffer [$inst getName]"
+    utl::error FLW 43 "no free site for port buffer [$inst getName]"
   }
   lassign $best index x y
   $inst setOrient [dict get $row_orients $index]
@@ -247,7 +247,7 @@ foreach entry [lsort -index 0 [lsort -integer -index 1 $port_buffers]] {
   lappend held [$inst getName]
   lappend distances [expr {(abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)) / double($units)}]
 }
-utl::info FLW 85 [format "%d port buffers at their pins, farthest %.1f um" [llength $distances] \
+utl::info FLW 44 [format "%d port buffers at their pins, farthest %.1f um" [llength $distances] \
                     [tcl::mathfunc::max {*}$distances]]
 
 # The lane cells and port buffers stay fixed while the rest is placed and
