@@ -678,7 +678,7 @@ proc balance_branches {} {
     if {$gap < $::clock_branch_slack} continue
     set steps [expr {int($gap / $::clock_branch_step)}]
     if {$steps == 0} continue
-    set masters [lrepeat $steps $::clock_delay_buffer]
+    set masters [lrepeat $steps $::clock_branch_delay]
     set net [$output getNet]
     set loads {}
     foreach iterm [$net getITerms] {

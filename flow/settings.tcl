@@ -183,12 +183,14 @@ set clock_delay_step    25.0
 set clock_skew_aim      40.0
 
 # clk_core gates stand on a grid of this pitch around the root, each with a
-# driver; a branch is delayed once it is clock_branch_slack early
+# driver; a branch is delayed once it is clock_branch_slack early. Its delay
+# cells are SLVT like the tree, so that they shrink with it at FF.
 set clock_gate_pitch    2.0
 set clock_gate_driver   BUFx12f_ASAP7_75t_SL
 set clock_free_buffer   BUFx12f_ASAP7_75t_SL
 set clock_branch_slack  12.0
-set clock_branch_step   32.0
+set clock_branch_step   18.0
+set clock_branch_delay  BUFx2_ASAP7_75t_SL
 set clock_root_inset    1.0
 set balance_passes      3
 
