@@ -129,7 +129,13 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 set desc_x [expr {$south_x + 4 * $pair_pitch + $channel_width}]
 lappend channels [list [expr {$desc_x - $channel_width}] south]
-foreach sram $desc_srams offset [list 0 $desc_height] {
+
+# The upper descriptor SRAM stands one M4 pitch clear of the lower one. Its
+# rd_out[0] pin lies 0.048 um above its bottom edge, and the lower SRAM's M4
+# obstruction counts as wide metal (USEMINSPACING OBS OFF), which needs 0.072.
+# A whole pitch keeps its pins on the M4 tracks.
+set desc_gap 0.048
+foreach sram $desc_srams offset [list 0 [expr {$desc_height + $desc_gap}]] {
   place_in_core $sram $desc_x [expr {$core_y0 + $offset}] R0
 }
 
