@@ -143,3 +143,164 @@ The findings are listed below in the order in which they were raised.
      - The core-side reset copy of each crossing is taken from the sending
        domain's synchronized reset, released only after that clock has run.
      - Reset structure in ``nikau_cle``; crossings check
+
+2 Clock plan revision
+=====================
+
+The revised clock plan (sections 5, 6 and 7 of the design plan, with the
+tree, re-stitch and repair scripts, the functional constraints and the clock,
+lane and idle-power checks) was read against the requirements by a reader
+who had no part in it, before its first routed run. The figures of the
+revised tree come from its first tree stage, on placement wires at SS. No
+FF or routed figure exists for it yet, so each case below is worked from
+those figures, the earlier run records and the ASAP7 libraries (idle power
+at TT, 0.7 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - The tree stage ends ``clk_core`` at 343.5 ps with 66.5 ps of skew at SS,
+       6.5 ps and 13.5 ps inside the limits. In route-2, the only run with both
+       figures, the latest sink moved from 380.9 ps at the tree stage to
+       405.6 ps when routed. The same 24.7 ps gives about 368 ps here. The
+       insertion table of section 5.1 takes 150 um for the longest branch, but
+       the gates stand near the middle of the 316 um core, and a capture
+       register at a west corner is over 240 um from them.
+     - high
+     - Section 5.1 budgets the routed figures with a line for the drift from
+       placement to route, and the tree stage is held to the limits less that
+       drift (about 325 ps of insertion). The free branch, which holds both the
+       earliest and the latest sink, gets a spread target of its own, reached
+       by its builder and not by delay cells, which would run at idle.
+     - Clock-tree own check at SS and FF, next routed run
+   * - DR-12
+     - Branches are balanced on SS arrivals only, in BUFx2 steps of 25 ps that
+       give about 10 ps at FF, while the tree as a whole kept 0.65 of its SS
+       delay at FF in make-2 (405.0 to 261.7 ps). A branch padded by n steps
+       therefore ends about 6n ps early at FF against an unpadded branch with
+       the same SS arrival, and branches led by long wires end late. An SS-only
+       balance of the previous tree left 112.7 ps of skew at FF in route-2,
+       with 22 ps hold misses between gated compressor groups. Section 5.1
+       gives the insertion at SS only.
+     - medium
+     - Balance at both corners, adding a step only where it brings the branch
+       nearer the target at SS and at FF, with delay cells of the tree buffers'
+       threshold voltage instead of RVT BUFx2. The tree stage reports its skew
+       and insertion at FF, and section 5.1 gets an FF column.
+     - Clock-tree own check at FF; sign-off's hold check at FF, next routed run
+   * - DR-13
+     - Every ``clk_core`` gate now stands beside the taps, where its clock
+       arrives at about 80 ps, while the registers that compute its enable are
+       clocked at 277 to 343.5 ps. A register-to-gate path loses up to 263.5 ps
+       of the 750 ps of section 3.1, and the ICGx2 setup for a rising enable at
+       SS is 57.9 ps at the smallest slews, against 20 ps for a flop. At the
+       ports it is worse. ``cap_valid`` arrives 420 ps after the mean clock
+       arrival (about 310 ps) and, through its AND with ``cap_ready``, enables
+       the slice and field gates of the capture register, more than 150 um east
+       of the pins. The next edge at 1,023 ps, less 28.3 ps of uncertainty and
+       57.9 ps of setup, leaves about 207 ps before derate for the port buffer,
+       the wire, the AND and the fanout. ``io_in_valid``, at 380 ps, leaves about
+       247 ps to the posted-write input gates across the north macro row. Section 3.2
+       still takes both inputs straight into their registers.
+     - medium
+     - Sections 3.1 and 3.2 get a line for enables of gates at the root. An
+       enable that comes from a port or a far register is registered a cycle
+       early, as ``cap_ready`` already is, or its gate stands on the trunk side
+       toward its registers, where the clock is later.
+     - Sign-off's timing check (setup at SS), next routed run
+   * - DR-14
+     - Each SRAM clock is fed by a BUFx4f from the net above the nearest free
+       leaf, so it follows the free branch and its 66.5 ps spread, while the
+       registers that write the SRAM hang on gated branches that are balanced
+       only by their middles. Hold buffers on SRAM inputs rose from 3,709 to
+       4,070 with the revised tree. The macro's hold is 50 ps at every corner
+       and a hold buffer gives about 10 ps at FF. The worst setup paths of
+       route-1 and route-2 were these SRAM write paths, with up to three
+       HB2xp67 each.
+     - medium
+     - Each SRAM clock is timed against its own writers, not the nearest free
+       leaf. Fed from the trunk side so that it leads its writers by up to the
+       50 ps hold, it trades hold buffers for setup on the write path, and the
+       read path (240 ps of 943) gains the same time.
+     - Hold buffer report by endpoint class; sign-off's timing check (hold at
+       FF, setup at SS), next routed run
+   * - DR-15
+     - The re-stitch cut SI hold buffers from 5,601 to 1,220 on placement
+       wires, and takes a step up to 3 ps later as free because a pair on one
+       leaf keeps at least 12 ps of SI hold slack at FF on those wires. Routing
+       moves more than that. In make-2, after hold repair with an 8 ps margin,
+       ``capture_addr[32]`` to ``select_addr[29]/SI`` missed by 13.4 ps at FF
+       (273 endpoints) and 7.8 ps at SS, a drift of at least 21.4 ps from the
+       last hold repair, on global-route wires, to the extracted database.
+     - medium
+     - At global route, each SI endpoint that keeps less than that drift (about
+       22 ps) at either corner takes a delay cell a round, as the input ports
+       already do, and the re-stitch's late allowance is set to zero. SI paths
+       have most of a core period of setup slack, so the cells cost no timing.
+     - Sign-off's hold check at SS and FF in both modes; hold buffer report,
+       next routed run
+   * - DR-16
+     - Section 7.1 allows 15% of the 21.09 mW full load of make-2, 3.16 mW.
+       That full load holds the old trunk and chains, 6.09 mW in the class
+       table, which the revised tree replaces by 1.33 mW (its trunk, free
+       branch, ``pclk``, ``clk_ack`` and ``clk_tx`` lines). The full load of
+       the revised tree is therefore about 16.3 mW before anything the gated
+       branches add, which allows about 2.45 mW against the 2.91 mW budgeted.
+       The budget holds only if the gated branches add over 3 mW at full load,
+       more than the whole gated class drew in make-1 (2.74 mW).
+     - high
+     - Section 7.1 takes its allowance from the full load of the revised
+       structure and closes the gap of about 0.5 mW in the budget itself, for
+       example by stopping the SRAM clocks at idle (DR-17) and gating the
+       largest groups of free registers.
+     - Idle-power own check, next routed run
+   * - DR-17
+     - Section 7.1 prices every clock buffer at the 4.6 uW mean of the old
+       trunk, but the cost follows the load. An SRAM clock pin is 25 fF, so a
+       feed draws about 13 uW in switching alone, 0.26 mW for the 18 with their
+       BUFx4f, against 0.08 mW at 4.6 uW each. The trunk drives 94 ICG clock
+       pins of 2.19 fF, eight tap inputs and the free tap, about 230 fF before
+       wire, which is 0.12 mW, and its ten BUFx16f and one BUFx12f add about
+       0.05 mW of internal power, against 0.15 mW for the line. With these two
+       lines the budget is about 3.12 mW, against 3.16 mW even on the old full
+       load.
+     - medium
+     - Each clock line is priced by its load and the TT library's internal
+       energy. The SRAM clocks stop at idle, by a gate in each SRAM wrapper
+       enabled by the macro's own chip enable, which the macro samples at the
+       same edge.
+     - Idle-power own check, next routed run
+   * - DR-18
+     - The worst clock edges of make-2 (64.6 ps at TT against 60, at
+       ``io_out_data[107]`` and eight more pins) are at the posted-write output
+       registers in the north, whose branch now starts at the gate block in the
+       middle of the band, 100 um or more from them. The branch balance also
+       puts its BUFx2 chain between a gate driver and all of that driver's
+       loads, so the top net of every delayed branch is driven by a BUFx2. The
+       driver was added because the ICG is too weak for that wire, and the
+       ``clk_tx`` balance ends any delay chain that feeds several pins in a
+       clock buffer.
+     - medium
+     - Each branch delay chain stands between the gate and its driver, or ends
+       in a buffer of the driver's size. The tree stage reports the slowest
+       clock edge at TT, with the far leaves of each branch.
+     - Sign-off's clocks check (slew at TT), next routed run
+   * - DR-19
+     - Section 3.3 totals 55 ps at SS for a lane, but make-2 measured 64.9 ps
+       on lane 0 and 57.4 and 56.8 ps on lanes 2 and 3, with the same lane
+       leaves, lane output cells and forwarding cells, which the revision
+       leaves as they were. The cause of lane 0's rise from 56.9 ps in route-1
+       is not settled, so the budget lacks at least 10 ps that the structure
+       shows, and the revision does not address it.
+     - medium
+     - Lane 0's make-2 arrivals are split into the budget's lines before the
+       next routed run, the missing contribution joins section 3.3, and the
+       forwarding delay or the leaf of a lane is trimmed where its line is off.
+     - Lane-spread own check at SS and FF, next routed run
