@@ -207,8 +207,8 @@ at TT, 0.7 V).
        of the pins. The next edge at 1,023 ps, less 28.3 ps of uncertainty and
        57.9 ps of setup, leaves about 207 ps before derate for the port buffer,
        the wire, the AND and the fanout. ``io_in_valid``, at 380 ps, leaves about
-       247 ps to the posted-write input gates across the north macro row. Section 3.2
-       still takes both inputs straight into their registers.
+       247 ps to the posted-write input gates across the north macro row.
+       Section 3.2 still takes both inputs straight into their registers.
      - medium
      - Sections 3.1 and 3.2 get a line for enables of gates at the root. An
        enable that comes from a port or a far register is registered a cycle
