@@ -212,7 +212,9 @@ its left edge in M4. The macros stand in two rows that abut the south and
 north core edges. In each row they form facing pairs, the left one mirrored,
 so that both pin edges face a shared channel of 12 um. The south row holds log
 banks 0 to 7 in four pairs and, at its east end, the two descriptor SRAMs
-stacked in one column. The north row holds log banks 8 to 11 and, east of
+stacked in one column, one M4 pitch (0.048 um) apart. Abutted, the upper
+SRAM's lowest pin lay 0.048 um from the lower SRAM's full-size M4
+obstruction, which the M4 rule treats as wide metal (0.072 um). The north row holds log banks 8 to 11 and, east of
 them, the four data SRAMs under the posted-write pins; its macros are flipped
 so that their address and clock pins face the band. The band carries the log
 spine, the record bus west to east and the read bus east. The compressor
@@ -295,12 +297,12 @@ Limit                                             350
 
 ``clk_tx`` enters at the centre of the lanes. Each lane's output registers and
 its forwarding cells (an HB3xp67 delay cell and an INVx2) share one leaf. The
-lane registers are not gated, so the lane clocks run at idle. Placement pulls
-the ``clk_tx`` side of the status and configuration crossings and the
-framer's counters toward the APB registers in the south-west, so the tree
-script moves them into a window in the east strip before the tree is built.
-The paths that grow are crossings under a maximum delay or counters with a
-cycle to spare.
+lane registers are not gated, so the lane clocks run at idle. Placement
+pulls the ``clk_tx`` side of the status and configuration crossings and the
+framer's counters toward the APB registers in the south-west, so their
+branch sets the ``clk_tx`` insertion. Moving those registers east after
+placement was tried and withdrawn, since their logic stayed behind and a
+counter path then missed setup by 271.6 ps at global route.
 
 6 Scan
 ======
