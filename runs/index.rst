@@ -164,3 +164,36 @@ run's own reports.
      - 68,541
      - 10,684
      - make-2.rst
+   * - tree-root trials
+     - e22fec9, flows from c6733fe to f2e409c
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - tree-root.rst
+   * - int-1
+     - d7349ed, flow of f2e409c
+     - global route
+     - -271.6
+     - -5.17
+     - +15.0 (SS)
+     - 0
+     - not run
+     - 68,775
+     - 10,721
+     - tree-root.rst
+   * - int-2
+     - d7349ed, flows of a9a31b3 and 7fde105
+     - global route
+     - -120.4
+     - -8.44
+     - +13.3 (SS)
+     - 0
+     - not run
+     - 65,744
+     - 10,426
+     - tree-root.rst
