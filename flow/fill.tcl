@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
-read_db [file join $build_dir 6_2_route.odb]
+read_db [file join $build_dir 6_3_eco.odb]
 
 # -----------------------------------------------------------------------------
 # Fill and supplies

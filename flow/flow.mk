@@ -22,14 +22,14 @@ define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@grep -hE "^\[INFO FLW-00(90|51|53)\]" $(FLOW_LOGS)/$(1).log || true
+	@grep -hE "^\[INFO FLW-00(90|51|53|84|87)\]" $(FLOW_LOGS)/$(1).log || true
 endef
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-fault ci-place flow-clean
-.PHONY: cts global-route route final views
+.PHONY: cts global-route route eco final views
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -54,6 +54,7 @@ $(PLACED_ODB): $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/report.
 TREE_ODB   := $(FLOW_BUILD)/5_1_tree.odb
 CTS_ODB    := $(FLOW_BUILD)/5_cts.odb
 GRT_ODB    := $(FLOW_BUILD)/6_1_grt.odb
+ECO_ODB    := $(FLOW_BUILD)/6_3_eco.odb
 FINAL_ODB  := $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 FINAL_GDS  := $(FLOW_BUILD)/6_final.gds
@@ -64,6 +65,7 @@ FLOW_LATE  := $(FLOW_COMMON) flow/corners.tcl
 cts: $(CTS_ODB)
 global-route: $(GRT_ODB)
 route: $(FINAL_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_GDS) $(FINAL_SPEF)
 views: $(VIEWS)
 
@@ -76,14 +78,17 @@ $(CTS_ODB): $(TREE_ODB) flow/cts_repair.tcl $(FLOW_LATE)
 $(GRT_ODB): $(CTS_ODB) flow/global_route.tcl $(FLOW_LATE)
 	$(call flow_stage,6_1_grt,$(OPENROAD) flow/global_route.tcl)
 
-# Detailed route, then fill and supplies; the DEF is written with the
-# final database
+# Detailed route, the timing ECO on extracted wires, then fill and
+# supplies; the DEF is written with the final database
 ROUTE_ODB  := $(FLOW_BUILD)/6_2_route.odb
 
 $(ROUTE_ODB): $(GRT_ODB) flow/route.tcl $(FLOW_LATE)
 	$(call flow_stage,6_2_route,$(OPENROAD) flow/route.tcl)
 
-$(FINAL_ODB): $(ROUTE_ODB) flow/fill.tcl $(FLOW_COMMON)
+$(ECO_ODB): $(ROUTE_ODB) flow/eco.tcl $(FLOW_LATE)
+	$(call flow_stage,6_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FINAL_ODB): $(ECO_ODB) flow/fill.tcl $(FLOW_COMMON)
 	$(call flow_stage,6_2_fill,$(OPENROAD) flow/fill.tcl)
 
 # Netlist, parasitics and the final report

@@ -1,0 +1,274 @@
+# =============================================================================
+# eco.tcl               Timing ECO on the routed nikau_cle database
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir corners.tcl]
+
+open_corners 6_2_route 1
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Extraction and figures
+# -----------------------------------------------------------------------------
+# The SPEF reader takes a node such as clk_feed_287:8 for a pin of the
+# instance clk_feed_287, so nets named like an instance are renamed first,
+# as fill renames them. The kit has one set of extraction rules, read for
+# both corners.
+define_process_corner -ext_model_index 0 X
+
+proc extract_corners {name} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  set spef [file join $::build_dir $name.spef]
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  return $renamed
+}
+
+proc log_figures {id label} {
+  foreach corner {SS FF} {
+    set setup [lindex [corner_slack $corner max] 0]
+    set hold  [lindex [corner_slack $corner min] 0]
+    utl::info FLW $id [format "%s at %s: setup WNS %.1f ps, hold WNS %.1f ps" \
+                         $label $corner $setup $hold]
+  }
+  utl::info FLW $id [format "%s: %d slew and %d capacitance violations" $label \
+                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set renamed [extract_corners 6_3_eco_before]
+utl::info FLW 83 "$renamed nets renamed apart from their instances"
+report_corners 6_3_eco_before
+log_figures 84 "before ECO"
+step_done "extraction"
+
+# -----------------------------------------------------------------------------
+# Cells and nets before the edits
+# -----------------------------------------------------------------------------
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+# Parasitics come from the SPEF only, so nets that repair creates or changes
+# are timed without wire (EST-0027) until the route after it. Hold buffers
+# can so take routed loads that they were never timed with, which cost
+# 55 ps of setup at SS on the first run.
+global_route -start_incremental
+
+hold_lane_outputs
+repair_design
+repair_setup
+step_done "setup repair"
+pad_input_hold $input_hold_cell $input_hold_rounds
+repair_hold
+step_done "hold repair"
+
+# repair_hold sets the input ports false for hold, and the figures after the
+# route time them again. Unsetting that exception takes the SDC's reset
+# exception with it, which is set again.
+unset_path_exceptions -hold -from [all_inputs]
+set_false_path -hold -from [get_ports {rst_core_n rst_tx_n rst_ack_n presetn}]
+
+# -----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# -----------------------------------------------------------------------------
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if {$status ni {PLACED FIRM}} continue
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst $status
+}
+detailed_placement
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+}
+check_placement
+connect_supplies
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set changed_nets 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set changed [expr {![dict exists $cells_before $inst_name]
+                       || [dict get $cells_before $inst_name] ne [cell_state $inst]}]
+  }
+  if {!$changed} continue
+  incr changed_nets
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 85 "$changed_nets nets changed pins or moved, $cleared of them had wires, now removed"
+
+global_route -end_incremental -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
+step_done "incremental global route"
+
+# The router assigns tracks to every net from its guide and keeps any old
+# wire as part of the net beside the new one. An ECO that kept the untouched
+# nets' wires so left 1,971 nets of this block open. Every signal wire
+# therefore goes, and the guides of the incremental global route lead a
+# full detailed route.
+set untouched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr untouched
+  }
+}
+utl::info FLW 86 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $untouched}] nets to route"
+
+set drc_report [file join $report_dir 6_3_eco_drc.rpt]
+detailed_route \
+  -output_drc $drc_report \
+  -drc_report_iter_step 5 \
+  -verbose 1
+step_done "detailed route"
+
+set channel [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+utl::info FLW 87 "$violations routing violations after the ECO"
+
+set antenna_nets [check_antennas -report_file [file join $report_dir 6_3_antennas.txt]]
+if {$antenna_nets} {
+  utl::error FLW 88 "$antenna_nets nets break antenna rules"
+}
+
+# -----------------------------------------------------------------------------
+# Connectivity, database and figures
+# -----------------------------------------------------------------------------
+# extract_parasitics drops the router's patches, so the database is written
+# ahead of it, and an open net removes the database again
+save_stage 6_3_eco
+extract_corners 6_3_eco
+
+# A net is open when the extraction leaves one of its pins out of the SPEF or
+# its resistors fall apart between pins. The SPEF names each net by its
+# database id.
+set channel [open [file join $build_dir 6_3_eco.spef]]
+set open_list {}
+set extracted [dict create]
+set section   ""
+while {[gets $channel line] >= 0} {
+  switch -glob -- $line {
+    {\*D_NET *} {
+      set id [string range [lindex $line 1] 1 end]
+      set pins {}
+      set parent [dict create]
+      set section ""
+    }
+    {\*CONN*} { set section conn }
+    {\*CAP*}  { set section cap }
+    {\*RES*}  { set section res }
+    {\*END*} {
+      dict set extracted $id [llength $pins]
+      set roots [dict create]
+      foreach pin $pins {
+        while {[dict exists $parent $pin] && [dict get $parent $pin] ne $pin} {
+          set pin [dict get $parent $pin]
+        }
+        dict set roots $pin 1
+      }
+      if {[dict size $roots] > 1} {
+        lappend open_list [[odb::dbNet_getNet $block $id] getName]
+      }
+      set section ""
+    }
+    default {
+      if {$section eq "conn" && [string match {\*[IP] *} $line]} {
+        lappend pins [lindex $line 1]
+      } elseif {$section eq "res" && [llength $line] >= 3} {
+        set ends {}
+        foreach node [lrange $line 1 2] {
+          while {[dict exists $parent $node] && [dict get $parent $node] ne $node} {
+            set node [dict get $parent $node]
+          }
+          lappend ends $node
+        }
+        lassign $ends first second
+        if {$first ne $second} {
+          dict set parent $first $second
+        }
+        if {![dict exists $parent $second]} {
+          dict set parent $second $second
+        }
+      }
+    }
+  }
+}
+close $channel
+
+# A net with no wire has no entry at all
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set terms [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      incr terms
+    }
+  }
+  if {$terms < 2} continue
+  set id [$net getId]
+  if {![dict exists $extracted $id] || [dict get $extracted $id] < $terms} {
+    lappend open_list [$net getName]
+  }
+}
+set open_list [lsort -unique $open_list]
+if {[llength $open_list]} {
+  file delete [file join $build_dir 6_3_eco.odb]
+  utl::error FLW 89 "[llength $open_list] open nets after the ECO:\
+                     [join [lrange $open_list 0 9] {, }]"
+}
+utl::info FLW 93 "no open nets after the ECO"
+step_done "connectivity check"
+
+report_corners 6_3_eco
+log_figures 84 "after ECO"
+step_done "ECO report"
