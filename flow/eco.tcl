@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 # instance clk_feed_287, so nets named like an instance are renamed first,
 # as fill renames them. The kit has one set of extraction rules, read for
 # both corners.
+#
+# Placement estimates go in ahead of the SPEF, which then replaces them on
+# every net. Nets that repair adds or changes are estimated again from their
+# Steiner trees, so hold buffers are sized for their wires. Without the
+# estimates those nets had no wire at all (EST-0027). Hold repair then put
+# in 865 buffers instead of 261, and SS setup after the route was 8 ps worse.
 define_process_corner -ext_model_index 0 X
 
 proc extract_corners {name} {
@@ -46,6 +52,7 @@ proc log_figures {id label} {
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+estimate_parasitics -placement
 set renamed [extract_corners 6_3_eco_before]
 utl::info FLW 83 "$renamed nets renamed apart from their instances"
 report_corners 6_3_eco_before
@@ -80,10 +87,6 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-# Parasitics come from the SPEF only, so nets that repair creates or changes
-# are timed without wire (EST-0027) until the route after it. Hold buffers
-# can so take routed loads that they were never timed with, which cost
-# 55 ps of setup at SS on the first run.
 global_route -start_incremental
 
 hold_lane_outputs
@@ -268,6 +271,164 @@ if {[llength $open_list]} {
 }
 utl::info FLW 93 "no open nets after the ECO"
 step_done "connectivity check"
+log_figures 84 "after route"
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage swaps on the routed wires
+# -----------------------------------------------------------------------------
+# repair_timing -sequence vt_swap ended in a segmentation fault in the
+# global router's callback on the routed database, so the swaps are made
+# here by swapMaster. The R, L and SL cells of one function and drive share their
+# layout, so neither placement nor routing changes. No hold path at either
+# corner may end worse than before the swaps, the lane outputs included.
+proc faster_master {master allow_slvt} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq "" || ($next eq "SL" && !$allow_slvt)} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$next]
+}
+
+proc hold_paths {} {
+  set slacks [dict create]
+  foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      dict set slacks $corner/$endpoint [list [get_property $path slack] $path]
+    }
+  }
+  return $slacks
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# One step faster on every cell of the failing SS paths, worst first, then
+# back again on the cells of any hold path that got worse
+proc swap_round {allow_slvt slvt_left hold_before} {
+  set swapped [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    foreach inst [path_cells $path] {
+      if {[dict exists $swapped $inst]} continue
+      set master [faster_master [$inst getMaster] $allow_slvt]
+      if {$master eq "NULL"} continue
+      if {[string match *_SL [$master getName]]} {
+        if {$slvt_left <= 0} continue
+        incr slvt_left -1
+      }
+      dict set swapped $inst [$inst getMaster]
+      $inst swapMaster $master
+    }
+  }
+
+  set reverted 0
+  while {1} {
+    set undo {}
+    dict for {key entry} [hold_paths] {
+      set slack [lindex $entry 0]
+      set limit [expr {[dict exists $hold_before $key] ? [lindex [dict get $hold_before $key] 0] : 0.0}]
+      if {$slack >= $limit - 0.1} continue
+      foreach inst [path_cells [lindex $entry 1]] {
+        if {[dict exists $swapped $inst]} {
+          lappend undo $inst
+        }
+      }
+    }
+    if {![llength $undo]} break
+    foreach inst [lsort -unique $undo] {
+      $inst swapMaster [dict get $swapped $inst]
+      dict unset swapped $inst
+      incr reverted
+    }
+  }
+  return [list $swapped $reverted]
+}
+
+proc vt_swaps {max_rounds slvt_limit} {
+  set hold_before [hold_paths]
+  set reverted 0
+  set slvt_used 0
+  foreach allow_slvt {0 1} {
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+      lassign [corner_slack SS max] wns tns
+      if {$wns >= 0} break
+      lassign [swap_round $allow_slvt [expr {$slvt_limit - $slvt_used}] $hold_before] swapped put_back
+      lassign [corner_slack SS max] new_wns new_tns
+      if {![dict size $swapped] || $new_tns <= $tns} {
+        dict for {inst master} $swapped {
+          $inst swapMaster $master
+        }
+        break
+      }
+      dict for {inst master} $swapped {
+        if {[string match *_SL [[$inst getMaster] getName]]} {
+          incr slvt_used
+        }
+      }
+      incr reverted $put_back
+      utl::info FLW 94 [format "Vt swap round %d%s: %d cells, %d put back for hold,\
+                                SS setup WNS %.1f ps, TNS %.1f ps" $round \
+                          [expr {$allow_slvt ? " into SLVT" : ""}] [dict size $swapped] \
+                          $put_back $new_wns $new_tns]
+    }
+  }
+  return $reverted
+}
+
+set slvt_swap_limit 400
+set reverted [vt_swaps 10 $slvt_swap_limit]
+step_done "Vt swaps"
+
+# The database in memory has lost the router's patches to the extraction, so
+# the swaps go into the one written after the route, read into a second
+# database. Any change there other than a flavour is an error.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed [file join $build_dir 6_3_eco.odb]
+set moves [dict create]
+foreach inst [[[$routed getChip] getBlock] getInsts] {
+  set master [[[$block findInst [$inst getName]] getMaster] getName]
+  set old_master [[$inst getMaster] getName]
+  if {$master eq $old_master} continue
+  if {![regexp {^(.*)_(R|L)$} $old_master -> stem old_vt]
+      || ![regexp {^(.*)_(L|SL)$} $master -> new_stem new_vt] || $stem ne $new_stem} {
+    utl::error FLW 99 "[$inst getName] changed from $old_master to $master, not a faster flavour"
+  }
+  $inst swapMaster [$routed findMaster $master]
+  dict incr moves "$old_vt to $new_vt"
+}
+odb::write_db $routed [file join $build_dir 6_3_eco.odb]
+odb::dbDatabase_destroy $routed
+step_done "swaps written"
+
+foreach move {{R to L} {R to SL} {L to SL}} {
+  if {![dict exists $moves $move]} {
+    dict set moves $move 0
+  }
+}
+utl::info FLW 98 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d put back for hold" \
+                    [dict get $moves {R to L}] [dict get $moves {R to SL}] [dict get $moves {L to SL}] \
+                    $reverted]
+
+# A swap can have the nets of the cell estimated again from placement, so the
+# figures come from the SPEF read again
+write_spef [file join $build_dir 6_3_eco.spef]
+foreach corner {SS FF} {
+  read_spef -corner $corner [file join $build_dir 6_3_eco.spef]
+}
 
 report_corners 6_3_eco
 log_figures 84 "after ECO"
