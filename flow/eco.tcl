@@ -54,9 +54,9 @@ proc log_figures {id label} {
 
 estimate_parasitics -placement
 set renamed [extract_corners 6_3_eco_before]
-utl::info FLW 83 "$renamed nets renamed apart from their instances"
+utl::info FLW 110 "$renamed nets renamed apart from their instances"
 report_corners 6_3_eco_before
-log_figures 84 "before ECO"
+log_figures 111 "before ECO"
 step_done "extraction"
 
 # -----------------------------------------------------------------------------
@@ -146,7 +146,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-utl::info FLW 85 "$changed_nets nets changed pins or moved, $cleared of them had wires, now removed"
+utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them had wires, now removed"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
 step_done "incremental global route"
@@ -165,7 +165,7 @@ foreach net [$block getNets] {
     incr untouched
   }
 }
-utl::info FLW 86 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $untouched}] nets to route"
+utl::info FLW 113 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $untouched}] nets to route"
 
 set drc_report [file join $report_dir 6_3_eco_drc.rpt]
 detailed_route \
@@ -177,11 +177,11 @@ step_done "detailed route"
 set channel [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-utl::info FLW 87 "$violations routing violations after the ECO"
+utl::info FLW 114 "$violations routing violations after the ECO"
 
 set antenna_nets [check_antennas -report_file [file join $report_dir 6_3_antennas.txt]]
 if {$antenna_nets} {
-  utl::error FLW 88 "$antenna_nets nets break antenna rules"
+  utl::error FLW 115 "$antenna_nets nets break antenna rules"
 }
 
 # -----------------------------------------------------------------------------
@@ -266,12 +266,12 @@ foreach net [$block getNets] {
 set open_list [lsort -unique $open_list]
 if {[llength $open_list]} {
   file delete [file join $build_dir 6_3_eco.odb]
-  utl::error FLW 89 "[llength $open_list] open nets after the ECO:\
+  utl::error FLW 116 "[llength $open_list] open nets after the ECO:\
                      [join [lrange $open_list 0 9] {, }]"
 }
-utl::info FLW 93 "no open nets after the ECO"
+utl::info FLW 117 "no open nets after the ECO"
 step_done "connectivity check"
-log_figures 84 "after route"
+log_figures 111 "after route"
 
 # -----------------------------------------------------------------------------
 # Threshold-voltage swaps on the routed wires
@@ -380,7 +380,7 @@ proc vt_swaps {max_rounds slvt_limit} {
         }
       }
       incr reverted $put_back
-      utl::info FLW 94 [format "Vt swap round %d%s: %d cells, %d put back for hold,\
+      utl::info FLW 118 [format "Vt swap round %d%s: %d cells, %d put back for hold,\
                                 SS setup WNS %.1f ps, TNS %.1f ps" $round \
                           [expr {$allow_slvt ? " into SLVT" : ""}] [dict size $swapped] \
                           $put_back $new_wns $new_tns]
@@ -405,7 +405,7 @@ foreach inst [[[$routed getChip] getBlock] getInsts] {
   if {$master eq $old_master} continue
   if {![regexp {^(.*)_(R|L)$} $old_master -> stem old_vt]
       || ![regexp {^(.*)_(L|SL)$} $master -> new_stem new_vt] || $stem ne $new_stem} {
-    utl::error FLW 99 "[$inst getName] changed from $old_master to $master, not a faster flavour"
+    utl::error FLW 120 "[$inst getName] changed from $old_master to $master, not a faster flavour"
   }
   $inst swapMaster [$routed findMaster $master]
   dict incr moves "$old_vt to $new_vt"
@@ -419,7 +419,7 @@ foreach move {{R to L} {R to SL} {L to SL}} {
     dict set moves $move 0
   }
 }
-utl::info FLW 98 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d put back for hold" \
+utl::info FLW 119 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d put back for hold" \
                     [dict get $moves {R to L}] [dict get $moves {R to SL}] [dict get $moves {L to SL}] \
                     $reverted]
 
@@ -431,5 +431,5 @@ foreach corner {SS FF} {
 }
 
 report_corners 6_3_eco
-log_figures 84 "after ECO"
+log_figures 111 "after ECO"
 step_done "ECO report"

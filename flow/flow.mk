@@ -22,7 +22,7 @@ define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@grep -hE "^\[INFO FLW-00(90|51|53|84|87)\]" $(FLOW_LOGS)/$(1).log || true
+	@grep -hE "^\[INFO FLW-0(090|051|053|111|114)\]" $(FLOW_LOGS)/$(1).log || true
 endef
 
 # -----------------------------------------------------------------------------
