@@ -82,10 +82,10 @@ check-utilization: $(CHECK_FLOORPLAN_ODB)
 # Each fault runs its check on a deliberately bad input from tests/cases and
 # succeeds only when the check fails with the expected reason.
 .PHONY: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread
-.PHONY: fault-idle_power fault-slvt_share fault-utilization
+.PHONY: fault-idle_power fault-slvt_share fault-utilization fault-lane_pin_order
 
 faults: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread \
-        fault-idle_power fault-slvt_share fault-utilization
+        fault-idle_power fault-slvt_share fault-utilization fault-lane_pin_order
 
 # Arguments: check name, command, expected reason
 define expect_failure
@@ -160,6 +160,28 @@ fault-utilization: $(CHECK_FLOORPLAN_ODB)
 	$(call expect_failure,utilization,\
 	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
 	  FAIL utilization: .* is outside 52%)
+
+# The plan of the case has link1_clk and link1_frame swapped
+fault-lane_pin_order:
+	$(call expect_failure,lane_pin_order,\
+	  CHECK_ODB=$(CHECK_LANE_ODB) LANE_PIN_PLAN=tests/cases/lane_pin_order_swapped.txt \
+	    LANE_PIN_OUT=$(CHECKS_FAULTS)/lane_pin_order.rst $(CHECK_RUN) scripts/lane_pin_order.tcl,\
+	  FAIL lane_pin_order: lane 1: link1_frame stands where)
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+# Lane pin order for the integration notes, from the final database unless
+# CHECK_LANE_ODB names another; LANE_PIN_RUN names the run in the table
+CHECK_LANE_ODB ?= $(CHECK_FINAL_ODB)
+LANE_PIN_TABLE ?= doc/generated/lane_pin_order.rst
+LANE_PIN_RUN   ?= $(CHECK_LANE_ODB) with the checkout at $(shell git describe --always --dirty)
+
+.PHONY: lane-pin-order
+
+lane-pin-order:
+	CHECK_ODB=$(CHECK_LANE_ODB) LANE_PIN_OUT=$(LANE_PIN_TABLE) LANE_PIN_SOURCE="$(LANE_PIN_RUN)" \
+	  $(CHECK_RUN) scripts/lane_pin_order.tcl
 
 # -----------------------------------------------------------------------------
 # Reports
