@@ -31,7 +31,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Functional mode: reset synchronizers and clock gates work normally
+# Reset synchronizers and clock gates in normal operation
 set_case_analysis 0 [get_ports scan_mode]
 
 # Functional mode holds the shift enable low. The flow leaves it free, so that
@@ -86,13 +86,12 @@ set_output_delay {*}$core_outside -min 0   $posted_outputs
 # -----------------------------------------------------------------------------
 # link0_clk to link3_clk: transmit lanes, east edge
 # -----------------------------------------------------------------------------
-# The receiver samples each lane on its forwarded clock, which leaves this
+# The receiver samples each lane on its forwarded clock, which leaves the
 # block beside the data, so the budget is taken at the pins and the board adds
-# no skew between them. With a 430 ps setup and a 430 ps hold and no wire
-# before the pin, the output delay is +430 ps (setup) and -430 ps (hold), as
-# derived in "I/O Constraints, Lecture 3: Input and Output Delay", sections
-# 3.2 and 3.3; the clock named is the lane's own forwarded clock, after
-# section 3.5.
+# no skew between them. A 430 ps setup and a 430 ps hold with no wire before
+# the pin give output delays of +430 ps (setup) and -430 ps (hold), as derived
+# in "I/O Constraints, Lecture 3: Input and Output Delay", sections 3.2 and
+# 3.3. Each lane is referred to its own forwarded clock, after section 3.5.
 set_output_delay -clock link0_clk -max  430 [get_ports {link0_data[*] link0_frame}]
 set_output_delay -clock link0_clk -min -430 [get_ports {link0_data[*] link0_frame}]
 set_output_delay -clock link1_clk -max  430 [get_ports {link1_data[*] link1_frame}]
@@ -108,7 +107,7 @@ set_output_delay -clock link3_clk -min -430 [get_ports {link3_data[*] link3_fram
 # The backup forwards clk_ack with the return lane, and the data is valid from
 # 300 ps to 1,100 ps after the clk_ack edge at the pins. The latest arrival
 # gives the maximum input delay and the earliest the minimum, after "I/O
-# Constraints, Lecture 3: Input and Output Delay", section 3.1; the board skew
+# Constraints, Lecture 3: Input and Output Delay", section 3.1. The board skew
 # is already inside the window measured at the pins (sections 3.3 and 3.5).
 set_input_delay -clock clk_ack -max 1100 [get_ports {ack_data[*] ack_frame}]
 set_input_delay -clock clk_ack -min 300  [get_ports {ack_data[*] ack_frame}]

@@ -29,8 +29,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Shift mode: the reset synchronizers pass the reset pins through, every
-# clock gate is open, and every scan flop takes its scan input
+# In shift mode the reset synchronizers pass the reset pins through, every
+# clock gate is open and every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -59,9 +59,9 @@ set capture_inputs  [get_ports {cap_valid cap_data[*] cap_addr[*] cap_close_vali
 set capture_outputs [get_ports {cap_ready cap_close_ready}]
 
 set_input_delay  {*}$core_outside -max 1000 $capture_inputs
-set_input_delay  {*}$core_outside -min 0   $capture_inputs
+set_input_delay  {*}$core_outside -min 0    $capture_inputs
 set_output_delay {*}$core_outside -max 1000 $capture_outputs
-set_output_delay {*}$core_outside -min 0   $capture_outputs
+set_output_delay {*}$core_outside -min 0    $capture_outputs
 
 # -----------------------------------------------------------------------------
 # clk_core: posted write in and released write out, north edge
@@ -70,20 +70,19 @@ set posted_inputs  [get_ports {io_in_valid io_in_data[*] io_in_strb[*] io_in_add
 set posted_outputs [get_ports {io_in_ready io_out_valid io_out_data[*] io_out_strb[*] io_out_addr[*] io_out_last}]
 
 set_input_delay  {*}$core_outside -max 1000 $posted_inputs
-set_input_delay  {*}$core_outside -min 0   $posted_inputs
+set_input_delay  {*}$core_outside -min 0    $posted_inputs
 set_output_delay {*}$core_outside -max 1000 $posted_outputs
-set_output_delay {*}$core_outside -min 0   $posted_outputs
+set_output_delay {*}$core_outside -min 0    $posted_outputs
 
 # -----------------------------------------------------------------------------
 # link0_clk to link3_clk: transmit lanes, east edge
 # -----------------------------------------------------------------------------
-# The receiver samples each lane on its forwarded clock, which leaves this
+# The receiver samples each lane on its forwarded clock, which leaves the
 # block beside the data, so the budget is taken at the pins and the board adds
-# no skew between them. With a 430 ps setup and a 430 ps hold and no wire
-# before the pin, the output delay is +430 ps (setup) and -430 ps (hold), as
-# derived in "I/O Constraints, Lecture 3: Input and Output Delay", sections
-# 3.2 and 3.3; the clock named is the lane's own forwarded clock, after
-# section 3.5.
+# no skew between them. A 430 ps setup and a 430 ps hold with no wire before
+# the pin give output delays of +430 ps (setup) and -430 ps (hold), as derived
+# in "I/O Constraints, Lecture 3: Input and Output Delay", sections 3.2 and
+# 3.3. Each lane is referred to its own forwarded clock, after section 3.5.
 set_output_delay -clock link0_clk -max  430 [get_ports {link0_data[*] link0_frame}]
 set_output_delay -clock link0_clk -min -430 [get_ports {link0_data[*] link0_frame}]
 set_output_delay -clock link1_clk -max  430 [get_ports {link1_data[*] link1_frame}]
@@ -99,7 +98,7 @@ set_output_delay -clock link3_clk -min -430 [get_ports {link3_data[*] link3_fram
 # The backup forwards clk_ack with the return lane, and the data is valid from
 # 300 ps to 1,100 ps after the clk_ack edge at the pins. The latest arrival
 # gives the maximum input delay and the earliest the minimum, after "I/O
-# Constraints, Lecture 3: Input and Output Delay", section 3.1; the board skew
+# Constraints, Lecture 3: Input and Output Delay", section 3.1. The board skew
 # is already inside the window measured at the pins (sections 3.3 and 3.5).
 set_input_delay -clock clk_ack -max 1100 [get_ports {ack_data[*] ack_frame}]
 set_input_delay -clock clk_ack -min 300  [get_ports {ack_data[*] ack_frame}]
@@ -120,7 +119,7 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Scan ports, south edge
 # -----------------------------------------------------------------------------
 set_input_delay {*}$core_outside -max 1000 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core_outside -min 0     [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0    [get_ports {scan_en scan_mode}]
 
 # Chains by clock, in port order, as the scan stitching assigns them
 set scan_chains {clk_core 25 clk_tx 1 clk_ack 1 pclk 1}
@@ -129,9 +128,9 @@ foreach {clock count} $scan_chains {
   set outside [at_mean_arrival $clock]
   for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
     set_input_delay  {*}$outside -max 1000 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$outside -min 0       [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min 0    [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max 1000 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0       [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0    [get_ports "scan_out\[$chain\]"]
   }
 }
 

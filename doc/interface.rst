@@ -7,8 +7,8 @@ memory-controller pair in the memory hub. It compresses each dirty line that
 the hub writes back, appends it as a record to a 48 KiB log, and streams the
 log to the backup over four source-synchronous lanes. Posted I/O writes are
 held with the epoch in which they arrived and are released in order once the
-backup has acknowledged that epoch. This document gives what is seen at the
-ports and registers, fully enough to verify the block from it.
+backup has acknowledged that epoch. The behavior at the ports and registers
+is given below in enough detail to verify the block.
 
 1 Clocks and resets
 ===================
@@ -39,19 +39,20 @@ The four resets are active low and may be asserted at any time, without a
 clock. Each is released into its domain by a reset synchronizer, so the logic
 leaves reset on the second rising edge of its clock after the pin rises. A
 reset of the core domain also resets the transmit and return-lane domains.
-While the logic behind a port is in reset, the port accepts nothing:
+While the logic behind a port is in reset, the port accepts nothing.
 ``cap_ready``, ``cap_close_ready``, ``io_in_ready`` and ``io_out_valid`` are
-low, and an APB access is held with ``pready`` low.
+then low, and an APB access is held with ``pready`` low. The effect of each
+reset alone is given below.
 
 =================  ======================================================================
 Reset              Effect of this reset alone
 =================  ======================================================================
 ``rst_core_n``     The core, transmit and return-lane domains are reset. The log and the
                    posted-write store are emptied, and the open and draining epochs are
-                   lost; the open epoch restarts at 0. The lanes send idle flits. The APB
+                   lost. The open epoch restarts at 0. The lanes send idle flits. The APB
                    registers keep their values. When the reset ends, SESSION advances by
-                   one and the configuration is sent to the core again; the core takes
-                   the new session with it. The capture and posted-write ports stay not
+                   one and the configuration is sent to the core again, which takes the
+                   new session with it. The capture and posted-write ports stay not
                    ready until that configuration has arrived (about four ``pclk``
                    cycles). The core counters restart at zero.
 ``rst_tx_n``       The lanes send idle flits while in reset, and the frame in progress is
@@ -66,14 +67,14 @@ Reset              Effect of this reset alone
                    crossing is held in reset with it. A lost acknowledgement of the
                    draining epoch is recovered by the overdue resend (section 6.3).
 ``presetn``        The registers return to their reset values, which keep the engine
-                   running; the core keeps its session until its own next reset, and
+                   running. The core keeps its session until its own next reset, and
                    SESSION takes the core's session back from the first status copy,
-                   so the next core reset moves past it. The
-                   configuration, with the counters' clear request, is sent again to the
-                   core and transmit domains, so every counter reads zero afterwards.
+                   so the next core reset moves past it. The configuration, with the
+                   counters' clear request, is sent again to the core and transmit
+                   domains, so every counter reads zero afterwards.
 =================  ======================================================================
 
-A core reset that overlaps an APB reset is a restart of the whole engine: the
+A core reset that overlaps an APB reset is a restart of the whole engine. The
 session number may then repeat one used before, and the backup must be reset
 with it, as at power-up.
 
@@ -82,7 +83,7 @@ with it, as at power-up.
 
 An access presented in the first cycle after a reset pin rises is not lost.
 On the capture and posted-write ports, valid must be held until ready, as
-always; ready rises once the configuration has been loaded after a core reset,
+always. Ready rises once the configuration has been loaded after a core reset,
 and is unaffected by the other resets. On APB, ``pready`` is low until the APB
 logic has left reset, so the access completes late. On the return lane, a
 message whose first beat arrives before the ``clk_ack`` domain has left reset
@@ -108,19 +109,21 @@ Signal                 Dir  Width    Meaning
 =====================  ===  =======  ==========================================
 
 A line is accepted at a rising edge with ``cap_valid`` and ``cap_ready`` both
-high; a close likewise with ``cap_close_valid`` and ``cap_close_ready``. While
-valid is high and ready is low, the hub keeps the line or close on the port.
+high, and a close likewise with ``cap_close_valid`` and ``cap_close_ready``.
+While valid is high and ready is low, the hub keeps the line or close on the
+port.
 
 2.2 Admission
 -------------
 
 The block is built with four compressor slices (SLICES = 4), so a line takes
-two core cycles: ``cap_ready`` is low in the cycle after each accepted line,
+two core cycles. ``cap_ready`` is low in the cycle after each accepted line,
 and a burst enters at one line every two cycles until the log fills. (With
-SLICES = 8 a line could be accepted in every cycle.) The log never
-overflows, because lines are admitted by credit: ``cap_ready`` is high only
-while the free log space covers five beats for every line and close in flight,
-five for the next line and one for an epoch-end record. ``cap_close_ready`` is
+SLICES = 8 a line could be accepted in every cycle.) The log never overflows,
+because lines are admitted by credit. ``cap_ready`` is high only while the
+free log space covers five beats for every line in flight, one for every close
+in flight, five for the next line and one for an epoch-end record.
+``cap_close_ready`` is
 high only while no epoch is draining, the oldest epoch tag in the posted-write
 store is less than 127 epochs behind the open epoch, and one free beat remains
 for the epoch-end record. It is low in the cycle after an accepted close. An
@@ -128,7 +131,7 @@ epoch larger than the free log stalls the capture port until the hub closes
 the epoch, and the close always finds its reserved beat.
 
 A line and a close accepted in the same cycle both belong to the closing
-epoch: the line's record is written before the epoch-end record. A close
+epoch, and the line's record is written before the epoch-end record. A close
 accepted alone is written behind every line accepted before it.
 
 3 Records
@@ -143,7 +146,7 @@ base size B and delta size D (in bytes) the line is split into 64/B words of B
 bytes, the base is word 0, and each delta is the word minus the base, modulo
 2 to the power 8B. The encoding fits when every delta, read as a signed B-byte
 number, lies in the signed range of D bytes. The table lists the encodings in
-order of preference; the first that fits is chosen, so the smallest payload
+order of preference. The first that fits is chosen, so the smallest payload
 wins and a tie goes to the earlier row.
 
 =====  ===================  ==============  ==========================
@@ -170,23 +173,24 @@ bits 8m+7..8m. The layouts are given below.
 ==================  ===========================================================
 Encoding            Payload bytes
 ==================  ===========================================================
-Repeated value      0 to 7: w0
-Base B, delta D     0 to B-1: the base; then delta j (j = 0 to 64/B-1, delta 0
-                    included) in D bytes at byte B + j*D, little-endian
-Uncompressed        0 to 63: the line, so payload beat j = ``cap_data[128j+127:128j]``
+Repeated value      w0 in bytes 0 to 7
+Base B, delta D     The base in bytes 0 to B-1, then delta j (j = 0 to 64/B-1,
+                    delta 0 included) in D bytes at byte B + j*D, little-endian
+Uncompressed        The line in bytes 0 to 63, so payload beat j is
+                    ``cap_data[128j+127:128j]``
 ==================  ===========================================================
 
 3.3 Header
 ----------
 
 Every record starts with a 16-byte header beat. A line record has 1 to 4
-payload beats after it; an epoch-end record and a pad record have none. The
-header fields are listed below; all other bits are zero.
+payload beats after it, and an epoch-end record and a pad record have none.
+The header fields are listed below, and all other bits are zero.
 
 ==========  ===========================================================
 Bits        Field
 ==========  ===========================================================
-1:0         Record type: 0 line, 1 epoch end, 2 pad
+1:0         Record type (0 line, 1 epoch end, 2 pad)
 5:2         Encoding code (line records)
 8:6         Payload beats (line records)
 23:16       Epoch number
@@ -200,7 +204,7 @@ Bits        Field
 4.1 Log
 -------
 
-The log is a ring of 3,072 beats in twelve 256x128 SRAM banks; beat i lies in
+The log is a ring of 3,072 beats in twelve 256x128 SRAM banks. Beat i lies in
 bank i mod 12 at address i div 12. Records are written in order of acceptance,
 and every beat is kept until its epoch has been acknowledged. The capacity is
 shared by the open epoch and the draining one.
@@ -209,13 +213,13 @@ shared by the open epoch and the draining one.
 ----------
 
 The log reader forms frames in ring order. A frame holds beats of one epoch
-only: ``count`` (1 to 7) log beats, then 7 - ``count`` pad records. A frame
-with seven log beats is started as soon as seven beats of its epoch are in the
-log. A shorter frame is sent when the epoch's end record is among the waiting
-beats, or when a partial frame has waited FLUSH core cycles (section 8). So
-the epoch-end record is always the last log beat of its frame. Log beats are
-numbered within their epoch from 0; the offset of a frame is the number of its
-first log beat.
+only, with ``count`` (1 to 7) log beats followed by 7 - ``count`` pad records.
+A frame with seven log beats is started as soon as seven beats of its epoch
+are in the log. A shorter frame is sent when the epoch's end record is among
+the waiting beats, or when a partial frame has waited FLUSH core cycles
+(section 8). The epoch-end record is therefore always the last log beat of its
+frame. Log beats are numbered within their epoch from 0, and the offset of a
+frame is the number of its first log beat.
 
 4.3 Resend
 ----------
@@ -226,10 +230,10 @@ draining epoch if there is one, else the open epoch) after a reset of
 overdue (section 6.3). From there it sends every beat again in ring order,
 including beats of the open epoch that were sent before. Frames of a resend
 may group beats differently from the first time, so the backup must accept
-beats by offset: it takes the beats of a good frame that follow the beats it
+beats by offset. It takes the beats of a good frame that follow the beats it
 holds, and drops those it already holds. An acknowledgement that takes effect
 during a resend of the draining epoch moves the reader to the first beat of
-the open epoch; the frame then in progress is completed with pad records in
+the open epoch. The frame then in progress is completed with pad records in
 place of its remaining log beats, and keeps the offset and count with which
 it started. Frames of an epoch that the backup has acknowledged carry nothing
 that it needs, and it drops them whole.
@@ -248,7 +252,7 @@ Signal              Dir  Width  Meaning
 ==================  ===  =====  ===============================================
 ``linkN_data``      out  32     Flit bits 32N+31..32N
 ``linkN_frame``     out  1      High on the first flit of a frame
-``linkN_clk``       out  1      ``clk_tx`` forwarded inverted, centre-aligned
+``linkN_clk``       out  1      ``clk_tx`` forwarded inverted, center-aligned
 ==================  ===  =====  ===============================================
 
 One flit of 128 bits leaves in every ``clk_tx`` cycle, on all four lanes
@@ -261,9 +265,10 @@ at idle.
 5.2 Flits
 ---------
 
-The link carries three kinds of flit. A frame is seven frame flits (log beats
-and pads, section 4.2) followed by one CRC flit, on eight consecutive cycles;
-the next frame may follow at once. Between frames the link sends idle flits.
+The link carries the three kinds of flit listed below. A frame is seven frame
+flits (log beats and pads, section 4.2) followed by one CRC flit, on eight
+consecutive cycles, and the next frame may follow at once. Between frames the
+link sends idle flits.
 
 ===========  ============================================  ===========
 Flit         Content                                       Frame bits
@@ -273,14 +278,14 @@ CRC flit     See below                                     low
 Idle flit    0x3C3CC3C3 on every lane                      low
 ===========  ============================================  ===========
 
-The CRC flit holds the fields below; all other bits are zero.
+The CRC flit holds the fields below, and all other bits are zero.
 
 ==========  ===========================================================
 Bits        Field
 ==========  ===========================================================
 31:0        CRC-32
-43:32       Offset: epoch-relative number of the frame's first log beat
-46:44       Count: log beats in the frame (1 to 7)
+43:32       Offset, the epoch-relative number of the frame's first log beat
+46:44       Count, the number of log beats in the frame (1 to 7)
 55:48       Epoch of the frame's beats
 63:56       Session
 ==========  ===========================================================
@@ -307,7 +312,7 @@ per nanosecond.
 
 Exactly one epoch is open. An accepted close makes it the draining epoch and
 opens the next one (epoch numbers count modulo 256 from 0 after a core reset).
-At most one epoch drains at a time: a close is not accepted again until the
+At most one epoch drains at a time. A close is not accepted again until the
 draining epoch's acknowledgement has taken effect.
 
 6.2 Return lane
@@ -316,8 +321,8 @@ draining epoch's acknowledgement has taken effect.
 The backup acknowledges an epoch with a message of four beats on the return
 lane, one beat per ``clk_ack`` cycle, valid from 300 ps to 1,100 ps after the
 rising edge of ``clk_ack`` at the pins. ``ack_frame`` is high on the first beat
-and marks the start of a message; between messages it is low. The beats are
-listed below.
+and marks the start of a message, and it is low between messages. The beats
+are listed below.
 
 =====  ===========================================================
 Beat   ``ack_data``
@@ -325,12 +330,12 @@ Beat   ``ack_data``
 0      Type, 0xA5
 1      Session
 2      Epoch
-3      Check: 0x5A XOR type XOR session XOR epoch
+3      Check, 0x5A XOR type XOR session XOR epoch
 =====  ===========================================================
 
 A message with a wrong type or check byte, or with ``ack_frame`` high on beat
-1, 2 or 3, is malformed. Such a message still takes its four beats; the lane
-then waits for ``ack_frame`` again. A malformed message counts in
+1, 2 or 3, is malformed. Such a message still takes its four beats, and the
+lane then waits for ``ack_frame`` again. A malformed message counts in
 MALFORMED_COUNT and raises PROTOCOL.
 
 6.3 Acceptance
@@ -343,17 +348,19 @@ precedence.
 Message                                                    Outcome
 =========================================================  ======================================
 Session differs from the core's session                    Ignored
-Same session, epoch is the draining epoch                  Accepted; takes effect once the framer
-                                                           has read the epoch's end record from
-                                                           the FIFO (at once if it already has)
+Same session, epoch is the draining epoch                  Accepted, and takes effect once the
+                                                           framer has read the epoch's end record
+                                                           from the FIFO (at once if it already
+                                                           has)
 Same session, repeat of the last accepted epoch            Ignored
-Same session, any other epoch                              Unexpected: UNEXPECTED_COUNT, PROTOCOL
+Same session, any other epoch                              Unexpected, counted in
+                                                           UNEXPECTED_COUNT and raises PROTOCOL
 =========================================================  ======================================
 
 Every well-formed message counts in MESSAGE_COUNT. When an acknowledgement
 takes effect, the draining epoch's log beats are freed, ACK_COUNT counts, and
 ACKED is raised. The acknowledgement is overdue when it has not taken effect
-ACK_TIMEOUT core cycles after the framer read the epoch's end record; the
+ACK_TIMEOUT core cycles after the framer read the epoch's end record. The
 reader then rewinds (section 4.3), RESEND_COUNT counts, OVERDUE is raised, and
 the timer starts again when the end record is read again.
 
@@ -363,8 +370,8 @@ the timer starts again when the end record is read again.
 7.1 Input
 ---------
 
-Posted I/O writes arrive on the north edge. A write is one to four 16-byte
-beats, each with its byte strobes.
+Posted I/O writes arrive on the north edge on the signals below. A write is
+one to four 16-byte beats, each with its byte strobes.
 
 ==================  ===  =====  ===============================================
 Signal              Dir  Width  Meaning
@@ -378,9 +385,9 @@ Signal              Dir  Width  Meaning
 ==================  ===  =====  ===============================================
 
 A write ends at the beat with ``io_in_last`` high, or at its fourth beat
-whatever ``io_in_last`` says. Its address is that of its first beat; the
+whatever ``io_in_last`` says. Its address is that of its first beat, and the
 address of later beats is not used. The write belongs to the epoch that is
-open when its first beat is accepted; a first beat accepted in the same cycle
+open when its first beat is accepted. A first beat accepted in the same cycle
 as a close belongs to the closing epoch. The store holds 256 writes.
 ``io_in_ready`` is low while the store is full, and for one cycle in each
 release read.
@@ -391,7 +398,8 @@ release read.
 Writes leave in the order in which they arrived. The oldest write is released
 once its epoch is neither the open epoch nor the draining one, that is, once
 its epoch's acknowledgement has taken effect. Writes of several acknowledged
-epochs can wait in the store at once.
+epochs can wait in the store at once. Released writes leave on the signals
+below.
 
 ==================  ===  =====  ===============================================
 Signal              Dir  Width  Meaning
@@ -405,7 +413,7 @@ Signal              Dir  Width  Meaning
 ==================  ===  =====  ===============================================
 
 A beat leaves at a rising edge with ``io_out_valid`` and ``io_out_ready``
-high; until then the beat stays on the port. The beats of one write leave in
+high, and until then it stays on the port. The beats of one write leave in
 order, with no other write between them.
 
 7.3 Acknowledgement to release
@@ -414,7 +422,7 @@ order, with no other write between them.
 The time from the ``clk_ack`` edge that samples the last beat of an
 acknowledgement to the ``clk_core`` edge at which the hub first samples
 ``io_out_valid`` high for a write of that epoch is at most 2 ``clk_ack`` plus
-11 ``clk_core`` cycles (15.37 ns), when the framer had already read the
+11 ``clk_core`` cycles (15.373 ns), when the framer had already read the
 epoch's end record and the oldest write in the store is of that epoch.
 
 8 Registers
@@ -424,8 +432,8 @@ epoch's end record and the oldest write in the store is of that epoch.
 -------
 
 The registers sit behind an APB slave on ``pclk`` with 12-bit addresses and
-32-bit data. An access takes place in the cycle with ``psel`` and ``penable``
-high and ``pready`` high; ``pready`` is high except while the APB logic is in
+32-bit data. An access takes place in the cycle with ``psel``, ``penable`` and
+``pready`` high, and ``pready`` is high except while the APB logic is in
 reset. An access to an address not listed, or a write to a read-only register,
 completes with ``pslverr`` high, reads 0 and changes nothing. ``irq`` is high
 while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
@@ -441,16 +449,16 @@ a read can be a few cycles old.
 Offset  Name              Access  Reset           Fields
 ======  ================  ======  ==============  ============================================
 0x000   ID                RO      0x4E4B4301      Block identifier
-0x004   CTRL              RW      0               [0] TX_HOLD: the framer starts no new frame;
-                                                  [1] CLEAR: write 1 to clear every counter,
-                                                  reads 0
-0x008   FLUSH             RW      64              [7:0] core cycles a partial frame may wait;
-                                                  0: no timed flush
+0x004   CTRL              RW      0               [0] TX_HOLD, the framer starts no new frame.
+                                                  [1] CLEAR, write 1 to clear every counter,
+                                                  reads 0.
+0x008   FLUSH             RW      64              [7:0] core cycles a partial frame may wait,
+                                                  0 for no timed flush
 0x00C   ACK_TIMEOUT       RW      2048            [15:0] core cycles until an acknowledgement
-                                                  is overdue; 0: never
-0x010   SESSION           RW      0               [7:0] session number, advances by one when a
-                                                  core reset ends; the core takes it only at
-                                                  its first configuration after a core reset
+                                                  is overdue, 0 for never
+0x010   SESSION           RW      0               [7:0] session number. It advances by one when
+                                                  a core reset ends, and the core takes it only
+                                                  at its first configuration after a core reset.
 0x014   IRQ_ENABLE        RW      0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x018   IRQ_STATUS        W1C     0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x01C   STATUS            RO      0               [7:0] open epoch, [8] draining, [9] overdue,
@@ -469,19 +477,19 @@ A write to FLUSH, ACK_TIMEOUT or CTRL is sent to the core or transmit domain
 at once, and the new value takes effect there a few cycles later. A write to
 SESSION changes the register at once but reaches the core only after its next
 reset, because the session of a running core never changes. The core's
-session can be read in STATUS. IRQ_STATUS
-bits are set when a new status copy shows the matching counter changed, except
-for the first copy after a core reset and a change caused by a clear. A bit
-that is set in the same cycle as a write of 1 to it stays set.
+session can be read in STATUS. IRQ_STATUS bits are set when a new status copy
+shows the matching counter changed, except for the first copy after a core
+reset and a change caused by a clear. A bit that is set in the same cycle as a
+write of 1 to it stays set.
 
 9 Scan
 ======
 
-The scan ports sit on the south edge: ``scan_en``, ``scan_mode`` and 28 chains
-(``scan_in[27:0]``, ``scan_out[27:0]``). In functional mode both enables are
+The scan ports ``scan_en``, ``scan_mode`` and 28 chains (``scan_in[27:0]``,
+``scan_out[27:0]``) sit on the south edge. In functional mode both enables are
 low. In shift mode (``scan_mode`` high) every clock runs at 200 MHz, every
 clock gate is enabled, and the reset synchronizers pass their pins through.
-Each chain stays in one clock domain; synchronizer and reset-synchronizer
+Each chain stays in one clock domain, and synchronizer and reset-synchronizer
 flops are not scanned. The chain order is written by the flow.
 
 10 Where requests meet
@@ -493,22 +501,22 @@ the outcome.
 =============================================  ===============================================
 Case                                           Outcome
 =============================================  ===============================================
-Line and close in one cycle                    Both accepted if ready; the line belongs to the
-                                               closing epoch, its record precedes the
-                                               epoch-end record
+Line and close in one cycle                    Both accepted if ready. The line belongs to the
+                                               closing epoch, and its record precedes the
+                                               epoch-end record.
 Posted write's first beat and a close in one   The write belongs to the closing epoch
 cycle
-Release read and a posted-write beat           The release read wins; ``io_in_ready`` is low
-                                               in that cycle, decided a cycle ahead
-Log reader and a record write on one bank      The reader wins; the beat waits one cycle in
+Release read and a posted-write beat           The release read wins. ``io_in_ready`` is low
+                                               in that cycle, decided a cycle ahead.
+Log reader and a record write on one bank      The reader wins. The beat waits one cycle in
                                                the bank's holding register, and the record is
-                                               not sent before all its beats are written
-Close with the log full to the reserved beat   Accepted; the epoch-end record takes the
+                                               not sent before all its beats are written.
+Close with the log full to the reserved beat   Accepted, and the epoch-end record takes the
                                                reserved beat
-Acknowledgement during a resend of its epoch   Takes effect; the reader moves to the open
+Acknowledgement during a resend of its epoch   Takes effect, and the reader moves to the open
                                                epoch
-Acknowledgement before the end record was      Held; takes effect when the framer reads the
-read by the framer                             end record
+Acknowledgement before the end record was      Held until the framer reads the end record,
+read by the framer                             then takes effect
 Repeat of the last acknowledgement             Ignored
 Acknowledgement of another session             Ignored
 Malformed message                              Counted, PROTOCOL raised, no other effect

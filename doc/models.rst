@@ -3,12 +3,11 @@ Protocol models
 ===============
 
 The epoch, acknowledgement, resend and release protocol of Nikau-CLE is
-checked by two Murphi models before ``cle_commit`` and the resend logic of
-``cle_log_manager`` are written. The message model follows every frame and
+checked by two Murphi models, which were written before ``cle_commit`` and the
+resend logic of ``cle_log_manager``. The message model follows every frame and
 acknowledgement between the core, the link, the backup and the return lane.
 The pipeline model follows the commit controller and the posted-write store
-cycle by cycle. Both use the names of the design plan, and both are run by
-Rumur.
+cycle by cycle. Both use the names of the design and are checked with Rumur.
 
 1 Running the models
 ====================
@@ -64,8 +63,8 @@ Resets         Register-bus session counter      ``rst_tx_n``, ``rst_core_n``
 
 A frame carries the session, the epoch, the offset, the count and whether its
 last beat is the epoch-end record. A corrupted frame fails its CRC and is
-dropped, so it is modelled as a lost frame. A malformed or cut acknowledgement
-(bad type or check byte, ``ack_frame`` early, ``rst_ack_n``) is modelled as a
+dropped, so it is modeled as a lost frame. A malformed or cut acknowledgement
+(bad type or check byte, ``ack_frame`` early, ``rst_ack_n``) is modeled as a
 lost one, because the core only counts it. A late acknowledgement is one that
 waits on the return lane while other events run.
 
@@ -188,8 +187,8 @@ The pipeline model (``model/murphi/commit_pipeline.m``) has one rule for a
 ``clk_core`` edge, in which every register takes its next value. A message on
 the return lane, a return-lane reset and the framer's read of an epoch-end
 record are rules of their own, so they fall between any two core edges. The
-acknowledgement path follows the latency budget of the design plan (section
-3.4, Acknowledgement to release), as below.
+acknowledgement path follows the latency budget of the Nikau-CLE design plan
+(section 3.4, Acknowledgement to release), as below.
 
 =================  ============================================================
 Cycle              Step
@@ -260,9 +259,9 @@ Store drains and epochs close                   Liveness. From every state the
 ==============================================  ===============================
 
 Four covers must be hit: two acknowledged epochs and the open one in the store
-with none draining (the failing case of DR-6 in the design review), four epoch
-tags in the store, an acknowledgement waiting for the end record, and a close
-held back by the oldest tag.
+with none draining (the failing case of DR-6 in the Nikau-CLE design review),
+four epoch tags in the store, an acknowledgement waiting for the end record,
+and a close held back by the oldest tag.
 
 3.3 Sizes
 ---------
@@ -316,8 +315,8 @@ Pipeline          503,068       5,856,474    39 to 62 s  No error, covers
 5 Decisions
 ===========
 
-The design plan leaves the points below open. The models take them as follows, and
-``cle_commit`` and ``cle_log_manager`` must implement them.
+The Nikau-CLE design plan leaves the points below open. The models take them
+as follows, and ``cle_commit`` and ``cle_log_manager`` must implement them.
 
 1. A core reset starts the open epoch at 0 and sets the last acknowledged
    epoch to 255, one behind it. With a reset value of 0, the serial compare
@@ -353,8 +352,8 @@ The design plan leaves the points below open. The models take them as follows, a
 ---------------------------------------
 
 The session counter is kept in the ``pclk`` domain, outside the core reset,
-but ``presetn`` returns the register-bus registers to their reset values. The message model, with ``presetn`` clearing the counter, finds the
-trace below.
+but ``presetn`` returns the register-bus registers to their reset values. The
+message model, with ``presetn`` clearing the counter, finds the trace below.
 
 1. ``rst_core_n`` ends and session 1 starts. Its epoch 0 is closed, and the
    frame holding its epoch-end record is on the link.
@@ -366,11 +365,11 @@ trace below.
    the backup never received. The log frees that epoch's beats and its posted
    writes are released.
 
-Fix: ``presetn`` must not return the session counter to a fixed value. After
-``presetn`` the counter takes the session that the core reports on the status
-crossing, and a core reset cannot advance it before that. A core reset that
-overlaps ``presetn`` restarts the numbering, and the backup must then be reset
-by the system, as at power-up.
+To fix this, ``presetn`` must not return the session counter to a fixed value.
+After ``presetn`` the counter takes the session that the core reports on the
+status crossing, and a core reset cannot advance it before that. A core reset
+that overlaps ``presetn`` restarts the numbering, and the backup must then be
+reset by the system, as at power-up.
 
 6.2 Close guard blind to the oldest write
 -----------------------------------------
@@ -391,8 +390,8 @@ pipeline model.
   head is staged, ``cap_close_ready`` rises and a close is accepted. The
   oldest write is then 128 behind, and the next such close puts it at 129.
 
-Fix: the guard compares the open epoch with an oldest-tag register. The
-register is loaded with the open epoch when a first beat enters an empty
+To fix this, the guard compares the open epoch with an oldest-tag register.
+The register is loaded with the open epoch when a first beat enters an empty
 store, and with the tag of each head as it is staged. It is kept while the
 next head is fetched, because a popped write is never younger than the next,
 and it is cleared when the store empties.

@@ -169,10 +169,10 @@ module cle_capture #(
   // ---------------------------------------------------------------------------
 
   // One group per slice, holding the slice's words and its own copy of the
-  // base word, so that no slice reaches across the strip for word 0. A slice
-  // with two words finds the second one in place of the first in its second
-  // pass: the word moves down in the cycle after acceptance, when no line can
-  // be accepted. The slice then needs no select in front of its subtractors.
+  // base word, so that no slice reaches across the strip for word 0. In the
+  // cycle after acceptance, when no line can be accepted, the second word
+  // moves into the first one's place for the second pass. The slice then
+  // needs no select in front of its subtractors.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam bit TWO_WORDS = s + SLICES < 8;
 

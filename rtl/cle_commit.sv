@@ -151,13 +151,13 @@ module cle_commit
 
   // Message classes. The held message is read only in the cycle of a toggle
   // edge, by which time it has been stable for two or more cycles.
-  logic well_formed;
-  logic malformed;
-  logic session_match;
-  logic epoch_match;
-  logic ack_accept;
-  logic ack_repeat;
-  logic unexpected;
+  logic       well_formed;
+  logic       malformed;
+  logic       session_match;
+  logic       epoch_match;
+  logic       ack_accept;
+  logic       ack_repeat;
+  logic       unexpected;
   logic       acked_valid;
   logic [7:0] acked_epoch;
 
@@ -206,7 +206,6 @@ module cle_commit
   // The backup may acknowledge its last committed epoch again at any time,
   // for instance on frames resent after the next close, so that repeat stays
   // ignored until a core reset
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acked_valid <= 1'b0;

@@ -41,13 +41,13 @@ module cle_comp_slice #(
   assign delta_b2_first = word[31:16] - base[15:0];
   assign delta_b2_third = word[63:48] - base[15:0];
 
-  // The difference x - y, read as a signed number of the given width, lies
-  // in the signed range of the given bytes. The test waits for no carry
-  // across the width: with k the bits below the sign, the bits from k up
-  // must be equal, or one apart, the direction given by the borrow out of
-  // the bits below k. A one-apart test needs no carry either, because
-  // a + 1 differs from a in a run of low bits whose top bit a holds at zero
-  // and whose others it holds at one.
+  // True when x - y, read as a signed number of the given width, lies in the
+  // signed range of the given bytes. The test waits for no carry across the
+  // width. With k the bits below the sign, the bits from k up must be equal,
+  // or one apart in the direction of the borrow out of the bits below k. A
+  // one-apart test needs no carry either, because a + 1 differs from a in a
+  // run of low bits whose top bit a holds at zero and whose others it holds
+  // at one.
   function automatic logic one_above(input logic [63:0] a, input logic [63:0] b, input int low,
                                      input int width);
     logic [63:0] differ;

@@ -265,7 +265,7 @@ module cle_io_hold
     .rdata (data_read[3])
   );
 
-  // Descriptor: tag, last beat and address in SRAM 0, strobes in SRAM 1
+  // Descriptor, with tag, last beat and address in SRAM 0 and strobes in SRAM 1
   cle_sram_256x64 u_desc_sram_0 (
     .clk   (clk),
     .ce    (desc_ce),

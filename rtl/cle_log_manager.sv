@@ -658,8 +658,8 @@ module cle_log_manager
     end
   end
 
-  // Frame sideband; it stays put for the four cycles its first word needs
-  // to reach the output, because frames start at least seven cycles apart
+  // Frame sideband. It holds for the four cycles that the first word needs
+  // to reach the output, because frames start at least seven cycles apart.
   cle_clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (frame_start),

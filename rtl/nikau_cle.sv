@@ -606,15 +606,15 @@ module nikau_cle
   logic [7:0]  ack_msg_session;
   logic [7:0]  ack_msg_epoch;
 
-  logic        head_valid;
-  logic [7:0]  head_tag;
-  logic [43:0] head_addr;
-  logic [1:0]  head_last_beat;
+  logic         head_valid;
+  logic [7:0]   head_tag;
+  logic [43:0]  head_addr;
+  logic [1:0]   head_last_beat;
   logic [511:0] head_data;
-  logic [63:0] head_strb;
-  logic        head_pop;
-  logic [8:0]  store_used;
-  logic        store_tag_guard;
+  logic [63:0]  head_strb;
+  logic         head_pop;
+  logic [8:0]   store_used;
+  logic         store_tag_guard;
 
   logic [15:0] ack_count;
   logic [15:0] msg_count;

@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 
-# Specification: no control output is unknown once reset has acted
+# Unknown control outputs allowed after reset
 MAX_UNKNOWN_OUTPUTS = 0
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
@@ -23,7 +23,7 @@ def fail(reason):
     sys.exit(1)
 
 
-# Concurrent assertions are left to the Verilator bench: Icarus skips them
+# Icarus skips concurrent assertions, which the Verilator bench checks
 def compile_bench(sources, roots, output, log):
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", output]
     for root in roots:

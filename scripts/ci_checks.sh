@@ -10,7 +10,7 @@ passed=0
 failed=0
 failures=()
 
-# One step: a name and a command; its log goes to build/ci/NAME.log
+# One named step, logged to build/ci/NAME.log
 step() {
   local name=$1
   shift

@@ -23,7 +23,7 @@ $(MODELS):
 	grep 'states, ' $(BUILD)/$@.log
 
 # -----------------------------------------------------------------------------
-# Findings: each variant takes back one fix and must fail with its error
+# Findings, each variant taking back one fix and failing with its error
 # -----------------------------------------------------------------------------
 
 # model, variant name, sed expression, expected error

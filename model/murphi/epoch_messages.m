@@ -353,7 +353,7 @@ end;
 -- Log reader and framer
 -- =============================================================================
 
--- With no flush time modelled, a short frame may leave at any moment
+-- With no flush time modeled, a short frame may leave at any moment
 rule "frame formed"
   fifo_count < FIFO_FRAMES & reader_length() > reader_offset
 ==>
@@ -538,7 +538,7 @@ begin
           send_ack(backup_epoch);
           committed := true;
           assert backup_epoch > 0 "backup commits the open epoch";
-          backup_epoch       := backup_epoch - 1;
+          backup_epoch := backup_epoch - 1;
           held[0] := held[1];
           if held[1] > 0 then
             held_generation[0] := held_generation[1];

@@ -1,4 +1,5 @@
-# clock_tree_slow_root.tcl  Deliberately bad: delay cells at the clk_tx root
+# =============================================================================
+# clock_tree_slow_root.tcl  Bad case with delay cells at the clk_tx root
 # =============================================================================
 
 # Twelve half buffers in series between the clk_tx port and its tree delay

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan_macro_flipped.tcl  Bad floorplan: a south log bank turned round
+# floorplan_macro_flipped.tcl  Bad floorplan with a south log bank unmirrored
 # =============================================================================
 
 # Log bank 0 keeps its place but loses its mirror, so its pins face the west

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan_pin_side.tcl  Bad floorplan: a capture pin on the east edge
+# floorplan_pin_side.tcl  Bad floorplan with cap_valid on the east edge
 # =============================================================================
 
 # cap_valid belongs on the west edge with the rest of the capture port.

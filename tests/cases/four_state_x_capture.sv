@@ -1,4 +1,5 @@
-// four_state_x_capture.sv  Deliberately bad: capture valid unknown after reset
+// =============================================================================
+// four_state_x_capture.sv  Bad case with cap_valid unknown after reset
 // =============================================================================
 
 // A second root beside the four-state bench. It drives cap_valid unknown once

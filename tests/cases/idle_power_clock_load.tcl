@@ -1,4 +1,5 @@
-# idle_power_clock_load.tcl  Deliberately bad: ungated buffer chain on clk_core
+# =============================================================================
+# idle_power_clock_load.tcl  Bad case with an ungated buffer chain on clk_core
 # =============================================================================
 
 # A chain of buffers hangs off clk_core and switches with it in every cycle,

@@ -1,4 +1,5 @@
-# lane_spread_far_flop.tcl  Deliberately bad: lane 2 frame flop at the west edge
+# =============================================================================
+# lane_spread_far_flop.tcl  Bad case with the link2_frame flop far west
 # =============================================================================
 
 # The register behind link2_frame moves to the far edge of the core, so the

@@ -1,4 +1,5 @@
-# scan_shift_enable_low.tcl  Deliberately bad: one scan flop's enable tied low
+# =============================================================================
+# scan_shift_enable_low.tcl  Bad case with one scan enable tied low
 # =============================================================================
 
 # The flop captures its functional input in shift mode, so its chain loses the

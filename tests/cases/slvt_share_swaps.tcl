@@ -1,7 +1,8 @@
-# slvt_share_swaps.tcl  Deliberately bad: two cells in five swapped to SLVT
+# =============================================================================
+# slvt_share_swaps.tcl  Bad case with 40% of cells swapped to SLVT
 # =============================================================================
 
-# The copy has 40% SLVT cells, above the specification's share, so the SLVT
+# The copy has 40% SLVT cells, far above the allowed share, so the SLVT
 # check must reject it.
 read_db $::env(CASE_INPUT)
 read_lef [file join $::env(FLOW_HOME) platforms asap7 lef asap7sc7p5t_28_SL_1x_220121a.lef]

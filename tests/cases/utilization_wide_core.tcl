@@ -1,4 +1,5 @@
-# utilization_wide_core.tcl  Deliberately bad: core and die a fifth wider
+# =============================================================================
+# utilization_wide_core.tcl  Bad case with core and die a fifth wider
 # =============================================================================
 
 # The copy looks like an outline drawn for about 42% utilization, so the
