@@ -231,7 +231,7 @@ return lane and ``clk_tx`` on the east edge, and APB, scan, ``clk_core``,
 ``pclk``, ``clk_ack`` and the resets on the south edge. Each lane's 34 pins
 are contiguous, in PHY lane order from south to north, with the lane clock in
 the middle of its group. ``clk_core`` enters at the mouth of a south-row
-channel near the centre. The floorplan check (flow/check_floorplan.tcl) holds
+channel near the center. The floorplan check (flow/check_floorplan.tcl) holds
 the pin sides, the macro orientations, the keep-outs, the utilization, the
 scan chains and the routing layers on every placed database.
 
@@ -273,7 +273,7 @@ Balance                    BUFx2 delay cells right behind each gate or the free 
 Because each gate stands at the root, a branch that is early is delayed
 behind its gate, where the delay stops with the clock. Only the free tap's
 own delay cells run at idle. Gates are not cloned, as every gate already
-stands at the centre of the die and its branch can reach any region. The
+stands at the center of the die and its branch can reach any region. The
 tree builder would move gates toward their sinks, so they are held in place
 while it runs.
 
@@ -295,7 +295,7 @@ Limit                                             350
 5.2 clk_tx
 ----------
 
-``clk_tx`` enters at the centre of the lanes. Each lane's output registers and
+``clk_tx`` enters at the center of the lanes. Each lane's output registers and
 its forwarding cells (an HB3xp67 delay cell and an INVx2) share one leaf. The
 lane registers are not gated, so the lane clocks run at idle. Placement
 pulls the ``clk_tx`` side of the status and configuration crossings and the
