@@ -57,7 +57,7 @@
       "+test=ack_faults",
       "+test=release",
       "+test=registers",
-      "+test=close_guard",
+      "+test=close_guard +then=epoch_wrap",
       "+test=ack_clock_late"
     ]
   },

@@ -72,7 +72,7 @@ The findings are listed below in the order in which they were raised.
      - A write is released while its tag is neither the open nor the
        draining epoch. Closes wait while the oldest tag is 127 epochs behind
        the open one.
-     - Protocol models; bench run ``release``
+     - Protocol models; bench runs ``release`` and ``epoch_wrap``
    * - DR-7
      - With only some register groups gated, idle power is about a third of
        full load against 15%.

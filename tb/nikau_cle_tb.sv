@@ -593,6 +593,18 @@ module nikau_cle_tb;
   int           most_tags       = 0;
   int           release_wait    = 0;
   int           write_closes    = 0;
+  int           writes_released = 0;
+
+  // Epoch wrap and close guard
+  int           epoch_wraps       = 0;
+  int           held_at_wrap      = 0;
+  int           wrap_backlog      = 0;
+  int           held_across_wrap  = 0;
+  int           guard_cycles      = 0;
+  int           guard_wrap_cycles = 0;
+  bit           guard_on          = 1'b0;
+  real          guard_left_time   = -1.0e9;
+  real          last_close_time   = -1.0e9;
 
   // Acknowledgement to release
   bit           measure_pending = 1'b0;
@@ -634,6 +646,10 @@ module nikau_cle_tb;
       return 0;
     end
     return int'(8'(open_epoch - writes[first].tag));
+  endfunction
+
+  function automatic logic [7:0] oldest_tag();
+    return writes[head_shown ? 1 : 0].tag;
   endfunction
 
   function automatic bit head_waiting(logic [7:0] epoch);
@@ -964,6 +980,18 @@ module nikau_cle_tb;
       guard_time = $realtime;
     end
 
+    // Close held by the guard alone, and held across the wrap
+    if (cap_close_valid && !cap_close_ready && !draining && !close_last_edge && oldest_behind() == 127) begin
+      guard_cycles++;
+      if (open_epoch < oldest_tag()) begin
+        guard_wrap_cycles++;
+      end
+    end
+    if (guard_on && oldest_behind() < 127) begin
+      guard_left_time = $realtime;
+    end
+    guard_on = oldest_behind() >= 127;
+
     if (cap_ready && free_now < 6) begin
       fail($sformatf("cap_ready high with %0d log beats free", free_now));
     end
@@ -1054,6 +1082,13 @@ module nikau_cle_tb;
     open_epoch++;
     epochs_opened++;
     clear_epoch(open_epoch);
+    last_close_time = $realtime;
+    if (open_epoch == 8'd0) begin
+      epoch_wraps++;
+      held_at_wrap     = writes.size();
+      wrap_backlog     = writes.size();
+      held_across_wrap = 0;
+    end
     lines_in_epoch = 0;
     close_target   = (close_every_max > 0) ? $urandom_range(close_every_max, close_every_min) : 0;
   endfunction
@@ -1177,6 +1212,11 @@ module nikau_cle_tb;
         void'(writes.pop_front());
         out_beat   = 0;
         head_shown = 1'b0;
+        writes_released++;
+        if (wrap_backlog > 0) begin
+          wrap_backlog--;
+          held_across_wrap++;
+        end
       end
     end else begin
       out_hold = 1'b1;
@@ -2329,6 +2369,8 @@ module nikau_cle_tb;
     freed_times.delete();
     freed_beats.delete();
     writes.delete();
+    wrap_backlog    = 0;
+    guard_on        = 1'b0;
     write_open      = 1'b0;
     out_beat        = 0;
     head_shown      = 1'b0;
@@ -3491,6 +3533,179 @@ module nikau_cle_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Epoch numbers past 255, writes and the close guard across the wrap
+  // ---------------------------------------------------------------------------
+
+  // The writes of epoch 160 are 127 behind when epoch 31 is open, so the
+  // guard holds with the open epoch numerically below the oldest tag.
+  localparam logic [7:0] WRAP_GUARD_TAG = 8'd160;
+  localparam int         WRAP_HOLD_NS   = 800;
+
+  task automatic wrap_close(string phase);
+    int  target;
+    real deadline;
+    target   = closes_accepted + 1;
+    deadline = $realtime + 1000.0;
+    close_wanted++;
+    while (closes_accepted < target) begin
+      @(posedge clk_core);
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: close of epoch %0d not accepted within 1000 ns (core cycle %0d), draining %b, oldest posted write %0d epochs behind; the guard holds only at 127",
+                       phase, open_epoch, core_cycle, draining, oldest_behind()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_wrap_status(logic [7:0] epoch, string where);
+    logic [31:0] data;
+    wait_until(UNTIL_NOT_DRAINING, 0, 1000.0, "the acknowledgement before a STATUS read");
+    settle();
+    read_register(REG_STATUS, data);
+    if (data != status_word() || data[7:0] != epoch || data[8]) begin
+      fail($sformatf("%s: STATUS reads %h (open epoch %0d, draining %b), expected %h (open epoch %0d, not draining), core cycle %0d",
+                     where, data, data[7:0], data[8], status_word(), epoch, core_cycle));
+    end
+  endtask
+
+  task automatic run_epoch_wrap();
+    int          first_close;
+    int unsigned first_ack;
+    int unsigned first_write;
+    int          first_release;
+    int          first_wrap;
+    int          first_guard;
+    int          first_guard_wrap;
+    int          held_closes;
+    int          count;
+    real         hold_start;
+    strict         = 1'b1;
+    busy_check     = 1'b0;
+    ack_delay_ns   = 0.0;
+    io_gap         = 0;
+    io_beats_min   = 1;
+    io_beats_max   = 4;
+    out_ready_rate = 80;
+
+    first_close   = closes_accepted;
+    first_ack     = expect_acks;
+    first_write   = writes_accepted;
+    first_release = writes_released;
+    first_wrap    = epoch_wraps;
+
+    // Up to the guard tag, writes released after each acknowledgement
+    count = 0;
+    while ((open_epoch != WRAP_GUARD_TAG || count == 0) && error_count == 0) begin
+      fill_epoch((count % 3 == 0) ? 3 : 0, (count % 2 == 0) ? 1 : 0);
+      wrap_close("epochs before the guard tag");
+      count++;
+    end
+    wait_until(UNTIL_NOT_DRAINING, 0, 1000.0, "the acknowledgement before the guard tag");
+    wait_until(UNTIL_STORE_EMPTY, 0, 2000.0, "the release of the earlier writes");
+    if (error_count > 0) begin
+      return;
+    end
+
+    // Three one-beat writes of the guard tag, io_out held from here
+    out_ready_rate = 0;
+    io_beats_max   = 1;
+    fill_epoch(2, 3);
+    io_beats_max   = 4;
+    note($sformatf("io_out held, three writes of epoch %0d", open_epoch));
+
+    // One write in every epoch up to 127 behind, through the wrap
+    while (8'(open_epoch - WRAP_GUARD_TAG) < 8'd127 && error_count == 0) begin
+      wrap_close("epochs up to the guard");
+      if (open_epoch == 8'd255) begin
+        expect_wrap_status(8'd255, "before the wrap");
+      end
+      if (open_epoch == 8'd0) begin
+        expect_wrap_status(8'd0, "after the wrap");
+        note($sformatf("epoch 0 open, %0d posted writes of earlier epochs held", held_at_wrap));
+      end
+      fill_epoch((open_epoch % 4 == 0) ? 2 : 0, 1);
+    end
+    if (error_count > 0) begin
+      return;
+    end
+
+    // Close held by the guard
+    held_closes = closes_accepted;
+    first_guard      = guard_cycles;
+    first_guard_wrap = guard_wrap_cycles;
+    hold_start       = $realtime;
+    close_wanted++;
+    wait_ns(real'(WRAP_HOLD_NS));
+    if (closes_accepted != held_closes || open_epoch != 8'(WRAP_GUARD_TAG + 8'd127)) begin
+      fail($sformatf("close accepted with writes of epoch %0d held: epoch %0d open, expected %0d; %0d closes in the hold",
+                     WRAP_GUARD_TAG, open_epoch, 8'(WRAP_GUARD_TAG + 8'd127), closes_accepted - held_closes));
+    end
+    note($sformatf("close of epoch %0d held by the guard for %0d core cycles, %0d of them across the wrap",
+                   open_epoch, guard_cycles - first_guard, guard_wrap_cycles - first_guard_wrap));
+    if (guard_cycles - first_guard < 600) begin
+      fail($sformatf("close guard held the close of epoch %0d for %0d core cycles in %0d ns, expected at least 600",
+                     open_epoch, guard_cycles - first_guard, WRAP_HOLD_NS));
+    end
+    if (guard_wrap_cycles - first_guard_wrap < 600) begin
+      fail($sformatf("close guard held across the wrap for %0d core cycles, expected at least 600 (open epoch below the oldest tag)",
+                     guard_wrap_cycles - first_guard_wrap));
+    end
+    expect_wrap_status(8'(WRAP_GUARD_TAG + 8'd127), "close held by the guard");
+    if (error_count > 0) begin
+      return;
+    end
+
+    // Writes released in order, then the held close
+    out_ready_rate = 100;
+    wait_until(UNTIL_CLOSED, held_closes + 1, 2000.0, "the close held by the guard");
+    if (guard_left_time < hold_start) begin
+      fail($sformatf("close of epoch %0d accepted at %0.3f ns with no write of epoch %0d released",
+                     8'(WRAP_GUARD_TAG + 8'd127), last_close_time, WRAP_GUARD_TAG));
+    end else if (last_close_time - guard_left_time > 100.0) begin
+      fail($sformatf("close accepted %0.1f ns after the last write of epoch %0d left, expected within 100 ns",
+                     last_close_time - guard_left_time, WRAP_GUARD_TAG));
+    end else begin
+      note($sformatf("held close accepted %0.1f ns after the last write of epoch %0d left",
+                     last_close_time - guard_left_time, WRAP_GUARD_TAG));
+    end
+
+    // Epochs after the wrap, writes released after each acknowledgement
+    out_ready_rate = 70;
+    for (int k = 0; k < 16 && error_count == 0; k++) begin
+      fill_epoch((k % 2 == 0) ? 2 : 0, 1);
+      wrap_close("epochs after the guard");
+    end
+    drain(6000.0);
+    final_checks();
+    check_everything();
+
+    // Run totals
+    note($sformatf("%0d closes, %0d acknowledgements, %0d wraps, %0d writes held across the wrap, %0d of %0d writes released",
+                   closes_accepted - first_close, expect_acks - first_ack, epoch_wraps - first_wrap,
+                   held_across_wrap, writes_released - first_release, writes_accepted - first_write));
+    if (closes_accepted - first_close <= 256) begin
+      fail($sformatf("%0d closes accepted, expected more than 256", closes_accepted - first_close));
+    end
+    if (expect_acks - first_ack <= 256) begin
+      fail($sformatf("%0d acknowledgements took effect, expected more than 256", expect_acks - first_ack));
+    end
+    if (epoch_wraps - first_wrap < 1) begin
+      fail("the open epoch never wrapped from 255 to 0");
+    end
+    if (held_at_wrap != 3 + 255 - int'(WRAP_GUARD_TAG)) begin
+      fail($sformatf("%0d posted writes held when epoch 0 opened, expected %0d", held_at_wrap,
+                     3 + 255 - int'(WRAP_GUARD_TAG)));
+    end
+    if (held_across_wrap != held_at_wrap) begin
+      fail($sformatf("%0d of the %0d writes held at the wrap were released after it", held_across_wrap, held_at_wrap));
+    end
+    if (writes_released - first_release != int'(writes_accepted - first_write) || writes.size() != 0) begin
+      fail($sformatf("%0d posted writes released, %0d accepted, %0d left in the reference",
+                     writes_released - first_release, writes_accepted - first_write, writes.size()));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // clk_ack starting after epoch 0 was closed
   // ---------------------------------------------------------------------------
 
@@ -3643,6 +3858,20 @@ module nikau_cle_tb;
     end
   end
 
+  // Runs on after the first test with +then=epoch_wrap
+  bit then_start = 1'b0;
+
+  initial begin : epoch_wrap_run
+    wait (run_start);
+    if (test_name != "epoch_wrap") begin
+      wait (then_start);
+    end
+    if (test_name == "epoch_wrap") begin
+      run_epoch_wrap();
+      run_done = 1'b1;
+    end
+  end
+
   bit registers_half = 1'b0;
 
   initial begin : registers_run
@@ -3660,9 +3889,13 @@ module nikau_cle_tb;
   end
 
   initial begin : main
-    int period_ps;
+    int    period_ps;
+    string then_name;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (!$value$plusargs("then=%s", then_name)) begin
+      then_name = "";
     end
     void'($value$plusargs("period_ns=%f", core_period_ns));
     trace          = $test$plusargs("trace");
@@ -3691,12 +3924,26 @@ module nikau_cle_tb;
     bring_up();
     if (!(test_name inside {"workload", "burst", "encodings", "rst_core", "rst_tx", "rst_ack",
                             "rst_apb", "ack_faults", "release", "registers", "close_guard",
-                            "ack_clock_late"})) begin
+                            "ack_clock_late", "epoch_wrap"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
+    if (!(then_name inside {"", "epoch_wrap"}) || (then_name != "" && test_name == "epoch_wrap")) begin
+      fail($sformatf("test %s cannot follow test %s", then_name, test_name));
+      then_name = "";
+      run_done  = 1'b1;
+    end
     run_start = 1'b1;
     wait (run_done);
+
+    // Second test in the same run
+    if (then_name != "") begin
+      note($sformatf("test %s ends with %0d errors, test %s follows", test_name, error_count, then_name));
+      test_name  = then_name;
+      run_done   = 1'b0;
+      then_start = 1'b1;
+      wait (run_done);
+    end
 
     if (release_samples > 0) begin
       $display("FIGURE ack_release_ns %0.3f", release_max_ns);

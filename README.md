@@ -72,8 +72,14 @@ Known weaknesses: one mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on. It changes only
 the counter's clock activity, which no port shows, so it is an equivalent
 mutant for the bench and affects power only. The bench does not exercise
-shift mode, the 430 ps lane window (simulation has no delays), or epoch
-numbers wrapping past 255. The idle-power check of a90ada8 ran in make-2 with clocks not
+shift mode or the 430 ps lane window (simulation has no delays). Epoch
+numbers past 255 are exercised by the `epoch_wrap` test, which follows
+`close_guard` in one bench run (`+test=close_guard +then=epoch_wrap`),
+because sign-off allows the bench twelve runs. It closes and acknowledges
+302 epochs, holds the 98 posted writes of epochs 160 to 255 on `io_out`
+across the wrap and checks their release in order, and holds the close of
+epoch 31 on the guard (writes of epoch 160, 127 behind) for 808 core cycles.
+It passes on the RTL of this commit. The idle-power check of a90ada8 ran in make-2 with clocks not
 propagated (38.84%); it was run again on that database with the corrected
 Makefile (39.45%), and its spoiled-input fault case was not rerun after
 that change.
