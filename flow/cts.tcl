@@ -417,48 +417,27 @@ foreach net [tree_nets $root_net] {
     }
   }
 }
+# The builder spreads its last level over the die (make-4: 53 ps of wire
+# behind the repeater), so each buffer moves to the middle of its gates
 foreach buffer $top_buffers {
   reconnect [$buffer findITerm A] $root_net
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[driver_of_inst $buffer] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [micron_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  $buffer setLocation [expr {round($sum_x / $loads * $units)}] [expr {round($sum_y / $loads * $units)}]
 }
 remove_idle_buffers
 feed [lmap buffer $top_buffers {$buffer findITerm A}] $root_net [list $clock_root_buffer] \
   [list [expr {$root_x / double($units)}] [expr {($root_y + [$core yMin]) / 2.0 / $units}]] 1
 utl::info FLW 62 [format "clk_core root %s at its pin drives %d buffers above the gates" [$root getName] \
                     [llength $top_buffers]]
-
-# -----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
-# -----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its pin, fed from the net that
-# feeds the nearest leaf without a clock gate, so that it sits level with the
-# registers; the 25 fF pin would slow a shared leaf
-set leaves {}
-foreach net [tree_nets [[$root findITerm Y] getNet]] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getMTerm] eq [[[$iterm getInst] getMaster] findMTerm CLK]
-        && ![is_gate [$iterm getInst]]} {
-      dict set leaves $net [micron_xy [driver_of $net]]
-      break
-    }
-  }
-}
-
-foreach term $sram_clocks {
-  lassign [micron_xy $term] x y
-  set best ""
-  foreach net [dict keys $leaves] {
-    lassign [dict get $leaves $net] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set parent [[[[driver_of $best] getInst] findITerm A] getNet]
-  feed [list $term] $parent [list $sram_buffer]
-  utl::info FLW 63 [format "%s fed beside %s, %.0f um from it" [[$term getInst] getName] \
-                      [$best getName] $best_distance]
-}
 
 # -----------------------------------------------------------------------------
 # Lane leaves
@@ -670,6 +649,7 @@ proc balance_branches {} {
   }
   set target $::branch_target
   set delayed 0
+  set ahead 0
   set spread 0.0
   foreach branch $branches {
     lassign $branch output middle first last
@@ -679,22 +659,111 @@ proc balance_branches {} {
     set steps [expr {int($gap / $::clock_branch_step)}]
     if {$steps == 0} continue
     set masters [lrepeat $steps $::clock_branch_delay]
-    set net [$output getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+    set gate [$output getInst]
+    set enable [$gate findITerm ENA]
+    if {[is_gate $gate] && $enable ne "NULL"
+        && [get_property [get_pins "[$gate getName]/ENA"] slack_max] < $::clock_enable_slack} {
+      # An enable that misses setup takes the delay ahead of its gate, where
+      # it gives the enable the same time; only such gates pay its idle power
+      set clock [$gate findITerm CLK]
+      feed [list $clock] [$clock getNet] $masters [micron_xy $clock] 1
+      incr ahead
+    } else {
+      set net [$output getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
       }
+      feed $loads $net $masters [micron_xy $output] 1
     }
-    feed $loads $net $masters [micron_xy $output] 1
     incr delayed
   }
-  utl::info FLW 68 [format "clk_core: %d branches, latest middle %.1f ps, target %.1f ps, widest branch %.1f ps, %d delayed" \
-                      [llength $branches] [lindex [lsort -real -index 1 $branches] end 1] $target $spread $delayed]
+  utl::info FLW 68 [format "clk_core: %d branches, latest middle %.1f ps, target %.1f ps, widest branch %.1f ps, %d delayed, %d ahead of the gate" \
+                      [llength $branches] [lindex [lsort -real -index 1 $branches] end 1] $target $spread $delayed $ahead]
 }
 
 for {set pass 0} {$pass < $balance_passes} {incr pass} {
   balance_branches
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clocks level with their writers
+# -----------------------------------------------------------------------------
+# A late SRAM clock makes hold at its inputs, and the hold buffers then sit
+# in the write paths (make-4: SRAM clocks up to 440 ps at SS against writers
+# at 340 to 400 ps). Each SRAM gets a branch of its own from the free tap, a
+# BUFx12f halfway and one at its pin, with delay cells beside the tap until
+# it meets the mean clock arrival of the registers that write it. The 25 fF
+# pin would slow a shared leaf.
+proc sram_writers_arrival {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    lappend inputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  set arrivals {}
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 121 "no clocked writer found for [$inst getName]"
+  }
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list [expr {$sum / [llength $arrivals]}] [llength $arrivals]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+set free_net [[driver_of_inst $free_tap] getNet]
+lassign [micron_xy [driver_of_inst $free_tap]] tap_x tap_y
+set sram_wanted {}
+foreach term $sram_clocks {
+  set inst [$term getInst]
+  lassign [sram_writers_arrival $inst] wanted writers
+  dict set sram_wanted $term $wanted
+  lassign [micron_xy $term] x y
+  feed [list $term] $free_net [list $sram_buffer $sram_buffer] \
+    [list [expr {($tap_x + $x) / 2.0}] [expr {($tap_y + $y) / 2.0}]]
+  utl::info FLW 122 [format "%s: %d writers at %.1f ps mean" [$inst getName] $writers $wanted]
+}
+remove_idle_buffers
+
+# Each SRAM branch then takes delay cells beside the free tap until it
+# meets its writers, two passes as for the gated branches
+for {set pass 0} {$pass < 2} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach term $sram_clocks {
+    set gap [expr {[dict get $sram_wanted $term] - [pin_arrival $term]}]
+    if {$gap < $clock_branch_slack} continue
+    set steps [expr {int($gap / $clock_branch_step)}]
+    if {$steps == 0} continue
+    # First buffer of the SRAM branch: walk up from the pin to the free tap
+    set iterm $term
+    while {[[set driver [driver_of [$iterm getNet]]] getInst] ne $free_tap} {
+      set iterm [[$driver getInst] findITerm A]
+    }
+    feed [list $iterm] $free_net [lrepeat $steps $clock_branch_delay] [list $tap_x $tap_y] 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach term $sram_clocks {
+  utl::info FLW 123 [format "%s clock at %.1f ps, writers at %.1f ps" [[$term getInst] getName] \
+                      [pin_arrival $term] [dict get $sram_wanted $term]]
 }
 
 source [file join $flow_dir restitch.tcl]

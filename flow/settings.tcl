@@ -167,7 +167,7 @@ set scan_chains {clk_core 25 clk_tx 1 clk_ack 1 pclk 1}
 set clock_wire_layer    M5
 set clock_root_buffer   BUFx16f_ASAP7_75t_SL
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set sram_buffer         BUFx4f_ASAP7_75t_SL
+set sram_buffer         BUFx12f_ASAP7_75t_SL
 set lane_buffer         BUFx6f_ASAP7_75t_SL
 
 # Balancing of gated and free branches, ps at SS: a gate moved up the tree
@@ -184,13 +184,16 @@ set clock_skew_aim      40.0
 
 # clk_core gates stand on a grid of this pitch around the root, each with a
 # driver; a branch is delayed once it is clock_branch_slack early. Its delay
-# cells are SLVT like the tree, so that they shrink with it at FF.
+# cells are SLVT like the tree, so that they shrink with it at FF. A gate
+# whose enable has less setup slack than clock_enable_slack (ps) takes the
+# delay ahead of it instead.
 set clock_gate_pitch    2.0
 set clock_gate_driver   BUFx12f_ASAP7_75t_SL
 set clock_free_buffer   BUFx12f_ASAP7_75t_SL
 set clock_branch_slack  12.0
 set clock_branch_step   18.0
 set clock_branch_delay  BUFx2_ASAP7_75t_SL
+set clock_enable_slack  0.0
 set clock_root_inset    1.0
 set balance_passes      3
 
