@@ -197,3 +197,36 @@ run's own reports.
      - 65,744
      - 10,426
      - tree-root.rst
+   * - make-4
+     - 2a39df6 (RTL of d7349ed), clean checkout
+     - ECO stage (stopped, GRT-0703)
+     - -97.5 (global route)
+     - -5.55
+     - +28.8 (SS), -70.9 (FF, lane output)
+     - 0
+     - 0 (router)
+     - 65,567
+     - 10,412
+     - make-4.rst
+   * - sram-branch trials
+     - d7349ed, flows of ddeed7c and 07229c1
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - sram-branch.rst
+   * - sram-branch trial 2
+     - d7349ed, flow of 2a39df6 after the tree
+     - global route
+     - -43.0
+     - -4.57
+     - +27.3 (SS), -79.5 (FF, lane output)
+     - 0
+     - not run
+     - 63,237
+     - 10,233
+     - sram-branch.rst
