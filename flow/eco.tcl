@@ -87,8 +87,10 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-global_route -start_incremental
-
+# Changed nets are estimated from their Steiner trees while repair runs. The
+# incremental global router is left out, since it stopped on a pin that its
+# guide missed (make-4: GRT-0703 in the first setup move, with fresh guides
+# too); every net is routed afresh after the repair instead.
 hold_lane_outputs
 repair_design
 repair_setup
@@ -148,14 +150,18 @@ foreach net [$block getNets] {
 }
 utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them had wires, now removed"
 
-global_route -end_incremental -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
-step_done "incremental global route"
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 \
+  -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
+step_done "global route"
 
 # The router assigns tracks to every net from its guide and keeps any old
 # wire as part of the net beside the new one. An ECO that kept the untouched
 # nets' wires so left 1,971 nets of this block open. Every signal wire
-# therefore goes, and the guides of the incremental global route lead a
-# full detailed route.
+# therefore goes, and the guides of the global route lead a full detailed
+# route.
 set untouched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
