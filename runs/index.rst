@@ -230,3 +230,14 @@ run's own reports.
      - 63,237
      - 10,233
      - sram-branch.rst
+   * - make-5
+     - 07229c1, then 5e8a30d from the ECO stage (RTL of d7349ed), clean checkout
+     - sign-off
+     - +2.2 (sign-off)
+     - 0
+     - -2.3 (FF, sign-off)
+     - 0
+     - 0
+     - 64,638
+     - 10,361
+     - make-5.rst
