@@ -82,10 +82,10 @@ check-utilization: $(CHECK_FLOORPLAN_ODB)
 # Each fault runs its check on a deliberately bad input from tests/cases and
 # succeeds only when the check fails with the expected reason.
 .PHONY: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread
-.PHONY: fault-idle_power fault-slvt_share fault-utilization
+.PHONY: fault-idle_power fault-slvt_share fault-utilization fault-report_figure
 
 faults: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread \
-        fault-idle_power fault-slvt_share fault-utilization
+        fault-idle_power fault-slvt_share fault-utilization fault-report_figure
 
 # Arguments: check name, command, expected reason
 define expect_failure
@@ -161,12 +161,58 @@ fault-utilization: $(CHECK_FLOORPLAN_ODB)
 	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
 	  FAIL utilization: .* is outside 52%)
 
+fault-report_figure:
+	$(call expect_failure,report_figure,\
+	  $(CHECK_RUN) tests/cases/report_unreadable_figure.tcl,\
+	  FAIL report_figure: report: unreadable figure)
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-# Cell power by unit in both windows, from the activity of check-idle_power
-.PHONY: report-power_groups
+.PHONY: reports report-power_groups
 
+# Cell power by unit in both windows, from the activity of check-idle_power
 report-power_groups:
 	CHECK_ODB=$(CHECK_POWER_ODB) CHECK_OUT=$(CHECKS_BUILD)/idle_power \
 	  $(CHECK_RUN) scripts/power_groups.tcl
+
+# Lane skew and idle power of the final database, written by their checks
+# into doc/generated under the run name REPORT_RUN. The files are written
+# whatever the verdicts, which make checks gives; a check that writes no file
+# stops the target, and doc/generated is changed only when both are complete.
+REPORT_RUN    ?=
+REPORT_ODB    ?= $(CHECK_FINAL_ODB)
+REPORT_SPEF   ?= $(CHECK_FINAL_SPEF)
+REPORTS_BUILD := $(CHECKS_BUILD)/reports
+REPORTS_DOC   ?= doc/generated
+report_inputs  = CHECK_ODB=$(REPORT_ODB) CHECK_SPEF=$(REPORT_SPEF) CHECK_RUN_NAME='$(REPORT_RUN)'
+
+# Arguments: log name, command
+define write_report
+	@echo "reports: $(1)"
+	@$(2) > $(REPORTS_BUILD)/$(1).log 2>&1; \
+	grep -h "^\(PASS\|FAIL\)" $(REPORTS_BUILD)/$(1).log; \
+	grep -q "^REPORT written" $(REPORTS_BUILD)/$(1).log || \
+	  { tail -20 $(REPORTS_BUILD)/$(1).log; echo "reports: $(1) wrote no report"; exit 1; }
+endef
+
+reports:
+	@if [ -z "$(strip $(REPORT_RUN))" ]; then \
+	  echo "reports: REPORT_RUN must name the run (make reports REPORT_RUN=name)"; exit 1; \
+	fi
+	@for file in $(REPORT_ODB) $(REPORT_SPEF); do \
+	  [ -f $$file ] || { echo "reports: no $$file"; exit 1; }; \
+	done
+	@rm -rf $(REPORTS_BUILD) && mkdir -p $(REPORTS_BUILD)
+	$(call write_report,lane_skew_SS,\
+	  $(report_inputs) CHECK_CORNER=SS CHECK_REPORT=$(REPORTS_BUILD)/lane_skew.rst \
+	    $(CHECK_RUN) scripts/check_lane_spread.tcl)
+	$(call write_report,lane_skew_FF,\
+	  $(report_inputs) CHECK_CORNER=FF CHECK_REPORT=$(REPORTS_BUILD)/lane_skew.rst \
+	    $(CHECK_RUN) scripts/check_lane_spread.tcl)
+	$(call write_report,idle_power,\
+	  $(report_inputs) CHECK_CLOCK_TREE=$(call check_tree,$(REPORT_ODB)) \
+	    CHECK_OUT=$(REPORTS_BUILD)/idle_power CHECK_REPORT=$(REPORTS_BUILD)/idle_power.rst \
+	    $(CHECK_RUN) scripts/check_idle_power.tcl)
+	@mkdir -p $(REPORTS_DOC)
+	cp $(REPORTS_BUILD)/lane_skew.rst $(REPORTS_BUILD)/idle_power.rst $(REPORTS_DOC)/
