@@ -257,8 +257,9 @@ if {$report} {
   set class_text "Cell power by class is listed below in mW, with idle as a share of full load.\n"
   append class_text "Clock buffers are split by where they stand: ahead of every gate from the tree\n"
   append class_text "builder (trunk), ahead of every gate in the flow's delay and feed chains\n"
-  append class_text "(chains), and behind a gate (gated). The totals are held against the cell power\n"
-  append class_text "of section 1 and agree with it within 0.1% or 1 uW.\n\n"
+  append class_text "(chains), and behind a gate (gated). The totals are sums over the cells, held\n"
+  append class_text "within 0.1% or 1 uW of the cell power of section 1. They can differ from it in\n"
+  append class_text "the last digit because the timer rounds its own design totals.\n\n"
   append class_text [report_table {Class Cells "Full, dyn" "Full, leak" Full "Idle, dyn" "Idle, leak" Idle \
                                      "Idle/full, %"} $class_rows]
   if {[llength $absent]} {
