@@ -179,7 +179,9 @@ at TT, 0.7 V).
        drift (about 325 ps of insertion). The free branch, which holds both the
        earliest and the latest sink, gets a spread target of its own, reached
        by its builder and not by delay cells, which would run at idle.
-     - Clock-tree own check at SS and FF, next routed run
+     - Clock-tree own check at SS and FF, make-5: 375.0 ps insertion and
+       89.0 ps skew at SS once routed, 81.0 ps skew at FF. The drift budget
+       was not added to section 5.1, and the figures miss
    * - DR-12
      - Branches are balanced on SS arrivals only, in BUFx2 steps of 25 ps that
        give about 10 ps at FF, while the tree as a whole kept 0.65 of its SS
@@ -194,7 +196,9 @@ at TT, 0.7 V).
        nearer the target at SS and at FF, with delay cells of the tree buffers'
        threshold voltage instead of RVT BUFx2. The tree stage reports its skew
        and insertion at FF, and section 5.1 gets an FF column.
-     - Clock-tree own check at FF; sign-off's hold check at FF, next routed run
+     - Clock-tree own check at FF and sign-off's hold check at FF, make-5:
+       81.0 ps skew at FF, hold -2.3 ps on 5 endpoints. The balance still uses
+       SS arrivals only (its delay cells are SLVT, ab4f753)
    * - DR-13
      - Every ``clk_core`` gate now stands beside the taps, where its clock
        arrives at about 80 ps, while the registers that compute its enable are
@@ -214,7 +218,9 @@ at TT, 0.7 V).
        enable that comes from a port or a far register is registered a cycle
        early, as ``cap_ready`` already is, or its gate stands on the trunk side
        toward its registers, where the clock is later.
-     - Sign-off's timing check (setup at SS), next routed run
+     - Sign-off's timing check, make-5: setup met (+2.2 ps at SS). A gate
+       whose enable misses setup takes its branch delay ahead of it (07229c1,
+       20 gates); no enable is registered a cycle early
    * - DR-14
      - Each SRAM clock is fed by a BUFx4f from the net above the nearest free
        leaf, so it follows the free branch and its 66.5 ps spread, while the
@@ -229,8 +235,10 @@ at TT, 0.7 V).
        leaf. Fed from the trunk side so that it leads its writers by up to the
        50 ps hold, it trades hold buffers for setup on the write path, and the
        read path (240 ps of 943) gains the same time.
-     - Hold buffer report by endpoint class; sign-off's timing check (hold at
-       FF, setup at SS), next routed run
+     - Hold buffer report by endpoint class and sign-off's timing check,
+       make-5: each SRAM clock is balanced to its writers' mean (07229c1),
+       SRAM-input hold buffers 5,205 to 2,895 at the clock-tree stage, setup
+       met, hold -2.3 ps at FF on bank 9 write data
    * - DR-15
      - The re-stitch cut SI hold buffers from 5,601 to 1,220 on placement
        wires, and takes a step up to 3 ps later as free because a pair on one
@@ -244,8 +252,9 @@ at TT, 0.7 V).
        22 ps) at either corner takes a delay cell a round, as the input ports
        already do, and the re-stitch's late allowance is set to zero. SI paths
        have most of a core period of setup slack, so the cells cost no timing.
-     - Sign-off's hold check at SS and FF in both modes; hold buffer report,
-       next routed run
+     - Sign-off's hold check at SS and FF in both modes and the hold buffer
+       report, make-5: no SI endpoint misses hold. The fix itself (SI delay
+       cells at global route, zero late allowance) was not made
    * - DR-16
      - Section 7.1 allows 15% of the 21.09 mW full load of make-2, 3.16 mW.
        That full load holds the old trunk and chains, 6.09 mW in the class
@@ -260,7 +269,8 @@ at TT, 0.7 V).
        structure and closes the gap of about 0.5 mW in the budget itself, for
        example by stopping the SRAM clocks at idle (DR-17) and gating the
        largest groups of free registers.
-     - Idle-power own check, next routed run
+     - Idle-power own check, make-5: 26.84% (4.780 of 17.808 mW). This fix
+       was not made, and the target is missed
    * - DR-17
      - Section 7.1 prices every clock buffer at the 4.6 uW mean of the old
        trunk, but the cost follows the load. An SRAM clock pin is 25 fF, so a
@@ -276,7 +286,8 @@ at TT, 0.7 V).
        energy. The SRAM clocks stop at idle, by a gate in each SRAM wrapper
        enabled by the macro's own chip enable, which the macro samples at the
        same edge.
-     - Idle-power own check, next routed run
+     - Idle-power own check, make-5: 26.84% (4.780 of 17.808 mW). This fix
+       was not made, and the target is missed
    * - DR-18
      - The worst clock edges of make-2 (64.6 ps at TT against 60, at
        ``io_out_data[107]`` and eight more pins) are at the posted-write output
@@ -291,7 +302,9 @@ at TT, 0.7 V).
      - Each branch delay chain stands between the gate and its driver, or ends
        in a buffer of the driver's size. The tree stage reports the slowest
        clock edge at TT, with the far leaves of each branch.
-     - Sign-off's clocks check (slew at TT), next routed run
+     - Sign-off's clocks check, make-5: 23 pins over 60 ps at TT, worst
+       94.3 ps. Each branch delay chain now stands between the gate and its
+       driver; the far leaves were not traced
    * - DR-19
      - Section 3.3 totals 55 ps at SS for a lane, but make-2 measured 64.9 ps
        on lane 0 and 57.4 and 56.8 ps on lanes 2 and 3, with the same lane
@@ -303,4 +316,6 @@ at TT, 0.7 V).
      - Lane 0's make-2 arrivals are split into the budget's lines before the
        next routed run, the missing contribution joins section 3.3, and the
        forwarding delay or the leaf of a lane is trimmed where its line is off.
-     - Lane-spread own check at SS and FF, next routed run
+     - Lane-spread own check at SS and FF, make-5: 50.1 ps on lane 0 and at
+       most 53.4 ps per lane at SS. The budget split of section 3.3 was not
+       made
