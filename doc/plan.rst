@@ -263,11 +263,15 @@ Gates                      Every ``clk_core`` gate in a block of 2 um pitch arou
                            the taps, one level below the root, each followed by a
                            BUFx12f driver
 Free tap                   One BUFx12f among the gates, which drives every ungated
-                           register and, through one BUFx4f each, the SRAM clocks
+                           register and a branch of its own for each SRAM clock
+SRAM branches              A BUFx12f halfway to the SRAM and one at its pin, with
+                           delay cells beside the free tap until the SRAM clock
+                           meets the mean clock arrival of its writers
 Branches                   A tree of its own behind each gate driver and the free
                            tap, from the tree builder without dummy loads
-Balance                    BUFx2 delay cells right behind each gate or the free tap,
-                           until the middles of all branches meet
+Balance                    SLVT BUFx2 delay cells right behind each gate or the free
+                           tap, until the middles of all branches meet; ahead of
+                           the gate where its enable misses setup
 =========================  ==========================================================
 
 Because each gate stands at the root, a branch that is early is delayed
@@ -291,6 +295,11 @@ Half the widest branch's own spread               35
 Total                                             345
 Limit                                             350
 ===============================================  ========
+
+Routed, in make-5, the tree reached 375.0 ps of insertion and 89.0 ps of
+skew at SS and 81.0 ps of skew at FF, above the limits. The table
+underestimates the first line. The kit's M5 has 19.3 ohm per um, and the
+tree spends 160 to 190 ps at SS from the pin to the gate outputs.
 
 5.2 clk_tx
 ----------
