@@ -8,7 +8,7 @@ hub on its west edge and posted writes on its north edge, and drives the four
 backup-link lanes out of its east edge, where the return lane comes in. These
 notes give what the chip integrator and the owners of the hub and of the PHY
 need to place, connect and time it. The block is not signed off. Figures are
-those of run make-2 (commit a90ada8, RTL of e22fec9) unless another run is
+those of run make-5 (commit 5e8a30d, RTL of d7349ed) unless another run is
 named.
 
 1 Hand-off views
@@ -58,7 +58,7 @@ The only committed hand-off item is the lane pin order table of section 6.2.
 The views of ``make views`` were written once, on the database of run
 make-1, and their timing summaries agreed with sign-off's (setup WNS
 -32.5 ps at SS and 160.3 ps at FF). The layout, database, DEF, netlist and
-SPEF were last built in run make-2. Three of the views asked for at
+SPEF were last built in run make-5. Three of the views asked for at
 hand-off are missing or only partly there, as listed below.
 
 - No TT timing model is written. The views script writes models for SS
@@ -96,17 +96,17 @@ whenever ``clk_tx`` runs, also when the link is idle.
 
 The timing models are written from the propagated clock trees, with no
 source latency, so the block's insertion is inside them. The project's
-clock-tree check measured the insertion below in run make-2.
+clock-tree check measured the insertion below in run make-5.
 
 ===============================  ==========  ==========  ===========
 Insertion                        SS          FF          Limit
 ===============================  ==========  ==========  ===========
-``clk_core``                     405.0 ps    261.7 ps    350 ps
-``clk_tx``                       447.9 ps    307.9 ps    350 ps
+``clk_core``                     375.0 ps    277.6 ps    350 ps
+``clk_tx``                       452.4 ps    323.3 ps    350 ps
 ===============================  ==========  ==========  ===========
 
-Both clocks miss the limit at SS, and ``clk_core`` skew was 104.0 ps at SS
-against its limit of 80 ps.
+Both clocks miss the limit at SS, and ``clk_core`` skew was 89.0 ps at SS
+and 81.0 ps at FF against its limit of 80 ps.
 
 3 Resets
 ========
@@ -175,7 +175,7 @@ Chains       Clock         Ports
 
 Every flop is an SDFH scan flop except the synchronizer and
 reset-synchronizer flops, which are not scanned. A chain holds at most 500
-flops (481 in the longest, run make-2). SDFH has only an inverted output,
+flops (481 in the longest, run make-5). SDFH has only an inverted output,
 so the shift data is inverted at every stage, and a chain of n flops returns
 its input inverted n times. The flow writes the chain order, by chain and
 position with each flop's clock net, to ``build/flow/reports/5_1_scan_order.txt``.
@@ -284,13 +284,14 @@ the whole of it. The figures below are those of the named runs.
 =========  ===================  ====================================================
 Run        Static drop          Note
 =========  ===================  ====================================================
-make-2     1.89% (13.2 mV)      Sign-off, at the power of the full-load window
+make-5     1.88% (13.2 mV)      Sign-off, at the power of the full-load window
+make-2     1.89% (13.2 mV)      Sign-off, the flow before the clock tree revision
 route-1    1.89% on VDD         The same figure before make-2's flow changes
 route-2    2.16% (15.1 mV)      Withdrawn run, raised at an upsized clock feed buffer
 =========  ===================  ====================================================
 
-So only 0.11 points of the 2% are left for the chip's own grid, by the
-figure of run make-2. The drop of the chip's grid up to the M9 pins adds to
+So only 0.12 points of the 2% are left for the chip's own grid, by the
+figure of run make-5. The drop of the chip's grid up to the M9 pins adds to
 the block's, and the integrator must share the 2% between the two levels.
 
 8 Power
@@ -307,27 +308,25 @@ typical corner. The figures below come from the named runs.
      - Value
      - Run
    * - Sign-off power, full-load window, final netlist with extracted parasitics, SRAMs included
-     - 142.96 mW
-     - make-2
+     - 139.68 mW
+     - make-5
    * - SRAM macros at full rate (4 mW for each 256x128, 2 mW for each 256x64)
      - 68 mW
      - the specification's figures
    * - Cell power, full load, SRAMs excluded
-     - 21.089 mW
-     - make-2 database, own check
+     - 17.808 mW
+     - make-5, own check
    * - Cell power, idle, SRAMs excluded
-     - 8.320 mW
-     - make-2 database, own check
+     - 4.780 mW
+     - make-5, own check
    * - Idle against full load
-     - 39.45%
-     - make-2 database, own check
+     - 26.84%
+     - make-5, own check
 
-The idle figure misses its target of 15% of full load (3.16 mW of
-21.09 mW). Run make-1 gave 38.92% (7.978 mW of 20.501 mW), and its class
-table traces most of the idle power to the clock buffers ahead of the clock
-gates (design plan, section 7). The clock gates added to the bus crossings
-and the log manager in commit 5e69254 are not in these netlists, and idle
-power has not been measured with them.
+The idle figure misses its target of 15% of full load (2.67 mW of
+17.81 mW). It includes the clock gates of commit 5e69254 and the revised
+clock tree. The trunk, the free branch and the SRAM clocks run at idle
+(doc/generated/idle_power.rst gives the power by class and by unit).
 
 9 Requirements on the hub and the PHY
 =====================================
@@ -379,6 +378,7 @@ Idle link                  The lane clocks run whenever ``clk_tx`` runs, and idl
 =========================  =====================================================================
 
 Inside the block the specification limits the pin spread of one lane to
-60 ps and of all four lanes to 150 ps, at SS and FF. In run make-2 lane 0
-spread 64.9 ps at SS, which misses the lane limit, and the four lanes
-131.2 ps. At FF the worst lane spread 39.3 ps and the four lanes 124.3 ps.
+60 ps and of all four lanes to 150 ps, at SS and FF. In run make-5 the
+lanes spread 50.1 to 53.4 ps at SS and the four lanes 60.6 ps. At FF the
+worst lane spread 23.4 ps and the four lanes 39.1 ps
+(doc/generated/lane_skew.rst).
