@@ -29,6 +29,9 @@ check_spef  = $(if $(filter $(CHECK_FINAL_ODB),$(1)),$(CHECK_FINAL_SPEF))
 # passes the final one as the scan database too, so the placed one is named
 check_tree  = $(if $(filter $(FLOW_BUILD)/4_place.odb,$(1)),0,1)
 
+# Corners of the two timing checks
+CHECK_CORNERS ?= SS FF
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -51,7 +54,7 @@ check-scan_shift: $(CHECK_SCAN_ODB)
 # One OpenROAD session for each corner, and both run when the first fails
 check-clock_tree:
 	@status=0; \
-	for corner in SS FF; do \
+	for corner in $(CHECK_CORNERS); do \
 	  CHECK_ODB=$(CHECK_TREE_ODB) CHECK_SPEF=$(call check_spef,$(CHECK_TREE_ODB)) CHECK_CORNER=$$corner \
 	    $(CHECK_RUN) scripts/check_clock_tree.tcl || status=1; \
 	done; \
@@ -59,7 +62,7 @@ check-clock_tree:
 
 check-lane_spread:
 	@status=0; \
-	for corner in SS FF; do \
+	for corner in $(CHECK_CORNERS); do \
 	  CHECK_ODB=$(CHECK_TREE_ODB) CHECK_SPEF=$(call check_spef,$(CHECK_TREE_ODB)) CHECK_CORNER=$$corner \
 	    $(CHECK_RUN) scripts/check_lane_spread.tcl || status=1; \
 	done; \
@@ -160,6 +163,38 @@ fault-utilization: $(CHECK_FLOORPLAN_ODB)
 	$(call expect_failure,utilization,\
 	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
 	  FAIL utilization: .* is outside 52%)
+
+# -----------------------------------------------------------------------------
+# Plants for sign-off's faults
+# -----------------------------------------------------------------------------
+# Each spoils, in place, the database that its check reads by default, with
+# the case of its fault target above; signoff/nikau_cle.toml then runs the
+# check itself ([[fault]]). A spoiled final database drops its SPEF, which
+# belongs to the unspoiled one, so that the checks estimate parasitics from
+# placement as the fault targets do.
+.PHONY: plant-scan_shift plant-clock_tree plant-lane_spread plant-idle_power
+.PHONY: plant-slvt_share plant-utilization
+
+plant-scan_shift:
+	$(call spoil_database,tests/cases/scan_shift_enable_low.tcl,$(CHECK_SCAN_ODB),$(CHECK_SCAN_ODB))
+
+plant-clock_tree:
+	$(call spoil_database,tests/cases/clock_tree_slow_root.tcl,$(CHECK_TREE_ODB),$(CHECK_TREE_ODB))
+	rm -f $(CHECK_FINAL_SPEF)
+
+plant-lane_spread:
+	$(call spoil_database,tests/cases/lane_spread_far_flop.tcl,$(CHECK_TREE_ODB),$(CHECK_TREE_ODB))
+	rm -f $(CHECK_FINAL_SPEF)
+
+plant-idle_power:
+	$(call spoil_database,tests/cases/idle_power_clock_load.tcl,$(CHECK_POWER_ODB),$(CHECK_POWER_ODB))
+	rm -f $(CHECK_FINAL_SPEF)
+
+plant-slvt_share:
+	$(call spoil_database,tests/cases/slvt_share_swaps.tcl,$(CHECK_FINAL_ODB),$(CHECK_FINAL_ODB))
+
+plant-utilization:
+	$(call spoil_database,tests/cases/utilization_wide_core.tcl,$(CHECK_FLOORPLAN_ODB),$(CHECK_FLOORPLAN_ODB))
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -124,3 +124,82 @@ reason = "bus crossings: the held word is stable from the request toggle until i
 scheme = "qualified"
 from   = ["ack_msg_epoch", "ack_msg_session", "ack_msg_good"]
 reason = "acknowledgement fields are held in clk_ack from the toggle until the next message, which the return lane spaces by more than the synchroniser's latency; clk_core loads them on the synchronised toggle"
+
+# ------------------------------------------------------------------------------
+# Own checks, each on its bad input from tests/cases
+# ------------------------------------------------------------------------------
+# make plant-CHECK (scripts/checks.mk) spoils a check's database in place; the
+# four-state and floorplan checks take their cases through a patch. The two
+# timing checks run at FF, where the built design meets them (signoff/pending).
+# The commands name make's default build folder, build/flow.
+
+[[fault]]
+name    = "four_state_x_capture"
+patch   = "tests/faults/four_state_x_capture.patch"
+command = "make check-four_state"
+says    = "control outputs unknown after reset"
+release = true
+
+[[fault]]
+name    = "scan_shift_enable_low"
+build   = "make plant-scan_shift"
+command = "make -o build/flow/4_place.odb check-scan_shift"
+says    = "chains do not shift"
+needs   = ["build/flow/4_place.odb"]
+release = true
+
+[[fault]]
+name    = "clock_tree_slow_root"
+build   = "make plant-clock_tree"
+command = "make check-clock_tree CHECK_CORNERS=FF"
+says    = "clk_tx insertion"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "lane_spread_far_flop"
+build   = "make plant-lane_spread"
+command = "make check-lane_spread CHECK_CORNERS=FF"
+says    = "lane 2 spread"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "idle_power_clock_load"
+build   = "make plant-idle_power"
+command = "make check-idle_power"
+says    = "idle power is"
+needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
+release = true
+
+[[fault]]
+name    = "slvt_share_swaps"
+build   = "make plant-slvt_share"
+command = "make check-slvt_share"
+says    = "of the cells are SLVT"
+needs   = ["build/flow/6_final.odb"]
+release = true
+
+[[fault]]
+name    = "utilization_wide_core"
+build   = "make plant-utilization"
+command = "make -o build/flow/2_floorplan.odb check-utilization"
+says    = "is outside 52%"
+needs   = ["build/flow/2_floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "floorplan_pin_side"
+patch   = "tests/faults/floorplan_pin_side.patch"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says    = "pins fails: cap_valid is on the east edge"
+needs   = ["build/flow/4_place.odb"]
+release = true
+
+[[fault]]
+name    = "floorplan_macro_flipped"
+patch   = "tests/faults/floorplan_macro_flipped.patch"
+command = "make -o build/flow/4_place.odb check-floorplan"
+says    = "orientation fails"
+needs   = ["build/flow/4_place.odb"]
+release = true
