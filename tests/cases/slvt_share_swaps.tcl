@@ -2,7 +2,8 @@
 # =============================================================================
 
 # The copy has 40% SLVT cells, above the specification's share, so the SLVT
-# check must reject it.
+# check must reject it. Cells under dont_touch (the lane outputs after the
+# clock tree) refuse a new master and are passed over.
 read_db $::env(CASE_INPUT)
 read_lef [file join $::env(FLOW_HOME) platforms asap7 lef asap7sc7p5t_28_SL_1x_220121a.lef]
 
@@ -10,6 +11,7 @@ set db     [ord::get_db]
 set logic  {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[$inst isDoNotTouch]} continue
   if {![$master isBlock] && [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
     lappend logic $inst
   }
