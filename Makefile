@@ -48,9 +48,10 @@ ci:
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
-# Every result from the sources to GDS, then sign-off and the project's own
-# checks on the final database; both run when the first fails
-signoff: final
+# Every result from the sources to GDS and the hand-off views, then sign-off
+# and the project's own checks on the final database; both run when the first
+# fails
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/nikau_cle || status=1; \
 	$(MAKE) -k checks CHECK_SCAN_ODB=$(FINAL_ODB) || status=1; \

@@ -22,7 +22,7 @@ define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@grep -hE "^\[INFO FLW-0(090|051|053|111|114)\]" $(FLOW_LOGS)/$(1).log || true
+	@grep -hE "^\[INFO FLW-0(090|051|053|096|104|111|114)\]" $(FLOW_LOGS)/$(1).log || true
 endef
 
 # -----------------------------------------------------------------------------
@@ -58,8 +58,6 @@ ECO_ODB    := $(FLOW_BUILD)/6_3_eco.odb
 FINAL_ODB  := $(FLOW_BUILD)/6_final.odb
 FINAL_SPEF := $(FLOW_BUILD)/6_final.spef
 FINAL_GDS  := $(FLOW_BUILD)/6_final.gds
-VIEWS      := $(foreach view,nikau_cle.lef nikau_cle_func.sdc nikau_cle_shift.sdc \
-                nikau_cle_SS.lib nikau_cle_FF.lib,$(FLOW_BUILD)/views/$(view))
 FLOW_LATE  := $(FLOW_COMMON) flow/corners.tcl
 
 cts: $(CTS_ODB)
@@ -67,7 +65,6 @@ global-route: $(GRT_ODB)
 route: $(FINAL_ODB)
 eco: $(ECO_ODB)
 final: $(FINAL_GDS) $(FINAL_SPEF)
-views: $(VIEWS)
 
 $(TREE_ODB): $(PLACED_ODB) flow/cts.tcl flow/restitch.tcl $(FLOW_LATE)
 	$(call flow_stage,5_1_tree,$(OPENROAD) flow/cts.tcl)
@@ -98,13 +95,44 @@ $(FINAL_SPEF): $(FINAL_ODB) flow/finish.tcl $(FLOW_LATE)
 $(FINAL_GDS): $(FINAL_ODB) flow/stream.tcl flow/settings.tcl
 	$(call flow_stage,6_final_gds,$(OPENROAD) flow/stream.tcl)
 
-# Views, one session each: the abstract with the functional constraints, the
-# shift constraints, then the timing model of each corner
-$(VIEWS) &: $(FINAL_SPEF) flow/views.tcl $(FLOW_COMMON) constraints/shift.sdc
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# One session for each mode and one for each corner. The functional session
+# also writes the abstract, the database, the DEF, both netlists and the
+# constraints that the corners' timing models take.
+VIEW_DIR      := $(FLOW_BUILD)/views
+VIEW_CORNERS  := SS TT FF
+MODEL_SDC     := $(FLOW_BUILD)/6_final_model.sdc
+FUNC_VIEWS    := $(addprefix $(VIEW_DIR)/nikau_cle,.lef _func.sdc .odb .def .v _physical.v)
+CORNER_VIEWS  := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEW_DIR)/nikau_cle_$(corner),.lib .spef))
+VIEWS         := $(VIEW_DIR)/nikau_cle.gds $(FUNC_VIEWS) $(VIEW_DIR)/nikau_cle_shift.sdc $(CORNER_VIEWS)
+VIEW_INPUTS   := $(FINAL_ODB) $(FINAL_SPEF) flow/views.tcl $(FLOW_COMMON)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/nikau_cle.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR)
+	ln -f $< $@
+
+$(FUNC_VIEWS) $(MODEL_SDC) &: $(VIEW_INPUTS)
 	$(call flow_stage,views_func,FLOW_VIEW=func $(OPENROAD) flow/views.tcl)
+
+$(VIEW_DIR)/nikau_cle_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
 	$(call flow_stage,views_shift,FLOW_VIEW=shift $(OPENROAD) flow/views.tcl)
-	$(call flow_stage,views_SS,FLOW_VIEW=SS $(OPENROAD) flow/views.tcl)
-	$(call flow_stage,views_FF,FLOW_VIEW=FF $(OPENROAD) flow/views.tcl)
+
+# Each corner's model is checked against the block's port timing in its
+# session (flow/check_model.py)
+$(VIEW_DIR)/nikau_cle_%.lib $(VIEW_DIR)/nikau_cle_%.spef: $(VIEW_INPUTS) $(MODEL_SDC) flow/check_model.py
+	$(call flow_stage,views_$*,FLOW_VIEW=$* $(OPENROAD) flow/views.tcl)
+
+# The small views are committed under views/, and sign-off compares them with
+# the built ones ([[rebuilt]]); this refreshes the committed copies
+.PHONY: views-update
+views-update: $(VIEWS)
+	@mkdir -p views
+	cp $(VIEW_DIR)/nikau_cle.lef $(VIEW_DIR)/nikau_cle_func.sdc $(VIEW_DIR)/nikau_cle_shift.sdc \
+	   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/nikau_cle_$(corner).lib) views/
 
 # -----------------------------------------------------------------------------
 # Checks
