@@ -476,3 +476,92 @@ Commit   Change                                  Reason
 
 The function is unchanged. Bench, coverage and mutants pass on the new RTL,
 and the checks that need its routed netlist wait for the next full pass.
+
+9 Hand-off views
+================
+
+The views of the block are written from the final database by
+``make views``, in one OpenROAD session for each mode and one for each
+corner. The table below lists them; each lands in build/flow/views under the
+name given. The LEF, Liberty and SDC files are also committed under views/
+(``make views-update`` refreshes them), and sign-off checks that they equal
+the rebuilt ones.
+
+=====================  ===================================  ===========================================
+View                   File                                 Contents
+=====================  ===================================  ===========================================
+Layout                 ``nikau_cle.gds``                    The finishing stage's GDS, with the kit's
+                                                            cells as instances and empty SRAMs
+Database, DEF          ``nikau_cle.odb``, ``.def``          Routed and filled, with supplies
+Abstract               ``nikau_cle.lef``                    Pins and obstructions, occupied layers
+                                                            blocked whole
+Timing models          ``nikau_cle_SS.lib``, ``_TT``,       One corner a session
+                       ``_FF``
+Netlist                ``nikau_cle.v``                      Logic cells only
+Physical netlist       ``nikau_cle_physical.v``             Every cell, fill and taps included, with
+                                                            supply pins
+Parasitics             ``nikau_cle_SS.spef``, ``_TT``,      The final extraction; the kit has one set
+                       ``_FF``                              of rules, so the three are one file
+Constraints            ``nikau_cle_func.sdc``,              Each mode as sign-off holds it, with every
+                       ``nikau_cle_shift.sdc``              reference register chosen at all three
+                                                            corners
+=====================  ===================================  ===========================================
+
+9.1 Timing models
+-----------------
+
+The models are written from the functional constraints without their
+``set_driving_cell`` lines, since ``write_timing_model`` would otherwise count
+the clock port's driver into every arc. The forwarded lane clocks are left
+out of these constraints as well. Defined on their own output pins, they
+gave each ``linkN_clk`` pin arcs related to itself, one of them with unset
+values that changed from run to run. Without them, each lane clock pin
+receives a rising-edge and a falling-edge arc from ``clk_tx``, and the flow
+joins the tables of the right edges into one negative-unate combinational
+arc, as the clock passes the forwarding inverter. The integrating level
+defines its lane clocks on these pins. A model holds the block's own timing
+without derates and uncertainty, and the integrating level applies its own,
+together with the drivers of the ports. Because ``write_timing_model`` keeps
+the SDC's 10 fF output load inside every output arc once delays have been
+computed (35 ps at SS on a trial block), the parasitics are read afresh just
+before the model is written. In a trial on the database below, a model so
+written equalled one written in a fresh session, apart from the lane
+clocks' unset values.
+
+Each corner's session times every single-bit port, the lowest and highest
+bit of each bus and both edges of each lane clock, and the own check
+``make check-timing_model`` compares the models with those figures. For an
+output the figure is the clock-to-output of its worst path at the SDC's
+10 fF load. For an input it is the setup of its worst path, the data delay
+plus the register's setup less the capture clock's latency. For a lane
+clock it is the clock's arrival at the pin. The check fails when an arc, a
+table or a figure cannot be read, when no arc of a kind is timed, or when an
+arc differs from the block's underated figure by more than 2 ps and 1%.
+
+The agreement on the routed database of a full pass of commit 2a39df6,
+filled and extracted without its ECO stage, is given below in ps, as the
+model less the block's figure. Seven sampled ports have no timed path in
+functional mode (the four resets, ``scan_en``, ``scan_mode`` and the unread
+``pwdata[31]``). The committed views were written from the same database,
+so they must be refreshed from the next final database.
+
+===========================================  ==============  ==============  ==============
+Arcs                                         SS              TT              FF
+===========================================  ==============  ==============  ==============
+Setup, 26 inputs                             0.0             0.0             0.0
+Lane clocks, 8 edges                         -1.6 to -0.7    -1.2 to -0.6    -1.0 to -0.5
+Clock to output, 28 functional outputs       -13.2 to -1.1   -8.8 to -0.8    -6.4 to -0.8
+Clock to output, ``scan_out[0]``, ``[27]``   -165.5, -100.3  -126.3, -76.0   -105.1, -62.6
+Same arcs, against the derated figures       -43.8 to -5.3   -32.1 to -4.4   -25.6 to -3.8
+===========================================  ==============  ==============  ==============
+
+The setup arcs and the lane clocks agree. Every clock-to-output arc is
+optimistic by the wire between the last driver and the pin, which the model
+leaves out: about 1 ps for the lanes, whose registers stand at the edge, up
+to 13 ps for the posted-write outputs, and over 100 ps for the two
+``scan_out`` pins, whose buffers stand far from their pins (864 ps slew at
+the pin of ``scan_out[0]`` at SS). The check therefore fails on 13 arcs at
+SS and TT and on 11 at FF, and stays open until the port buffers stand at
+their pins. The last row compares the same arcs, scan outputs aside, with
+the figures under sign-off's 5% derates (10% on the SRAMs), which the
+integrating level's own derates must cover.

@@ -22,7 +22,7 @@ define flow_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	@$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
-	@grep -hE "^\[INFO FLW-0(090|051|053|096|104|111|114)\]" $(FLOW_LOGS)/$(1).log || true
+	@grep -hE "^\[INFO FLW-0(090|051|053|096|111|114)\]" $(FLOW_LOGS)/$(1).log || true
 endef
 
 # -----------------------------------------------------------------------------
@@ -121,15 +121,15 @@ $(FUNC_VIEWS) $(MODEL_SDC) &: $(VIEW_INPUTS)
 $(VIEW_DIR)/nikau_cle_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
 	$(call flow_stage,views_shift,FLOW_VIEW=shift $(OPENROAD) flow/views.tcl)
 
-# Each corner's model is checked against the block's port timing in its
-# session (flow/check_model.py)
-$(VIEW_DIR)/nikau_cle_%.lib $(VIEW_DIR)/nikau_cle_%.spef: $(VIEW_INPUTS) $(MODEL_SDC) flow/check_model.py
+# Each corner's session also times the ports for check-timing_model
+$(VIEW_DIR)/nikau_cle_%.lib $(VIEW_DIR)/nikau_cle_%.spef: $(VIEW_INPUTS) $(MODEL_SDC)
 	$(call flow_stage,views_$*,FLOW_VIEW=$* $(OPENROAD) flow/views.tcl)
 
 # The small views are committed under views/, and sign-off compares them with
-# the built ones ([[rebuilt]]); this refreshes the committed copies
+# the built ones ([[rebuilt]]). This copies them once make views has run; it
+# depends on nothing, so that it never starts the flow.
 .PHONY: views-update
-views-update: $(VIEWS)
+views-update:
 	@mkdir -p views
 	cp $(VIEW_DIR)/nikau_cle.lef $(VIEW_DIR)/nikau_cle_func.sdc $(VIEW_DIR)/nikau_cle_shift.sdc \
 	   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/nikau_cle_$(corner).lib) views/

@@ -42,6 +42,26 @@ proc mark_generated {file open close} {
   close $channel
 }
 
+# Clocks generated on output pins, from the written functional constraints:
+# {name {port PIN master CLOCK master_port PORT invert 0|1}}
+proc forwarded_clocks {lines} {
+  set masters {}
+  foreach line $lines {
+    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$} $line -> name port]} {
+      dict set masters $port $name
+    }
+  }
+  set found {}
+  foreach line $lines {
+    if {![regexp {^create_generated_clock -name (\S+) -source \[get_ports \{(\S+)\}\] (.*)\[get_ports \{(\S+)\}\]$} \
+            $line -> name source options port]} continue
+    if {[get_property [get_ports $port] direction] ne "output" || ![dict exists $masters $source]} continue
+    dict set found $name [dict create port $port master [dict get $masters $source] \
+                            master_port $source invert [expr {[string first -invert $options] >= 0}]]
+  }
+  return $found
+}
+
 # -----------------------------------------------------------------------------
 # Mode constraints, abstract, database and netlists
 # -----------------------------------------------------------------------------
@@ -53,6 +73,20 @@ if {$view in {func shift}} {
   read_sdc [file join $project_dir constraints $view.sdc]
   set sdc [file join $views_dir ${design}_$view.sdc]
   write_sdc -no_timestamp $sdc
+
+  # write_sdc lists the derates of library cells in a different order from
+  # run to run; they are sorted in place, so that a rebuilt view is equal
+  set channel [open $sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+  set sorted [lsort [lmap place $places {lindex $lines $place}]]
+  foreach place $places line $sorted {
+    lset lines $place $line
+  }
+  set channel [open $sdc w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
   mark_generated $sdc "#" ""
   utl::info FLW 95 "$view constraints written"
   if {$view eq "shift"} {
@@ -98,19 +132,44 @@ if {$view in {func shift}} {
   write_verilog -include_pwr_gnd [file join $views_dir ${design}_physical.v]
   write_verilog -remove_cells $physical [file join $views_dir $design.v]
 
-  # The models take the functional constraints without the port drivers:
-  # write_timing_model would count the clock port's driver into every arc
+  # The models take the functional constraints without the port drivers,
+  # which write_timing_model would count into every arc. The forwarded lane
+  # clocks are left out too: defined on their own output pins, they gave
+  # those pins arcs from themselves, with unset values that changed from run
+  # to run. The lane outputs are then timed against clk_tx, which changes no
+  # arc, since the models hold no external delay.
   set channel [open $sdc]
   set lines [split [read $channel] "\n"]
   close $channel
-  set drivers [llength [lsearch -all -regexp $lines {^set_driving_cell}]]
+  set forwarded [forwarded_clocks $lines]
+  if {![dict size $forwarded]} {
+    utl::error FLW 106 "no forwarded clock in $sdc"
+  }
+  set model_lines {}
+  set drivers 0
+  foreach line $lines {
+    if {[regexp {^set_driving_cell} $line]} {
+      incr drivers
+      continue
+    }
+    if {[regexp {^create_generated_clock -name (\S+) } $line -> name] ||
+        [regexp {^set_propagated_clock \[get_clocks \{(\S+)\}\]$} $line -> name] ||
+        [regexp {^set_clock_uncertainty .* (\S+)$} $line -> name]} {
+      if {[dict exists $forwarded $name]} continue
+    }
+    dict for {name fields} $forwarded {
+      set line [string map [list "get_clocks {$name}" "get_clocks {[dict get $fields master]}"] $line]
+    }
+    lappend model_lines $line
+  }
   if {!$drivers} {
     utl::error FLW 100 "no set_driving_cell in $sdc to leave out of the model constraints"
   }
   set channel [open $model_sdc w]
-  puts $channel [join [lsearch -all -inline -not -regexp $lines {^set_driving_cell}] "\n"]
+  puts $channel [join $model_lines "\n"]
   close $channel
-  utl::info FLW 95 "abstract, database, DEF and netlists written; $drivers port drivers left out of $model_sdc"
+  utl::info FLW 95 "abstract, database, DEF and netlists written; $drivers port drivers and\
+    [dict size $forwarded] forwarded clocks left out of $model_sdc"
   exit 0
 }
 
@@ -121,32 +180,15 @@ if {$view in {func shift}} {
 # clock-to-output
 open_final [list $view]
 read_sdc $model_sdc
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-set scene [sta::find_scene $view]
-set lines {}
-foreach {name min_max} {setup max hold min} {
-  lappend lines [format "%-22s %10.1f ps %12.1f ps TNS" "$name WNS ($view)" \
-                   [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
-                   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]]
-}
-set report [file join $report_dir views_[string tolower $view]]
-set channel [open ${report}_summary.txt w]
-puts $channel [join $lines "\n"]
+set channel [open [file join $views_dir ${design}_func.sdc]]
+set forwarded [forwarded_clocks [split [read $channel] "\n"]]
 close $channel
-foreach line $lines {
-  utl::info FLW 96 $line
-}
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > ${report}_paths.txt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > ${report}_hold.txt
-report_clock_latency -include_internal_latency -digits 1 > ${report}_clocks.txt
 
 # -----------------------------------------------------------------------------
 # Port timing for the model comparison
 # -----------------------------------------------------------------------------
-# Each sampled port's worst path, measured as write_timing_model measures its
+# scripts/check_timing_model.py compares the model with this table. Each
+# sampled port's worst path is measured as write_timing_model measures its
 # arcs: an output from the launching clock's edge at its port, an input as
 # the data delay to the register plus its setup less the capture clock's
 # latency. Uncertainty and the external delays don't enter. Paths under
@@ -186,7 +228,7 @@ proc port_figures {ports} {
       set clock_port [get_full_name [lindex [$launch sources] 0]]
       set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$launch time $edge]}]]
       set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-      dict set figures $name [list output $clock_port $edge $transition $load $delay]
+      dict set figures $name [list output $name $clock_port $edge $transition $load $delay]
     } else {
       set end [worst_end [find_timing_paths -from $port -path_delay max -group_path_count 1 \
                             -endpoint_path_count 1] setup]
@@ -199,25 +241,49 @@ proc port_figures {ports} {
       set setup [expr {[sta::time_sta_ui [expr {[$end data_arrival_time] + [$end margin] \
                                                   - [$end target_clk_delay]}]] \
                          - [get_property $first arrival]}]
-      dict set figures $name [list setup $clock_port $edge $transition 0 $setup]
+      dict set figures $name [list setup $name $clock_port $edge $transition 0 $setup]
+    }
+  }
+
+  # Forwarded clocks: the clock's arrival at the pin from the master's edge.
+  # The pin is taken by name, as a port has no arrival property, once the
+  # paths above have timed the design.
+  dict for {name fields} $::forwarded {
+    set port [get_ports [dict get $fields port]]
+    set pin [sta::find_pin [dict get $fields port]]
+    set master [sta::find_clock [dict get $fields master]]
+    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    foreach transition {rise fall} {
+      set edge [expr {[dict get $fields invert] == ($transition eq "rise") ? "fall" : "rise"}]
+      set arrival [get_property $pin arrival_max_$transition]
+      if {![string is double -strict $arrival]} {
+        utl::error FLW 107 "no $transition arrival at [dict get $fields port]"
+      }
+      dict set figures [dict get $fields port]:$transition \
+        [list clock [dict get $fields port] [dict get $fields master_port] $edge $transition $load \
+           [expr {$arrival - [sta::time_sta_ui [$master time $edge]]}]]
     }
   }
   return $figures
 }
 
 # Every single-bit port and the lowest and highest bit of each bus, clocks
-# aside
+# and forwarded clocks aside
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [$clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
+set forwarded_ports {}
+dict for {name fields} $forwarded {
+  dict set forwarded_ports [dict get $fields port] $name
+}
 set buses {}
 set sample {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
-  if {$name in $clock_ports} continue
+  if {$name in $clock_ports || [dict exists $forwarded_ports $name]} continue
   if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
     dict lappend buses $bus [list $bit $port]
   } else {
@@ -235,19 +301,20 @@ set derated [port_figures $sample]
 unset_timing_derate
 set plain [port_figures $sample]
 
+set report [file join $report_dir views_[string tolower $view]]
 set channel [open ${report}_ports.txt w]
 puts $channel [format "%-7s %-24s %-10s %-5s %-5s %8s %10s %10s" \
                  kind port clock edge data load_ff derated_ps plain_ps]
-dict for {name fields} $plain {
-  lassign $fields kind clock_port edge transition load delay
-  if {![dict exists $derated $name]} {
+dict for {key fields} $plain {
+  lassign $fields kind name clock_port edge transition load delay
+  if {![dict exists $derated $key]} {
     utl::error FLW 102 "$name has a path without derates only"
   }
   puts $channel [format "%-7s %-24s %-10s %-5s %-5s %8.3f %10.3f %10.3f" $kind $name \
-                   $clock_port $edge $transition $load [lindex [dict get $derated $name] 5] $delay]
+                   $clock_port $edge $transition $load [lindex [dict get $derated $key] 6] $delay]
 }
 close $channel
-utl::info FLW 103 "[dict size $plain] of [llength $sample] sampled ports timed for the model comparison"
+utl::info FLW 103 "[dict size $plain] arcs timed on [llength $sample] sampled ports and [dict size $forwarded] forwarded clocks"
 
 # -----------------------------------------------------------------------------
 # Model and parasitics
@@ -256,6 +323,55 @@ utl::info FLW 103 "[dict size $plain] of [llength $sample] sampled ports timed f
 # output load inside every output arc (35 ps at SS in a trial on a small
 # block) unless the parasitics are read again first. It adds the source
 # latency into the model.
+# Each forwarded clock pin comes out of write_timing_model with a rising-edge
+# and a falling-edge arc from its master, and half of their tables pair the
+# wrong edges (negative delays). They become one combinational arc, negative
+# unate through the forwarding inverter, from the tables of the right edges.
+proc combine_forwarded_arcs {lib forwarded} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  dict for {name fields} $forwarded {
+    set port [dict get $fields port]
+    set start [string first "    pin(\"$port\") \{\n" $text]
+    set end [string first "\n    \}\n" $text $start]
+    if {$start < 0 || $end < 0} {
+      utl::error FLW 108 "no pin $port in $lib"
+    }
+    set body [string range $text $start $end]
+    set split [string first "      timing() \{\n" $body]
+    set head [string range $body 0 [expr {$split - 1}]]
+    set tables {}
+    foreach timing [lrange [split [string map [list "      timing() \{\n" \x01] $body] \x01] 1 end] {
+      if {![regexp {related_pin : "(\S+)";} $timing -> related] || $related ne [dict get $fields master_port] ||
+          ![regexp {timing_type : (\w+)_edge;} $timing -> edge]} {
+        utl::error FLW 109 "unexpected arc at $port in $lib"
+      }
+      foreach {table table_name} [regexp -all -inline \
+          {        (\w+)\(\w+\) \{\n          index_1\("[^"]*"\);\n          values\("[^"]*"\);\n        \}\n} \
+          $timing] {
+        dict set tables $edge $table_name $table
+      }
+    }
+    set rise_edge [expr {[dict get $fields invert] ? "falling" : "rising"}]
+    set fall_edge [expr {[dict get $fields invert] ? "rising" : "falling"}]
+    set arc "      timing() \{\n        related_pin : \"[dict get $fields master_port]\";\n"
+    append arc "        timing_sense : [expr {[dict get $fields invert] ? "negative_unate" : "positive_unate"}];\n"
+    append arc "        timing_type : combinational;\n"
+    foreach {edge table_name} [list $rise_edge cell_rise $rise_edge rise_transition \
+                                 $fall_edge cell_fall $fall_edge fall_transition] {
+      if {![dict exists $tables $edge $table_name]} {
+        utl::error FLW 104 "no $table_name on the $edge edge at $port in $lib"
+      }
+      append arc [dict get $tables $edge $table_name]
+    }
+    set text [string replace $text $start $end "$head$arc      \}\n"]
+  }
+  set channel [open $lib w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 set channel [open $model_sdc]
 set derates [lsearch -all -inline [split [read $channel] "\n"] "set_timing_derate *"]
 close $channel
@@ -269,20 +385,10 @@ read_spef -corner $view $spef
 set_clock_latency -source 0 [all_clocks]
 set lib [file join $views_dir ${design}_$view.lib]
 write_timing_model -library_name ${design}_$view $lib
+combine_forwarded_arcs $lib $forwarded
 mark_generated $lib "/*" "*/"
 
 set corner_spef [file join $views_dir ${design}_$view.spef]
 file delete $corner_spef
 file link -hard $corner_spef $spef
 utl::info FLW 97 "$view timing model written"
-
-# -----------------------------------------------------------------------------
-# Model against the block
-# -----------------------------------------------------------------------------
-if {[catch {exec python3 [file join $flow_dir check_model.py] --model $lib --ports ${report}_ports.txt \
-              --design $design --corner $view --out ${report}_model.txt} output]} {
-  utl::error FLW 104 "model check at $view: $output"
-}
-foreach line [split $output "\n"] {
-  utl::info FLW 104 $line
-}

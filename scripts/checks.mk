@@ -39,10 +39,10 @@ CHECK_CORNERS ?= SS FF
 # taken as they stand, and a check fails when its database is missing.
 .PHONY: checks faults
 .PHONY: check-four_state check-scan_shift check-clock_tree check-lane_spread
-.PHONY: check-idle_power check-slvt_share check-utilization
+.PHONY: check-idle_power check-slvt_share check-utilization check-timing_model
 
 checks: check-four_state check-scan_shift check-clock_tree check-lane_spread \
-        check-idle_power check-slvt_share check-utilization
+        check-idle_power check-slvt_share check-utilization check-timing_model
 
 check-four_state:
 	$(PYTHON) scripts/check_four_state.py --out $(CHECKS_BUILD)/four_state
@@ -79,16 +79,20 @@ check-slvt_share:
 check-utilization: $(CHECK_FLOORPLAN_ODB)
 	CHECK_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_RUN) scripts/check_utilization.tcl
 
+# The models of make views against the port timing of their own sessions
+check-timing_model:
+	$(PYTHON) scripts/check_timing_model.py --build $(FLOW_BUILD) --out $(CHECKS_BUILD)/timing_model
+
 # -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 # Each fault runs its check on a deliberately bad input from tests/cases and
 # succeeds only when the check fails with the expected reason.
 .PHONY: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread
-.PHONY: fault-idle_power fault-slvt_share fault-utilization
+.PHONY: fault-idle_power fault-slvt_share fault-utilization fault-timing_model
 
 faults: fault-four_state fault-scan_shift fault-clock_tree fault-lane_spread \
-        fault-idle_power fault-slvt_share fault-utilization
+        fault-idle_power fault-slvt_share fault-utilization fault-timing_model
 
 # Arguments: check name, command, expected reason
 define expect_failure
@@ -164,23 +168,32 @@ fault-utilization: $(CHECK_FLOORPLAN_ODB)
 	  CHECK_ODB=$(CHECKS_FAULTS)/utilization.odb $(CHECK_RUN) scripts/check_utilization.tcl,\
 	  FAIL utilization: .* is outside 52%)
 
+fault-timing_model:
+	@mkdir -p $(CHECKS_FAULTS)
+	sed -f tests/cases/timing_model_lost_setup.sed $(FLOW_BUILD)/views/nikau_cle_SS.lib \
+	  > $(CHECKS_FAULTS)/timing_model_SS.lib
+	$(call expect_failure,timing_model,\
+	  $(PYTHON) scripts/check_timing_model.py --build $(FLOW_BUILD) --corners SS \
+	    --model $(CHECKS_FAULTS)/timing_model_SS.lib --out $(CHECKS_FAULTS)/timing_model,\
+	  FAIL timing_model: at SS: .* no setup_rising arc)
+
 # -----------------------------------------------------------------------------
 # Plants for sign-off's faults
 # -----------------------------------------------------------------------------
 # Each spoils, in place, the database that its check reads by default, with
 # the case of its fault target above; signoff/nikau_cle.toml then runs the
-# check itself ([[fault]]). A spoiled final database drops its SPEF, which
-# belongs to the unspoiled one, so that the checks estimate parasitics from
-# placement as the fault targets do.
+# check itself ([[fault]]). The lane case moves a register, which the SPEF
+# of the unspoiled database would hide, so that plant drops the SPEF and the
+# check estimates parasitics from placement. The other cases add cells and
+# nets, which time without parasitics beside the SPEF.
 .PHONY: plant-scan_shift plant-clock_tree plant-lane_spread plant-idle_power
-.PHONY: plant-slvt_share plant-utilization
+.PHONY: plant-slvt_share plant-utilization plant-timing_model
 
 plant-scan_shift:
 	$(call spoil_database,tests/cases/scan_shift_enable_low.tcl,$(CHECK_SCAN_ODB),$(CHECK_SCAN_ODB))
 
 plant-clock_tree:
 	$(call spoil_database,tests/cases/clock_tree_slow_root.tcl,$(CHECK_TREE_ODB),$(CHECK_TREE_ODB))
-	rm -f $(CHECK_FINAL_SPEF)
 
 plant-lane_spread:
 	$(call spoil_database,tests/cases/lane_spread_far_flop.tcl,$(CHECK_TREE_ODB),$(CHECK_TREE_ODB))
@@ -188,13 +201,15 @@ plant-lane_spread:
 
 plant-idle_power:
 	$(call spoil_database,tests/cases/idle_power_clock_load.tcl,$(CHECK_POWER_ODB),$(CHECK_POWER_ODB))
-	rm -f $(CHECK_FINAL_SPEF)
 
 plant-slvt_share:
 	$(call spoil_database,tests/cases/slvt_share_swaps.tcl,$(CHECK_FINAL_ODB),$(CHECK_FINAL_ODB))
 
 plant-utilization:
 	$(call spoil_database,tests/cases/utilization_wide_core.tcl,$(CHECK_FLOORPLAN_ODB),$(CHECK_FLOORPLAN_ODB))
+
+plant-timing_model:
+	sed -i -f tests/cases/timing_model_lost_setup.sed $(FLOW_BUILD)/views/nikau_cle_SS.lib
 
 # -----------------------------------------------------------------------------
 # Reports

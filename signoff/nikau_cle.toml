@@ -126,6 +126,23 @@ from   = ["ack_msg_epoch", "ack_msg_session", "ack_msg_good"]
 reason = "acknowledgement fields are held in clk_ack from the toggle until the next message, which the return lane spaces by more than the synchroniser's latency; clk_core loads them on the synchronised toggle"
 
 # ------------------------------------------------------------------------------
+# Hand-off views: the small ones are committed, and each must equal the one
+# that make views builds from the final database
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "$flow/views/*.sdc"
+
+# ------------------------------------------------------------------------------
 # Own checks, each on its bad input from tests/cases
 # ------------------------------------------------------------------------------
 # make plant-CHECK (scripts/checks.mk) spoils a check's database in place; the
@@ -202,4 +219,11 @@ patch   = "tests/faults/floorplan_macro_flipped.patch"
 command = "make -o build/flow/4_place.odb check-floorplan"
 says    = "orientation fails"
 needs   = ["build/flow/4_place.odb"]
+release = true
+
+[[fault]]
+name    = "timing_model_lost_setup"
+build   = "make plant-timing_model"
+command = "make check-timing_model"
+says    = "no setup_rising arc"
 release = true

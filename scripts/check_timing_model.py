@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_model.py        Timing model arcs against the block's own timing
+# check_timing_model.py  Timing models against the block's port timing
 # =============================================================================
 
 import argparse
@@ -8,9 +8,12 @@ import re
 import sys
 from pathlib import Path
 
-# The model leaves out the port nets' wires, about 1 ps at 10 fF
+# Each arc within 2 ps or 1% of the block's figure, as sign-off compares a
+# rebuilt Liberty view with its committed copy
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.01
+CORNERS = ("SS", "TT", "FF")
+KINDS = {"output": "clock_to_output", "setup": "setup", "clock": "forwarded_clock"}
 
 
 class Unread(Exception):
@@ -133,6 +136,8 @@ def model_arc(pins, templates, scales, row):
     if kind == "output":
         timing_type = "rising_edge" if edge == "rise" else "falling_edge"
         table_name = f"cell_{data}"
+    elif kind == "clock":
+        timing_type, table_name = "combinational", f"cell_{data}"
     else:
         timing_type = "setup_rising" if edge == "rise" else "setup_falling"
         table_name = f"{data}_constraint"
@@ -151,58 +156,78 @@ def model_arc(pins, templates, scales, row):
 # -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
+def compare(model_path, ports_path, design):
+    """Returns the rows (kind, port, clock, model, derated, plain) of one corner."""
+    pins, templates, time_scale, load_scale = read_model(model_path, design)
+    lines = Path(ports_path).read_text().splitlines()
+    if not lines:
+        raise Unread(f"{ports_path} is empty")
+    header, rows = lines[0].split(), [line.split() for line in lines[1:] if line.strip()]
+    if header[:1] != ["kind"] or any(len(row) != len(header) for row in rows):
+        raise Unread(f"{ports_path}: unreadable port table")
+    results = []
+    for row in rows:
+        model = model_arc(pins, templates, (time_scale, load_scale), row)
+        results.append((row[0], row[1], row[2], model, float(row[6]), float(row[7])))
+    for kind in KINDS:
+        if not any(result[0] == kind for result in results):
+            raise Unread(f"{ports_path}: no {kind} port")
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--model", required=True)
-    parser.add_argument("--ports", required=True, help="port table of flow/views.tcl")
+    parser.add_argument("--build", default="build/flow", help="flow build folder of make views")
+    parser.add_argument("--model", help="model in place of the built one (one corner only)")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--design", default="nikau_cle")
-    parser.add_argument("--corner", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", default="build/checks/timing_model")
     args = parser.parse_args()
+    if args.model and len(args.corners) != 1:
+        parser.error("--model needs exactly one corner")
 
-    try:
-        pins, templates, time_scale, load_scale = read_model(args.model, args.design)
-        lines = Path(args.ports).read_text().splitlines()
-        header, rows = lines[0].split(), [line.split() for line in lines[1:] if line.strip()]
-        if header[:1] != ["kind"] or any(len(row) != len(header) for row in rows):
-            raise Unread(f"{args.ports}: unreadable port table")
-        results = []
-        for row in rows:
-            model = model_arc(pins, templates, (time_scale, load_scale), row)
-            results.append((row[0], row[1], row[2], model, float(row[6]), float(row[7])))
-        for kind in ("output", "setup"):
-            if not any(result[0] == kind for result in results):
-                raise Unread(f"{args.ports}: no {kind} port")
-    except (Unread, OSError, ValueError, IndexError) as error:
-        print(f"FAIL model {args.corner}: {error}")
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    build = Path(args.build)
+    failures = []
+    for corner in args.corners:
+        model_path = Path(args.model) if args.model else build / "views" / f"{args.design}_{corner}.lib"
+        ports_path = build / "reports" / f"views_{corner.lower()}_ports.txt"
+        try:
+            results = compare(model_path, ports_path, args.design)
+        except (Unread, OSError, ValueError, IndexError) as error:
+            failures.append(f"at {corner}: {error}")
+            continue
+
+        report = [f"{model_path} against the block's timing at {corner}, ps", "",
+                  f"{'kind':7} {'port':24} {'clock':10} {'model':>9} {'plain':>9} {'diff':>7} "
+                  f"{'derated':>9} {'diff':>7}"]
+        misses = []
+        for kind, port, clock, model, derated, plain in results:
+            miss = abs(model - plain) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(plain))
+            report.append(f"{kind:7} {port:24} {clock:10} {model:9.1f} {plain:9.1f} "
+                          f"{model - plain:7.1f} {derated:9.1f} {model - derated:7.1f}"
+                          + ("  MISS" if miss else ""))
+            if miss:
+                misses.append(port)
+        (out / f"{corner}.txt").write_text("\n".join(report) + "\n")
+
+        for kind, label in KINDS.items():
+            chosen = [result for result in results if result[0] == kind]
+            worst = max(chosen, key=lambda result: abs(result[3] - result[5]))
+            offset = round(worst[3] - worst[5], 1) + 0.0
+            print(f"FIGURE timing_model_{label}_{corner.lower()}_ps {offset:.1f}")
+            print(f"{corner} {label.replace('_', ' ')}: {len(chosen)} arcs, model against the "
+                  f"block at most {offset:+.1f} ps ({worst[1]})")
+        if misses:
+            failures.append(f"at {corner}: {len(misses)} of {len(results)} arcs off by more than "
+                            f"{TOLERANCE_PS} ps and {TOLERANCE_SHARE:.0%}: {' '.join(misses[:6])}")
+
+    if failures:
+        print(f"FAIL timing_model: {'; '.join(failures)}")
         return 1
-
-    report = [f"Model {args.model} against the block's timing at {args.corner}, ps", "",
-              f"{'kind':7} {'port':24} {'clock':10} {'model':>9} {'plain':>9} {'diff':>7} "
-              f"{'derated':>9} {'diff':>7}"]
-    misses = []
-    for kind, port, clock, model, derated, plain in results:
-        report.append(f"{kind:7} {port:24} {clock:10} {model:9.1f} {plain:9.1f} "
-                      f"{model - plain:7.1f} {derated:9.1f} {model - derated:7.1f}")
-        if abs(model - plain) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(plain)):
-            misses.append(port)
-
-    summary = []
-    for kind, label in (("output", "clock to output"), ("setup", "setup")):
-        chosen = [result for result in results if result[0] == kind]
-        plain = max(chosen, key=lambda result: abs(result[3] - result[5]))
-        derated = max(chosen, key=lambda result: abs(result[3] - result[4]))
-        summary.append(f"{args.corner} {label}: {len(chosen)} ports, model within "
-                       f"{abs(plain[3] - plain[5]):.1f} ps of the block without derates "
-                       f"({plain[1]}), {derated[3] - derated[4]:+.1f} ps from the derated "
-                       f"figure at most ({derated[1]})")
-    report[1:1] = summary
-    Path(args.out).write_text("\n".join(report) + "\n")
-    print("\n".join(summary))
-    if misses:
-        print(f"FAIL model {args.corner}: {len(misses)} arcs off by more than "
-              f"{TOLERANCE_PS} ps and {TOLERANCE_SHARE:.0%}: {' '.join(misses[:8])}")
-        return 1
+    print(f"PASS timing_model: every sampled arc within {TOLERANCE_PS} ps or "
+          f"{TOLERANCE_SHARE:.0%} at {', '.join(args.corners)}")
     return 0
 
 
