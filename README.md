@@ -76,8 +76,12 @@ because sign-off allows the bench twelve runs; it passes. The ECO's hold
 guard on its Vt swaps puts back every swap on a path whose hold gets worse
 (132 in make-5). Branch balancing uses SS arrivals only. The scan-port
 buffers stand far from their pins in some runs, and the re-stitch takes a
-late step of up to 3 ps as free. The hand-off views and `make views` were
-not built from make-5's database.
+late step of up to 3 ps as free. The committed hand-off views (views/)
+were written by `make views` from a routed database of 2a39df6 before its
+ECO stage, not from make-5, so sign-off's rebuilt check is expected to fail
+until the next full run rebuilds them (signoff/pending). The timing models
+leave out the wire from the last driver to each output pin (1.1 to 13.2 ps
+at SS, 165.5 ps on `scan_out[0]`).
 
 ## Targets
 
