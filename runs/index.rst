@@ -241,3 +241,14 @@ run's own reports.
      - 64,638
      - 10,361
      - make-5.rst
+   * - make-4 ECO trial
+     - make-4's routed database, ECO stage of 5e8a30d
+     - fill and partial sign-off
+     - met (sign-off slack)
+     - 0
+     - met (sign-off slack)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - make-4.rst

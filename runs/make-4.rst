@@ -76,3 +76,24 @@ leaves the incremental router out. Changed nets are estimated from their
 Steiner trees while repair runs, as the stage already intended, and one
 full global route after the repair and legalization gives every net its
 guide for the full detailed route that follows.
+
+The ECO stage without the incremental router (5e8a30d) then ran on make-4's
+routed database in a folder of its own, at 6 threads, with fill,
+extraction and GDS after it::
+
+   [INFO FLW-0111] before ECO at SS: setup WNS -123.3 ps, hold WNS -54.4 ps
+   [INFO FLW-0111] before ECO: 422 slew and 0 capacitance violations
+   [INFO FLW-0114] 0 routing violations after the ECO
+   [INFO FLW-0117] no open nets after the ECO
+   [INFO FLW-0119] cells swapped: 217 R to L, 0 R to SL, 17 L to SL, 134 put back for hold
+   [INFO FLW-0111] after ECO at SS: setup WNS -25.6 ps, hold WNS -52.8 ps
+   [INFO FLW-0111] after ECO: 55 slew and 0 capacitance violations
+
+Part of sign-off (slack, clocks, electrical, routing, placement, macros,
+grid, power, ir, corners, parasitics, structure) ran on that database.
+Slack passed every item in both modes at every corner. Electrical kept 33
+pins over the slew limit at SS (worst 1.193 ns, a NAND2x1 driving two
+reset-bypass cells 250 um away). Clocks kept 38 pins over 60 ps at TT
+(worst 158.5 ps) and one ``clk_tx`` port register 91.1 ps from the mean. The
+bench, mutants, DRC, LVS and the own checks other than four-state were not
+run on it.
