@@ -85,6 +85,212 @@ foreach net [$block getNets] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock repairs on extracted wires
+# -----------------------------------------------------------------------------
+# The tree stage times clock wires on estimates. On make-5's routed wires,
+# three kinds of clock fault showed that the estimates hid: a delay cell of
+# drive 2 that fed the whole free branch (78 ps of slew at SS, its 599
+# registers 43 ps later than the gated ones on average); two clk_tx gates
+# fed over 200 um by a BUFx4f (486 ps of slew at the gate); and leaves whose
+# far sinks took 60 to 94 ps of slew at TT. A weak clock cell whose output
+# slew exceeds clock_cell_slew takes the repair buffer's size. The clock pins
+# still slower than clock_pin_slew, and clock buffer inputs slower than
+# clock_buffer_slew, then get a buffer at the centre of each group of them,
+# fed through repeaters at most clock_repeater_reach apart when their driver
+# stands farther off. The placement estimates and the extracted wires are
+# then read again, so that the new nets have Steiner estimates; an edited
+# net keeps its extracted wire, old branches included, until the route after
+# the repair.
+proc clock_iterm_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    return NULL
+  }
+  return $net
+}
+
+proc upsize_clock_cells {master_name slew_limit} {
+  set master [[ord::get_db] findMaster $master_name]
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUFx(2|3|4|4f)_ASAP7_75t_} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [clock_iterm_net $output] eq "NULL"} continue
+    set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} continue
+    $inst swapMaster $master
+    incr upsized
+  }
+  return $upsized
+}
+
+# Clock pins over their limit, by net: register, gate and SRAM clock pins
+# over sink_limit, and clock buffer inputs over buffer_limit (make-5: a
+# leaf's far feed buffer took 172 ps of slew and 52 ps of wire at SS)
+proc slow_clock_pins {sink_limit buffer_limit} {
+  set by_net [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $sink_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set net [clock_iterm_net $iterm]
+    if {$net eq "NULL"} continue
+    dict lappend by_net [$net getName] $iterm
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin in {"" NULL}} {
+        utl::error FLW 130 "clock buffer pin $name not found in the timing graph"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $buffer_limit} continue
+      dict lappend by_net [$net getName] $iterm
+    }
+  }
+  return $by_net
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc feed_slow_clock_pins {master_name slew_limit buffer_slew_limit reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffers 0
+  set nets 0
+  set reach_dbu [expr {$reach_um * $dbu}]
+  dict for {net_name net_iterms} [slow_clock_pins $slew_limit $buffer_slew_limit] {
+    set net [$block findNet $net_name]
+    # Pins within half a reach of a group's first pin join that group
+    set groups {}
+    foreach iterm $net_iterms {
+      lassign [iterm_location $iterm] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach_dbu / 2} {
+          lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      incr buffers [feed_clock_group $net [lindex $group 1] $master_name $reach_um]
+    }
+    incr nets
+  }
+  return [list $nets $buffers]
+}
+
+proc feed_clock_group {net iterms master_name reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffers 0
+  set net_name [$net getName]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::warn FLW 125 "clock net $net_name has no cell driver; its [llength $iterms] slow pins are left"
+    return 0
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $iterms]}]
+  set centre_y [expr {$sum_y / [llength $iterms]}]
+  lassign [iterm_location $driver] driver_x driver_y
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
+  # Repeaters from the driver toward the pins, the last beside them; the
+  # slow pins move onto the last one's net
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set feed $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {$stage / double($stages)}]
+    set name clock_repair_[incr ::clock_repairs]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $buffer setLocation [expr {int($driver_x + ($centre_x - $driver_x) * $share)}] \
+                        [expr {int($driver_y + ($centre_y - $driver_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffer_net
+    set feed $buffer_net
+    incr buffers
+  }
+  foreach iterm $iterms {
+    $iterm connect $feed
+  }
+  return $buffers
+}
+
+proc clock_arrivals {} {
+  set result {}
+  foreach clock {clk_core clk_tx} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set clocks [get_property $pin clocks]
+      if {![llength $clocks] || [get_property [lindex $clocks 0] full_name] ne $clock} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[string match *u_icg [$inst getName]]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    lappend result $clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+  return $result
+}
+
+proc log_clocks {label} {
+  set over 0
+  dict for {net iterms} [slow_clock_pins $::clock_pin_slew $::clock_buffer_slew] {
+    incr over [llength $iterms]
+  }
+  lassign [clock_arrivals] - core_min core_max - tx_min tx_max
+  utl::info FLW 124 [format "%s: clk_core registers at %.1f to %.1f ps, clk_tx up to %.1f ps at SS;\
+                            %d clock pins over %.0f ps" $label $core_min $core_max $tx_max \
+                       $over $::clock_pin_slew]
+}
+
+set ::clock_repairs 0
+log_clocks "clocks before repair"
+set upsized [upsize_clock_cells $clock_repair_buffer $clock_cell_slew]
+lassign [feed_slow_clock_pins $clock_repair_buffer $clock_pin_slew $clock_buffer_slew \
+                                      $clock_repeater_reach] fed_nets fed_buffers
+utl::info FLW 126 "$upsized weak clock cells upsized; $fed_buffers buffers on $fed_nets clock nets with slow pins"
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner [file join $build_dir 6_3_eco_before.spef]
+}
+log_clocks "clocks after repair"
+step_done "clock repair"
+
+# -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 # Changed nets are estimated from their Steiner trees while repair runs. The
@@ -92,7 +298,16 @@ foreach net [$block getNets] {
 # guide missed (make-4: GRT-0703 in the first setup move, with fresh guides
 # too); every net is routed afresh after the repair instead.
 hold_lane_outputs
-repair_design
+repair_design -slew_margin $eco_slew_margin
+
+# scan_mode's case analysis holds nets constant in the functional mode that
+# switch in shift, and repair_design leaves them alone: in make-5, a NAND2x1
+# driving two reset-bypass cells 250 um away reached 918 ps at SS. They are
+# repaired with the case analysis lifted for a moment.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_mode]
+log_figures 111 "after design repair"
 repair_setup
 step_done "setup repair"
 pad_input_hold $input_hold_cell $input_hold_rounds
@@ -298,13 +513,25 @@ proc faster_master {master allow_slvt} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt]} {
+    return NULL
+  }
+  set next [dict get {SL L L R R {}} $vt]
+  if {$next eq ""} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$next]
+}
+
+# A path found is read at once: the next search frees it
 proc hold_paths {} {
   set slacks [dict create]
   foreach corner {SS FF} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path endpoint]]
-      dict set slacks $corner/$endpoint [list [get_property $path slack] $path]
+      dict set slacks $corner/$endpoint [list [get_property $path slack] [path_cells $path]]
     }
   }
   return $slacks
@@ -341,14 +568,20 @@ proc swap_round {allow_slvt slvt_left hold_before} {
     }
   }
 
+  return [put_back $swapped hold_paths $hold_before]
+}
+
+# Puts back the swapped cells of every path that ends worse than before, or
+# below zero where it met; paths_proc gives the paths by corner and endpoint
+proc put_back {swapped paths_proc before} {
   set reverted 0
   while {1} {
     set undo {}
-    dict for {key entry} [hold_paths] {
+    dict for {key entry} [$paths_proc] {
       set slack [lindex $entry 0]
-      set limit [expr {[dict exists $hold_before $key] ? [lindex [dict get $hold_before $key] 0] : 0.0}]
+      set limit [expr {[dict exists $before $key] ? [lindex [dict get $before $key] 0] : 0.0}]
       if {$slack >= $limit - 0.1} continue
-      foreach inst [path_cells [lindex $entry 1]] {
+      foreach inst [lindex $entry 1] {
         if {[dict exists $swapped $inst]} {
           lappend undo $inst
         }
@@ -399,6 +632,118 @@ set slvt_swap_limit 400
 set reverted [vt_swaps 10 $slvt_swap_limit]
 step_done "Vt swaps"
 
+# Pins over their slew limit after the route: the driver of each goes one
+# flavour faster, twice at most, and back where a hold path got worse. The
+# pins come from the checker's report, one name a line.
+proc slew_violators {} {
+  set block [ord::get_db_block]
+  set file [file join $::report_dir 6_3_eco_slew.txt]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      close $channel
+      utl::error FLW 127 "unread line in $file: $line"
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set pin [sta::find_pin $name]
+      set iterm [expr {$pin in {"" NULL} ? "NULL" : [sta::sta_to_db_pin $pin]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      close $channel
+      utl::error FLW 127 "no net found for $name in $file"
+    }
+    lappend nets $net
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+proc slew_swaps {rounds slvt_limit} {
+  set hold_before [hold_paths]
+  set swapped [dict create]
+  set slvt_used 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count 0
+    foreach net [slew_violators] {
+      if {[$net getSigType] eq "CLOCK"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} continue
+        set master [faster_master [$inst getMaster] [expr {$slvt_used < $slvt_limit}]]
+        if {$master eq "NULL"} continue
+        if {[string match *_SL [$master getName]]} {
+          incr slvt_used
+        }
+        if {![dict exists $swapped $inst]} {
+          dict set swapped $inst [$inst getMaster]
+        }
+        $inst swapMaster $master
+        incr count
+      }
+    }
+    if {!$count} break
+  }
+  lassign [put_back $swapped hold_paths $hold_before] swapped reverted
+  utl::info FLW 128 [format "slew swaps: %d drivers faster, %d put back for hold; %d slew violations left" \
+                       [dict size $swapped] $reverted [sta::max_slew_violation_count]]
+}
+
+# Register and SRAM endpoints under the hold target after the route: the
+# cells of each path go one flavour slower a round, and back where a setup
+# path at SS got worse or newly missed. The lane outputs are left to
+# sign-off's view, in which the forwarded clock times them.
+proc setup_paths {} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    dict set slacks SS/$endpoint [list [get_property $path slack] [path_cells $path]]
+  }
+  return $slacks
+}
+
+proc hold_swaps {target rounds} {
+  set setup_before [setup_paths]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells {}
+    set endpoints 0
+    foreach corner {SS FF} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $target \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {[sta::sta_to_db_pin [get_property $path endpoint]] eq "NULL"} continue
+        incr endpoints
+        lappend cells {*}[path_cells $path]
+      }
+    }
+    set swapped [dict create]
+    foreach inst [lsort -unique $cells] {
+      set master [slower_master [$inst getMaster]]
+      if {$master eq "NULL"} continue
+      dict set swapped $inst [$inst getMaster]
+      $inst swapMaster $master
+    }
+    if {![dict size $swapped]} break
+    lassign [put_back $swapped setup_paths $setup_before] swapped reverted
+    utl::info FLW 129 [format "hold swap round %d: %d endpoints under %.1f ps, %d cells slower,\
+                              %d put back for setup" $round $endpoints $target [dict size $swapped] $reverted]
+    if {![dict size $swapped]} break
+  }
+}
+
+slew_swaps 2 100
+hold_swaps $hold_swap_target 3
+log_figures 111 "after swaps"
+step_done "slew and hold swaps"
+
 # The database in memory has lost the router's patches to the extraction, so
 # the swaps go into the one written after the route, read into a second
 # database. Any change there other than a flavour is an error.
@@ -409,9 +754,9 @@ foreach inst [[[$routed getChip] getBlock] getInsts] {
   set master [[[$block findInst [$inst getName]] getMaster] getName]
   set old_master [[$inst getMaster] getName]
   if {$master eq $old_master} continue
-  if {![regexp {^(.*)_(R|L)$} $old_master -> stem old_vt]
-      || ![regexp {^(.*)_(L|SL)$} $master -> new_stem new_vt] || $stem ne $new_stem} {
-    utl::error FLW 120 "[$inst getName] changed from $old_master to $master, not a faster flavour"
+  if {![regexp {^(.*)_(R|L|SL)$} $old_master -> stem old_vt]
+      || ![regexp {^(.*)_(R|L|SL)$} $master -> new_stem new_vt] || $stem ne $new_stem} {
+    utl::error FLW 120 "[$inst getName] changed from $old_master to $master, not another flavour"
   }
   $inst swapMaster [$routed findMaster $master]
   dict incr moves "$old_vt to $new_vt"
@@ -420,13 +765,15 @@ odb::write_db $routed [file join $build_dir 6_3_eco.odb]
 odb::dbDatabase_destroy $routed
 step_done "swaps written"
 
-foreach move {{R to L} {R to SL} {L to SL}} {
+foreach move {{R to L} {R to SL} {L to SL} {SL to L} {SL to R} {L to R}} {
   if {![dict exists $moves $move]} {
     dict set moves $move 0
   }
 }
-utl::info FLW 119 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d put back for hold" \
+utl::info FLW 119 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d SL to L, %d SL to R,\
+                          %d L to R; %d put back for hold in the setup swaps" \
                     [dict get $moves {R to L}] [dict get $moves {R to SL}] [dict get $moves {L to SL}] \
+                    [dict get $moves {SL to L}] [dict get $moves {SL to R}] [dict get $moves {L to R}] \
                     $reverted]
 
 # A swap can have the nets of the cell estimated again from placement, so the

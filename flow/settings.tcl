@@ -223,6 +223,28 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set input_hold_cell   HB2xp67_ASAP7_75t_R
 set input_hold_rounds 4
 
+# Timing ECO on the routed wires. repair_design aims this many percent under
+# the slew limit, since the final route differs from the one extracted. A
+# clock cell whose output slew at SS exceeds clock_cell_slew (ps) takes the
+# repair buffer's size; clock pins slower than clock_pin_slew at SS (the
+# specification's 60 ps at TT reads 2 to 5% higher at SS), and clock
+# buffer inputs slower than clock_buffer_slew, get a buffer beside them, with
+# repeaters at most clock_repeater_reach (um) apart from their driver. On
+# make-5's final database, buffer-input limits of 100, 120, 150 and 200 ps
+# put the clk_core registers at 254.8-343.6, 277.6-343.6, 277.6-352.9 and
+# 285.9-375.0 ps at SS: 120 meets the skew and insertion limits without
+# moving the early end of the gated branches as far as 100 does.
+set eco_slew_margin      15
+set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
+set clock_cell_slew      60.0
+set clock_pin_slew       55.0
+set clock_buffer_slew    120.0
+set clock_repeater_reach 80.0
+
+# After the route, register and SRAM endpoints under this hold slack (ps)
+# take slower flavours on their paths
+set hold_swap_target     2.0
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
