@@ -313,6 +313,40 @@ branch sets the ``clk_tx`` insertion. Moving those registers east after
 placement was tried and withdrawn, since their logic stayed behind and a
 counter path then missed setup by 271.6 ps at global route.
 
+5.3 Clock repair after the route
+--------------------------------
+
+The tree is balanced on estimated wires. On make-5's routed and extracted
+wires, three faults showed that the estimates had hidden, and the ECO stage
+(flow/eco.tcl) now repairs them on the extracted wires before its timing
+repair, with the limits in flow/settings.tcl:
+
+===========================================  ==============================================
+Fault on make-5's routed wires               Repair in the ECO stage
+===========================================  ==============================================
+The free tap's last delay cell, a BUFx2,     A clock cell of drive 2 to 4 whose output slew
+fed the free branch at 78 ps of slew; its    exceeds 60 ps at SS takes a BUFx12f (nine
+599 registers were 43 ps later than the      cells); the free branch's mean falls from
+gated ones on average                        359.5 to 326.9 ps
+Two ``clk_tx`` gates in the south-west fed   A buffer beside each group of clock pins over
+over 200 um by a BUFx4f (486 and 240 ps of   55 ps at SS, with repeaters at most 80 um apart
+slew at TT); ``clk_tx`` insertion 452.4 ps   from the driver
+Leaves whose far sinks reached 60 to 94 ps   The same rule (the specification's 60 ps at TT
+of slew at TT (23 register clock pins)       reads 2 to 5% higher at SS)
+A leaf's far feed buffer behind 172 ps of    The same rule for clock buffer inputs over
+slew and 52 ps of wire; the compressor's     120 ps at SS
+stage registers at 375.0 ps
+===========================================  ==============================================
+
+On make-5's final database these repairs, timed on its extracted wires with
+Steiner estimates for the new nets, moved the ``clk_core`` registers from
+285.9-375.0 ps to 277.6-343.6 ps and the latest ``clk_tx`` register from
+452.4 to 309.3 ps at SS. Limits of 100, 150 and 200 ps for clock buffer
+inputs gave 254.8-343.6, 277.6-352.9 and 285.9-375.0 ps. At 100 the early
+end of the gated branches moved 31 ps earlier while the SRAM clocks stayed,
+so SRAM inputs would be expected to need more hold delay; that case was not
+routed.
+
 6 Scan
 ======
 
