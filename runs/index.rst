@@ -241,6 +241,17 @@ run's own reports.
      - 64,638
      - 10,361
      - make-5.rst
+   * - eco-6
+     - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
+     - sign-off
+     - -26.0 (sign-off)
+     - -0.071
+     - -7.2 (FF, sign-off)
+     - 0
+     - 0
+     - 65,519
+     - 10,431
+     - eco-6.rst
    * - make-4 ECO trial
      - make-4's routed database, ECO stage of 5e8a30d
      - fill and partial sign-off
