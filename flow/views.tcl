@@ -388,7 +388,11 @@ write_timing_model -library_name ${design}_$view $lib
 combine_forwarded_arcs $lib $forwarded
 mark_generated $lib "/*" "*/"
 
+# A copy dated now: a hard link kept the extraction's older date, so make
+# took every corner's views as out of date against the model constraints
+# and wrote them again on each call (release-1.0); file copy keeps the date
 set corner_spef [file join $views_dir ${design}_$view.spef]
 file delete $corner_spef
-file link -hard $corner_spef $spef
+file copy $spef $corner_spef
+file mtime $corner_spef [clock seconds]
 utl::info FLW 97 "$view timing model written"

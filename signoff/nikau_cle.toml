@@ -193,7 +193,7 @@ release = true
 name    = "slvt_share_swaps"
 build   = "make plant-slvt_share"
 command = "make check-slvt_share"
-says    = "of the cells are SLVT"
+says    = "of the cells are SLVT, above"
 needs   = ["build/flow/6_final.odb"]
 release = true
 

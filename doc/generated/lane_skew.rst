@@ -1,14 +1,14 @@
-.. Generated file, written by scripts/check_lane_spread.tcl for run make-5 (make reports REPORT_RUN=make-5)
+.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.0 (make reports REPORT_RUN=release-1.0)
 
 ==============================
 Transmit lane skew at the pins
 ==============================
 
 :Generator:  ``scripts/check_lane_spread.tcl``
-:Run:        make-5
-:Scripts:    commit a0e722e
-:Database:   ``build/flow/6_final.odb``, SHA-256 9b6aa14f9137d49d
-:Parasitics: ``build/flow/6_final.spef``, SHA-256 ebf5af16fcf533e5
+:Run:        release-1.0
+:Scripts:    commit 894c9cc, with uncommitted changes
+:Database:   ``build/flow/6_final.odb``, SHA-256 44bf0abd1b74781a
+:Parasitics: ``build/flow/6_final.spef``, SHA-256 00c836fc86669b89
 
 Pin arrivals of the four transmit lanes are timed on the database above with
 propagated clocks, at each corner in an OpenROAD session of its own. Data and
@@ -29,14 +29,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   403.3     412.6     405.0      412.6      453.4  50.1
-0     early  347.3     356.1     349.0      356.1      392.2  44.9
-1     late   408.8     417.8     409.2      416.8      461.3  52.5
-1     early  352.0     360.2     352.4      359.4      398.8  46.8
-2     late   407.6     416.9     408.2      415.7      459.8  52.2
-2     early  349.8     358.4     350.4      357.4      395.9  46.1
-3     late   410.6     419.9     413.0      420.7      464.0  53.4
-3     early  352.2     360.8     354.6      361.7      399.6  47.4
+0     late   400.2     409.5     401.6      409.3      449.6  49.4
+0     early  344.2     353.0     345.8      352.9      388.5  44.3
+1     late   415.9     424.8     416.3      423.9      465.4  49.5
+1     early  358.7     366.9     359.2      366.2      403.0  44.3
+2     late   418.1     427.4     418.7      426.2      472.6  54.4
+2     early  357.8     366.4     358.4      365.4      405.5  47.7
+3     late   421.6     430.9     423.7      431.4      477.3  55.7
+3     early  360.6     369.2     362.7      369.9      409.5  48.9
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -44,8 +44,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[19] fall``  403.3    ``link3_clk rise``  464.0    60.6
-early  ``link0_data[19] fall``  347.3    ``link3_clk rise``  399.6    52.2
+late   ``link0_data[19] fall``  400.2    ``link3_clk rise``  477.3    77.1
+early  ``link0_data[19] fall``  344.2    ``link3_clk rise``  409.5    65.3
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -53,11 +53,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       50.1    60     pass
-1       52.5    60     pass
-2       52.2    60     pass
-3       53.4    60     pass
-0 to 3  60.6    150    pass
+0       49.4    60     pass
+1       49.5    60     pass
+2       54.4    60     pass
+3       55.7    60     pass
+0 to 3  77.1    150    pass
 ======  ======  =====  ======
 
 The check's verdict at SS is PASS.
@@ -71,14 +71,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   246.4     248.0     247.1      247.7      264.8  18.4
-0     early  214.1     215.3     214.7      215.1      229.0  14.9
-1     late   258.9     260.6     259.1      259.7      281.9  23.0
-1     early  224.8     226.0     225.0      225.3      243.6  18.9
-2     late   259.5     261.1     259.6      260.2      282.5  23.0
-2     early  224.3     225.5     224.5      224.8      242.8  18.5
-3     late   262.1     263.8     263.1      263.8      285.5  23.4
-3     early  226.5     227.8     227.4      227.9      245.4  18.9
+0     late   243.5     245.0     244.1      244.8      261.1  17.6
+0     early  211.2     212.4     211.8      212.2      225.4  14.2
+1     late   254.9     256.6     255.2      255.7      272.1  17.2
+1     early  221.7     223.0     222.0      222.3      235.6  13.8
+2     late   271.0     272.6     271.2      271.7      296.6  25.6
+2     early  233.3     234.6     233.5      233.8      253.7  20.3
+3     late   274.0     275.7     274.9      275.5      300.1  26.1
+3     early  235.9     237.2     236.7      237.1      256.7  20.8
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -86,8 +86,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[19] fall``  246.4    ``link3_clk rise``  285.5    39.1
-early  ``link0_data[19] fall``  214.1    ``link3_clk rise``  245.4    31.4
+late   ``link0_data[15] fall``  243.5    ``link3_clk rise``  300.1    56.6
+early  ``link0_data[15] fall``  211.2    ``link3_clk rise``  256.7    45.4
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -95,11 +95,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       18.4    60     pass
-1       23.0    60     pass
-2       23.0    60     pass
-3       23.4    60     pass
-0 to 3  39.1    150    pass
+0       17.6    60     pass
+1       17.2    60     pass
+2       25.6    60     pass
+3       26.1    60     pass
+0 to 3  56.6    150    pass
 ======  ======  =====  ======
 
 The check's verdict at FF is PASS.
