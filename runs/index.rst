@@ -241,6 +241,28 @@ run's own reports.
      - 64,638
      - 10,361
      - make-5.rst
+   * - release-1.0
+     - 894c9cc, clean checkout (release run)
+     - sign-off
+     - -26.0 (sign-off)
+     - -0.071
+     - -7.2 (FF, sign-off)
+     - 0
+     - 0
+     - 65,519
+     - 10,431
+     - release-1.0.rst
+   * - eco-7
+     - make-5's routed database, ECO stage of c1f24b8
+     - sign-off
+     - -15.0 (sign-off)
+     - -0.029
+     - -0.9 (FF, sign-off)
+     - 0
+     - 0
+     - 64,919
+     - 10,388
+     - eco-7.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off
