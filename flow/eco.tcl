@@ -126,7 +126,10 @@ proc upsize_clock_cells {master_name slew_limit} {
 
 # Clock pins over their limit, by net: register, gate and SRAM clock pins
 # over sink_limit, and clock buffer inputs over buffer_limit (make-5: a
-# leaf's far feed buffer took 172 ps of slew and 52 ps of wire at SS)
+# leaf's far feed buffer took 172 ps of slew and 52 ps of wire at SS). The
+# lane clock buffers are left out: the lanes' output registers hold their
+# data paths by their clock alone (trial eco-6: a repeater ahead of lane 1's
+# clock buffer cost 7.2 ps of hold at FF on 23 lane registers).
 proc slow_clock_pins {sink_limit buffer_limit} {
   set by_net [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
@@ -143,6 +146,7 @@ proc slow_clock_pins {sink_limit buffer_limit} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match $::lane_clock_pattern [$inst getName]]} continue
       set name [$inst getName]/[[$iterm getMTerm] getName]
       set pin [sta::find_pin $name]
       if {$pin in {"" NULL}} {

@@ -224,7 +224,8 @@ set input_hold_cell   HB2xp67_ASAP7_75t_R
 set input_hold_rounds 4
 
 # Timing ECO on the routed wires. repair_design aims this many percent under
-# the slew limit, since the final route differs from the one extracted. A
+# the slew limit, since the final route differs from the one extracted (at
+# 15%, trial eco-6 left two pins 2.4% over behind a 115 um wire). A
 # clock cell whose output slew at SS exceeds clock_cell_slew (ps) takes the
 # repair buffer's size; clock pins slower than clock_pin_slew at SS (the
 # specification's 60 ps at TT reads 2 to 5% higher at SS), and clock
@@ -234,7 +235,8 @@ set input_hold_rounds 4
 # put the clk_core registers at 254.8-343.6, 277.6-343.6, 277.6-352.9 and
 # 285.9-375.0 ps at SS: 120 meets the skew and insertion limits without
 # moving the early end of the gated branches as far as 100 does.
-set eco_slew_margin      15
+set eco_slew_margin      25
+set lane_clock_pattern   clk_tx_lane*
 set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
 set clock_cell_slew      60.0
 set clock_pin_slew       55.0
