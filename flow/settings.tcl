@@ -234,13 +234,17 @@ set input_hold_rounds 4
 # make-5's final database, buffer-input limits of 100, 120, 150 and 200 ps
 # put the clk_core registers at 254.8-343.6, 277.6-343.6, 277.6-352.9 and
 # 285.9-375.0 ps at SS: 120 meets the skew and insertion limits without
-# moving the early end of the gated branches as far as 100 does.
+# moving the early end of the gated branches as far as 100 does. Routed in
+# trial eco-6, though, the two repeaters that the 120 ps limit put ahead of
+# the compressor stage's far feed buffer made its registers later (375.0 to
+# 395.3 ps): the limit is set above every buffer input of make-5 until the
+# rule sizes its chains by routed delay.
 set eco_slew_margin      25
 set lane_clock_pattern   clk_tx_lane*
 set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
 set clock_cell_slew      60.0
 set clock_pin_slew       55.0
-set clock_buffer_slew    120.0
+set clock_buffer_slew    200.0
 set clock_repeater_reach 80.0
 
 # After the route, register and SRAM endpoints under this hold slack (ps)
