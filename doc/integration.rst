@@ -9,7 +9,12 @@ backup-link lanes out of its east edge, where the return lane comes in. These
 notes give what the chip integrator and the owners of the hub and of the PHY
 need to place, connect and time it. The block is not signed off. Figures are
 those of run make-5 (commit 5e8a30d, RTL of d7349ed) unless another run is
-named.
+named. Release 1.0 (commit 894c9cc, run release-1.0) has the same RTL and
+floorplan; its views are the ones in views/, and its own figures are in the
+README's targets table and runs/release-1.0.rst: setup -26.0 ps at SS and
+hold -7.2 ps at FF, clk_core insertion 395.3 ps and clk_tx insertion
+325.8 ps at SS, 139.9 mW, IR drop 1.88%. The sections below were not yet
+rewritten with them.
 
 1 Hand-off views
 ================

@@ -347,6 +347,15 @@ end of the gated branches moved 31 ps earlier while the SRAM clocks stayed,
 so SRAM inputs would be expected to need more hold delay; that case was not
 routed.
 
+Routed, the 120 ps rule did not hold up. In trial eco-6 and release-1.0 the
+two repeaters that it put ahead of the compressor stage's far feed buffer
+made those registers later (375.0 to 395.3 ps at SS), and a repeater ahead
+of lane 1's clock buffer cost 7.2 ps of hold on the lane's output registers,
+where hold repair does not reach. Since trial eco-7 the lane clock buffers
+are left out of the repair and the buffer-input limit stands at 200 ps,
+above every buffer input of make-5; eco-7 routed clk_core at 88.1 ps of
+skew and 375.5 ps of insertion at SS, with clk_tx at 345.7 ps.
+
 6 Scan
 ======
 

@@ -11,58 +11,65 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 1.06 GHz, with four clocks (`clk_core`, `clk_tx`, `clk_ack`, `pclk`), two modes
 (`func`, `shift`) and 18 SRAM macros.
 
-![Routed nikau_cle, run make-5](runs/make-5.png)
+![Routed nikau_cle, release run release-1.0](runs/release-1.0.png)
 
 ## Status
 
-**Not signed off.** The latest full run, make-5, was `make signoff` from a
-clean checkout (stages to detailed route on 07229c1, the ECO stage and
-sign-off on 5e8a30d, whose only flow change is the ECO stage; see
-runs/make-5.rst). It ended in SIGNOFF FAIL with 24 checks passed. Its only
-failed check, routing, fails because the pending row for routing no longer
-had anything under it; that row is now removed. Slack, clocks and
-electrical are open, each with its figure and cause in signoff/pending.
-Figures are recorded in runs/signoff.csv.
+**Not signed off. Release 1.0 is made with listed misses** (see Release 1.0
+below). The release run, release-1.0, was `make signoff` with `signoff run
+signoff/nikau_cle.toml --release --record` from a clean checkout of 894c9cc
+with an empty build folder and the locked limits beside it
+(runs/release-1.0.rst). It ended in SIGNOFF FAIL with 27 checks
+passed; failed: slack, electrical, clocks (a pending row that no longer had
+anything under it) and faults. Figures are in runs/signoff.csv.
+
+Its stages up to detailed route reproduced make-5's databases byte for
+byte; its ECO stage is the one of trial eco-6 (runs/eco-6.rst), whose views
+894c9cc commits and whose sign-off the release run repeated.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
 Commit 5e69254 changed the RTL after the freeze, with the idle-power report
 as its reason: the hold registers of the bus crossings and the log
-manager's rotation selects are clock-gated. The bench, coverage, mutants
-and equivalence ran again on it in make-5.
+manager's rotation selects are clock-gated.
 
-What is closed, in make-5:
+What is closed, in release-1.0:
 
-- Sign-off checks passed: lock, size, structure, design, bench, coverage
-  (100% lines and branches), equiv, rtl, crossings, gatesim, placement,
-  macros, grid, power, ir (1.88%), drc, lvs, corners, parasitics, sdc,
-  constrained, exceptions and goals. ASAP7 has no antenna rules and no LVS
-  deck, so antenna is not applicable and lvs traced metal and vias only.
-- Routing: no violation after the detailed route or the ECO, and no open
-  net. The M4 marker at the descriptor SRAM pin of every earlier run is gone
-  with a 0.048 um gap between the two descriptor SRAMs.
-- Setup: met in both modes at every corner (+2.2 ps at SS).
-- Own checks passed: four-state, scan shift (28 chains), lane spread (50.1
-  to 53.4 ps per lane, 60.6 ps lane to lane at SS), SLVT share (3.88%),
+- Sign-off checks passed: lock, rebuilt (the committed views equal the
+  rebuilt ones), size, structure, bench, equiv, design, coverage (100% lines
+  and branches), crossings, placement, grid, lvs, power (139.9 mW), rtl,
+  gatesim, macros, parasitics, corners, drc, mutants, exceptions,
+  constrained, sdc, ir (1.88%), routing, goals and record. ASAP7 has no
+  antenna rules and no LVS deck, so antenna is not applicable and lvs traced
+  metal and vias only.
+- Clocks: clock slew at TT 49.1 ps (60 allowed), clk_core port skew 30.5 ps
+  (47.15 allowed); the check failed only on its stale pending row.
+- clk_tx insertion 325.8 ps at SS (350 allowed; make-5: 452.4 ps).
+- Own checks passed: four-state, scan shift (28 chains), lane spread (49.4
+  to 55.7 ps per lane, 77.1 ps lane to lane at SS), SLVT share (3.89%),
   starting utilization (50.11%).
-- The ECO stage (flow/eco.tcl) repairs on extracted wires, legalizes the
-  new cells, routes again and checks connectivity; `make route final`
-  includes it.
 
 What is open:
 
-- Hold: -2.3 ps at FF on 5 SRAM write-data endpoints of log bank 9.
-- Clocks: 23 clock pins at up to 94.3 ps at TT (60 allowed); clk_core port
-  skew 50.3 ps against 47.15 ps on 14 port registers.
-- Electrical: 58 pins over the slew limit at SS on long nets, which the
-  ECO's repair does not see on its own wire estimates.
-- Clock tree (own check): clk_core skew 89.0 ps and insertion 375.0 ps at
-  SS, 81.0 ps skew at FF, clk_tx insertion 452.4 ps. The distribution from
-  the south pin to the gates costs 160 to 190 ps at SS on the kit's
-  resistive clock wires (runs/sram-branch.rst).
-- Idle power: 26.84% of full load against 15% (make-2: 39.45%).
+- Slack: setup -26.0 ps at SS on 4 clock-gate enables fed from
+  `cap_valid`; hold -7.2 ps at FF on 23 lane 1 output registers, behind a
+  clock repeater of the ECO's clock repair.
+- Electrical: 2 pins at 327.8 ps slew at SS (320 allowed).
+- Faults: four release faults cannot catch: the SLVT fault's message also
+  stood in the passing output (corrected after the release), and the clock
+  tree, idle-power and timing-model checks fail on the unspoiled build.
+- Clock tree (own check): clk_core skew 106.7 ps and insertion 395.3 ps at
+  SS, 85.7 ps skew at FF. The distribution from the south pin to the gates
+  costs 160 to 190 ps at SS on the kit's resistive clock wires.
+- Idle power: 27.32% of full load against 15%.
+- Timing models: 12 of 64 arcs a corner differ by more than 2 ps.
 
-Clock tree and idle power have each been missed by three attempts with
-their causes stated (signoff/pending); they stay open with their best
+After the release, trial eco-7 (runs/eco-7.rst; its ECO settings are on
+main since 785b27a) met electrical and clocks and brought slack to -15.0 ps
+setup and -0.9 ps hold, with clk_core at 88.1 ps skew and 375.5 ps
+insertion at SS and the FF tree met. It has not been through a full run.
+
+Clock tree and idle power have each been missed by three attempts or more
+with their causes stated (signoff/pending); they stay open with their best
 figures.
 
 Known weaknesses: one mutant survives within the bars, the clock-gate
@@ -72,16 +79,14 @@ hold-gate enable is set aside in the same way. The bench does not exercise
 shift mode or the 430 ps lane window (simulation has no delays). Epoch
 numbers past 255 are exercised by the `epoch_wrap` test, which follows
 `close_guard` in one bench run (`+test=close_guard +then=epoch_wrap`),
-because sign-off allows the bench twelve runs; it passes. The ECO's hold
-guard on its Vt swaps puts back every swap on a path whose hold gets worse
-(132 in make-5). Branch balancing uses SS arrivals only. The scan-port
-buffers stand far from their pins in some runs, and the re-stitch takes a
-late step of up to 3 ps as free. The committed hand-off views (views/)
-were written by `make views` from a routed database of 2a39df6 before its
-ECO stage, not from make-5, so sign-off's rebuilt check is expected to fail
-until the next full run rebuilds them (signoff/pending). The timing models
-leave out the wire from the last driver to each output pin (1.1 to 13.2 ps
-at SS, 165.5 ps on `scan_out[0]`).
+because sign-off allows the bench twelve runs; it passes. Branch balancing
+uses SS arrivals only. The ECO's clock repair places its repeaters on
+Steiner estimates, which put the latest clk_core register at 349.1 ps where
+the routed tree gave 395.3 ps (eco-6). The ECO's hold swaps cannot slow a path whose cells
+are all RVT already, and hold repair leaves the lane paths alone. The
+timing models leave out the wire from the last driver to each output pin,
+so 12 of their 64 arcs differ from the block's timing by more than 2 ps
+(plan, section 9.1).
 
 ## Targets
 
@@ -89,33 +94,43 @@ Each figure names the run that made it; the runs are described in runs/.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, make-5, 5e8a30d |
-| Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, make-5, 5e8a30d |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | +2.2 ps | make-5, 5e8a30d |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | -2.3 ps (missed) | make-5, 5e8a30d |
-| Starting utilization | 52% | 50.11% | make-5, 5e8a30d |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 64,638 final | make-5, 5e8a30d |
-| SLVT share of cells | 32% max | 3.88% | make-5, 5e8a30d |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max | make-5, 5e8a30d |
-| Line and branch coverage | 90% min | 100%, 100% | make-5, 5e8a30d |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.0 ps, 375.0 ps (missed) | make-5, 5e8a30d |
-| clk_core skew at FF | 80 ps max | 81.0 ps (missed) | make-5, 5e8a30d |
-| clk_tx insertion at SS | 350 ps max | 452.4 ps (missed) | make-5, 5e8a30d |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 53.4 ps, 60.6 ps | make-5, 5e8a30d |
-| Idle against full-load cell power | 15% max | 26.84% (missed) | make-5, 5e8a30d |
-| Clock slew at TT (signoff) | 60 ps max | 94.3 ps (missed) | make-5, 5e8a30d |
-| Static IR drop per rail | 2% max | 1.88% (13.2 mV) | make-5, 5e8a30d |
-| Routing DRC | none | none | make-5, 5e8a30d |
+| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, release-1.0, 894c9cc |
+| Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, release-1.0, 894c9cc |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | -26.0 ps (missed) | release-1.0, 894c9cc |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | -7.2 ps (missed) | release-1.0, 894c9cc |
+| Starting utilization | 52% | 50.11% | release-1.0, 894c9cc |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 65,519 final | release-1.0, 894c9cc |
+| SLVT share of cells | 32% max | 3.89% | release-1.0, 894c9cc |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max | release-1.0, 894c9cc |
+| Line and branch coverage | 90% min | 100%, 100% | release-1.0, 894c9cc |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 106.7 ps, 395.3 ps (missed) | release-1.0, 894c9cc |
+| clk_core skew at FF | 80 ps max | 85.7 ps (missed) | release-1.0, 894c9cc |
+| clk_tx insertion at SS | 350 ps max | 325.8 ps | release-1.0, 894c9cc |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 55.7 ps, 77.1 ps | release-1.0, 894c9cc |
+| Idle against full-load cell power | 15% max | 27.32% (missed) | release-1.0, 894c9cc |
+| Clock slew at TT (signoff) | 60 ps max | 49.1 ps | release-1.0, 894c9cc |
+| Data slew at SS (signoff) | 320 ps max | 327.8 ps on 2 pins (missed) | release-1.0, 894c9cc |
+| Static IR drop per rail | 2% max | 1.88% (13.2 mV) | release-1.0, 894c9cc |
+| Routing DRC | none | none | release-1.0, 894c9cc |
 
 The lane-skew and idle-power reports for the hub and PHY owners are in
-doc/generated/, written by `make reports` from make-5's final database.
-Flat timing across a hierarchy does not apply: the block is one flat level.
+doc/generated/, written by `make reports` from the release run's final
+database. Flat timing across a hierarchy does not apply: the block is one
+flat level.
 
 ## Release 1.0
 
-Not released. The release run (`make signoff` and `signoff run
-signoff/nikau_cle.toml --release` from a clean checkout of the release
-commit) has not been made, because sign-off does not pass yet.
+Release 1.0 is commit **894c9cc**, with listed misses; it is not signed
+off. Its release run, release-1.0 (runs/release-1.0.rst), built every result
+from a clean checkout with an empty build folder and the locked limits
+beside it, by `make signoff`, and ran `signoff run signoff/nikau_cle.toml
+--release` on that build: SIGNOFF FAIL with 27 checks passed, and slack,
+electrical, clocks and faults failed as listed above. The `--record` that
+was first given with `--release` is refused by sign-off, so the figures
+were recorded by a second `make signoff` on the same build; the release run
+record says how. The commits after 894c9cc change the ECO stage, the views
+script, the fault message, pending and the documents; they are not
+released.
 
 ## Use
 
