@@ -16,9 +16,9 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 ## Status
 
 **Not signed off. Release 1.0 is made with listed misses** (see Release 1.0
-below). The release run, release-1.0, was `make signoff` with `signoff run
-signoff/nikau_cle.toml --release --record` from a clean checkout of 894c9cc
-with an empty build folder and the locked limits beside it
+below). The release run, release-1.0, was `make signoff` from a clean
+checkout of 894c9cc with an empty build folder and the locked limits beside
+it, then `signoff run signoff/nikau_cle.toml --release` on that build
 (runs/release-1.0.rst). It ended in SIGNOFF FAIL with 27 checks
 passed; failed: slack, electrical, clocks (a pending row that no longer had
 anything under it) and faults. Figures are in runs/signoff.csv.
