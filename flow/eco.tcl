@@ -35,10 +35,14 @@ proc extract_corners {name} {
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
   set spef [file join $::build_dir $name.spef]
   write_spef $spef
+  read_corner_parasitics $spef
+  return $renamed
+}
+
+proc read_corner_parasitics {spef} {
   foreach corner {SS FF} {
     read_spef -corner $corner $spef
   }
-  return $renamed
 }
 
 proc log_figures {id label} {
@@ -288,9 +292,7 @@ lassign [feed_slow_clock_pins $clock_repair_buffer $clock_pin_slew $clock_buffer
                                       $clock_repeater_reach] fed_nets fed_buffers
 utl::info FLW 126 "$upsized weak clock cells upsized; $fed_buffers buffers on $fed_nets clock nets with slow pins"
 estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner [file join $build_dir 6_3_eco_before.spef]
-}
+read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
 log_clocks "clocks after repair"
 step_done "clock repair"
 
@@ -528,17 +530,22 @@ proc slower_master {master} {
   return [[ord::get_db] findMaster $stem$next]
 }
 
-# A path found is read at once: the next search frees it
-proc hold_paths {} {
+# Failing paths by corner and endpoint, with their slack and cells. A path
+# found is read at once: the next search frees it
+proc failing_paths {delay corners} {
   set slacks [dict create]
-  foreach corner {SS FF} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path endpoint]]
       dict set slacks $corner/$endpoint [list [get_property $path slack] [path_cells $path]]
     }
   }
   return $slacks
+}
+
+proc hold_paths {} {
+  return [failing_paths min {SS FF}]
 }
 
 proc path_cells {path} {
@@ -706,13 +713,7 @@ proc slew_swaps {rounds slvt_limit} {
 # path at SS got worse or newly missed. The lane outputs are left to
 # sign-off's view, in which the forwarded clock times them.
 proc setup_paths {} {
-  set slacks [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_full_name [get_property $path endpoint]]
-    dict set slacks SS/$endpoint [list [get_property $path slack] [path_cells $path]]
-  }
-  return $slacks
+  return [failing_paths max SS]
 }
 
 proc hold_swaps {target rounds} {
@@ -783,9 +784,7 @@ utl::info FLW 119 [format "cells swapped: %d R to L, %d R to SL, %d L to SL, %d 
 # A swap can have the nets of the cell estimated again from placement, so the
 # figures come from the SPEF read again
 write_spef [file join $build_dir 6_3_eco.spef]
-foreach corner {SS FF} {
-  read_spef -corner $corner [file join $build_dir 6_3_eco.spef]
-}
+read_corner_parasitics [file join $build_dir 6_3_eco.spef]
 
 report_corners 6_3_eco
 log_figures 111 "after ECO"
