@@ -263,6 +263,17 @@ run's own reports.
      - 64,919
      - 10,388
      - eco-7.rst
+   * - make-6
+     - a8df636, full run from an empty build folder
+     - sign-off
+     - -15.0 (sign-off)
+     - -0.029
+     - -0.9 (FF, sign-off)
+     - 0
+     - 0
+     - 64,879
+     - 10,388
+     - make-6.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off
