@@ -141,6 +141,17 @@ def model_arc(pins, templates, scales, row):
     else:
         timing_type = "setup_rising" if edge == "rise" else "setup_falling"
         table_name = f"{data}_constraint"
+    load = float(load)
+    if kind in ("output", "clock"):
+        # The tables are indexed by total_output_net_capacitance, which a
+        # reader of the model forms from the external load and the pin's own
+        # capacitance (the block's wire and pins behind the port): OpenSTA,
+        # reading a model with a 10 fF load on an output whose capacitance
+        # is 4.83 fF, looks the table up at 14.83 fF
+        capacitance = attribute(pin, "capacitance")
+        if capacitance is None or len(capacitance) != 1:
+            raise Unread(f"{port}: output pin without one capacitance")
+        load += float(capacitance[0]) * scales[1]
     for timing in groups(pin, "timing"):
         if attribute(timing[3], "related_pin") != [clock]:
             continue
@@ -149,7 +160,7 @@ def model_arc(pins, templates, scales, row):
         tables = groups(timing[3], table_name)
         if len(tables) != 1:
             raise Unread(f"{port}: {timing_type} arc from {clock} has no {table_name}")
-        return table_value(tables[0], templates, float(load), *scales)
+        return table_value(tables[0], templates, load, *scales)
     raise Unread(f"{port}: no {timing_type} arc from {clock}")
 
 
