@@ -590,30 +590,28 @@ clock it is the clock's arrival at the pin. The check fails when an arc, a
 table or a figure cannot be read, when no arc of a kind is timed, or when an
 arc differs from the block's underated figure by more than 2 ps and 1%.
 
-The agreement on the routed database of a full pass of commit 2a39df6,
-filled and extracted without its ECO stage, is given below in ps, as the
-model less the block's figure. Seven sampled ports have no timed path in
-functional mode (the four resets, ``scan_en``, ``scan_mode`` and the unread
-``pwdata[31]``). The committed views were written from the same database,
-so they must be refreshed from the next final database.
+The model's output tables are indexed by ``total_output_net_capacitance``,
+and each output pin carries the capacitance of the block's wire and pins
+behind it. A reader of the model adds that capacitance to the external
+load: OpenSTA, reading the SS model of trial eco-8 with 10 fF on
+``io_out_valid`` (pin capacitance 4.83 fF) and propagated clocks, looked the
+table up at 14.83 fF and gave 580.4 ps, against the block's 582.2 ps. The
+check looks its tables up the same way since commit 2c8ca29. Before that it
+read them at the external load alone, and the gaps of 3 to 13 ps on the
+functional outputs that it reported for commit 2a39df6, make-5, release-1.0
+and make-6 were its own error, not the model's.
 
-===========================================  ==============  ==============  ==============
-Arcs                                         SS              TT              FF
-===========================================  ==============  ==============  ==============
-Setup, 26 inputs                             0.0             0.0             0.0
-Lane clocks, 8 edges                         -1.6 to -0.7    -1.2 to -0.6    -1.0 to -0.5
-Clock to output, 28 functional outputs       -13.2 to -1.1   -8.8 to -0.8    -6.4 to -0.8
-Clock to output, ``scan_out[0]``, ``[27]``   -165.5, -100.3  -126.3, -76.0   -105.1, -62.6
-Same arcs, against the derated figures       -43.8 to -5.3   -32.1 to -4.4   -25.6 to -3.8
-===========================================  ==============  ==============  ==============
+Read so, the models of make-6 agree with the block on every sampled arc but
+two. The models give a port's wire only as a capacitance, which a long
+resistive wire is not: ``scan_out[0]`` and ``scan_out[27]``, whose drivers
+stood far from their pins, were 28.4 and 17.8 ps early at SS. Since the ECO
+of eco-8, every output whose driver stands more than 10 um from its pin gets
+a BUFx4f beside the pin (157 ports in eco-8), and eco-8's models agree with
+the block within 2 ps or 1% on all 64 arcs at SS, TT and FF. Seven sampled
+ports have no timed path in functional mode (the four resets, ``scan_en``,
+``scan_mode`` and the unread ``pwdata[31]``).
 
-The setup arcs and the lane clocks agree. Every clock-to-output arc is
-optimistic by the wire between the last driver and the pin, which the model
-leaves out: about 1 ps for the lanes, whose registers stand at the edge, up
-to 13 ps for the posted-write outputs, and over 100 ps for the two
-``scan_out`` pins, whose buffers stand far from their pins (864 ps slew at
-the pin of ``scan_out[0]`` at SS). The check therefore fails on 13 arcs at
-SS and TT and on 11 at FF, and stays open until the port buffers stand at
-their pins. The last row compares the same arcs, scan outputs aside, with
-the figures under sign-off's 5% derates (10% on the SRAMs), which the
-integrating level's own derates must cover.
+The models hold no derates. Against the figures under sign-off's 5% derates
+(10% on the SRAMs) the functional clock-to-output arcs are 11.2 to 37.8 ps
+early at SS in make-6 and 11.2 to 37.1 ps in eco-8, which the integrating
+level's own derates must cover.
