@@ -60,7 +60,9 @@ Own checks (make -k checks in the same make)::
    PASS clock_tree   FF: clk_core skew 77.9 ps, insertion 277.8 ps; clk_tx 231.0 ps
    FAIL idle_power   27.32% of full load (4.902 mW idle, 17.943 mW full)
    FAIL timing_model 13 of 64 arcs off at SS, 12 at TT and at FF (io_out_last,
-                     io_out_valid, pready, io_out_addr, io_out_data among them)
+                     io_out_valid, pready, io_out_addr, io_out_data among them);
+                     run again with the corrected check of 2c8ca29 on the same
+                     models: 2 arcs off at each corner, scan_out[0] and [27]
 
 This is the run of main that the release-1.0 record asked for. It closes
 electrical (its pending row is removed) and leaves slack at -15.0 ps
