@@ -49,26 +49,36 @@ Own checks::
    FAIL clock_tree   SS: clk_core skew 91.5 ps, insertion 378.5 ps; clk_tx 341.3 ps (met)
                      FF: clk_core skew 80.8 ps
    FAIL idle_power   27.19% (4.894 mW idle, 17.996 mW full)
-   FAIL timing_model 10 of 64 arcs off at SS and TT, 8 at FF
+   FAIL timing_model 10 of 64 arcs off at SS and TT, 8 at FF; PASS with the
+                     corrected check of 2c8ca29 on the same models
 
 What it showed:
 
 - The setup margin closed the cap_valid clock-gate enables: setup is met.
 - The port buffers removed the wire part of the model gap: ``scan_out[0]``
   and ``[27]``, 78.7 and 82.5 ps off in make-6, are within 2 ps. The other
-  outputs stay 3 to 11 ps optimistic in the models at SS (``io_out_*`` 8 to
-  11 ps, ``pready`` and ``prdata[31]`` 3 to 4 ps), so the wire was not the
-  whole cause; the rest is not explained yet.
-- The clock trunks on M6-M7 made clk_core later, not earlier (378.5 ps
-  against 375.5 ps at SS, skew 91.5 against 88.1 ps), and the FF skew went
-  over its limit. The input-port hold padding, sized before the route, came
-  out 3.3 ps short although it aimed 6 ps higher than make-6's: the
-  capture registers' clock moved more in this route than in make-6's.
+  outputs stayed 3 to 11 ps apart in the check. Reading the model in
+  OpenSTA showed why: the tables are indexed by the total net capacitance,
+  to which a reader adds the pin's own capacitance, and the check had left
+  that out. With the check corrected (2c8ca29), eco-8's models agree with
+  the block on all 64 arcs at every corner (plan, section 9.1).
+- clk_core came out at 378.5 ps insertion and 91.5 ps skew at SS, against
+  make-6's 375.5 and 88.1 ps, and the FF skew went over its limit. This was
+  first read as the M6-M7 trunks making the tree later, and they were
+  withdrawn for eco-9. eco-9, which differs from eco-8 only in the trunk
+  layers, then gave 381.9 ps and 92.6 ps, and eco-10 376.6 ps and 89.4 ps
+  on M4-M7 as well. The full reroute of the ECO moves these figures by 5 ps
+  or more from trial to trial, so eco-8 shows no effect of the trunk layers
+  either way. The withdrawal rests on a comparison that did not hold; the
+  trunk layers are to be tried again with more than one route.
+- The input-port hold padding, sized before the route, came out 3.3 ps
+  short although it aimed 6 ps higher than make-6's.
 - By the stage's order, the routed SPEF, which names nets, gave the port
   net's old wire to the new buffer's output, since the port keeps its net.
   The 18 slew violations after design repair are taken to come from that;
   trial eco-10 tests it.
 
-Taken forward: the trunk layers are withdrawn (0e24b6f, trial eco-9), and
+Taken forward: the trunk layers are withdrawn (0e24b6f, trial eco-9; see
+above), and
 the port buffers are placed ahead of the extraction with the port net's
 wire removed (b90de72, trial eco-10).

@@ -274,6 +274,39 @@ run's own reports.
      - 64,879
      - 10,388
      - make-6.rst
+   * - eco-8
+     - make-6's routed database, ECO stage of f55e21a
+     - sign-off
+     - +1.4 (sign-off)
+     - 0
+     - -3.3 (FF, sign-off)
+     - 0
+     - 0
+     - 65,706
+     - 10,466
+     - eco-8.rst
+   * - eco-9
+     - make-6's routed database, ECO stage of 0e24b6f
+     - sign-off
+     - +6.2 (sign-off)
+     - 0
+     - -1.6 (FF, sign-off)
+     - 0
+     - 0
+     - 65,706
+     - 10,466
+     - eco-9.rst
+   * - eco-10
+     - make-6's routed database, ECO stage of b90de72
+     - sign-off
+     - -17.9 (sign-off)
+     - -0.038
+     - -1.8 (FF, sign-off)
+     - 0
+     - 0
+     - 65,360
+     - 10,431
+     - eco-10.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off

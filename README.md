@@ -15,58 +15,60 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 
 ## Status
 
-**Not signed off. Release 1.0 is made with listed misses** (see Release 1.0
-below). The release run, release-1.0, was `make signoff` from a clean
-checkout of 894c9cc with an empty build folder and the locked limits beside
-it, then `signoff run signoff/nikau_cle.toml --release` on that build
-(runs/release-1.0.rst). It ended in SIGNOFF FAIL with 27 checks
-passed; failed: slack, electrical, clocks (a pending row that no longer had
-anything under it) and faults. Figures are in runs/signoff.csv.
+**Not signed off. Release 1.0 (894c9cc) is made with listed misses** (see
+Release 1.0 below).
 
-Its stages up to detailed route reproduced make-5's databases byte for
-byte; its ECO stage is the one of trial eco-6 (runs/eco-6.rst), whose views
-894c9cc commits and whose sign-off the release run repeated.
+The latest full run of the flow is **make-6** (runs/make-6.rst): `make
+signoff` on a clean checkout of a8df636, with an empty build folder and the
+locked limits beside it, on a new machine. It ended in SIGNOFF FAIL with 26
+checks passed; failed: slack (open), electrical (its pending row had nothing
+left under it and is removed since) and rebuilt (the committed views were
+release-1.0's; make-6's are committed since). Figures are in
+runs/signoff.csv. The ECO stage of a8df636 repeated trial eco-7 exactly.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
 Commit 5e69254 changed the RTL after the freeze, with the idle-power report
 as its reason: the hold registers of the bus crossings and the log
 manager's rotation selects are clock-gated.
 
-What is closed, in release-1.0:
+What is closed, in make-6:
 
-- Sign-off checks passed: lock, rebuilt (the committed views equal the
-  rebuilt ones), size, structure, bench, equiv, design, coverage (100% lines
-  and branches), crossings, placement, grid, lvs, power (139.9 mW), rtl,
-  gatesim, macros, parasitics, corners, drc, mutants, exceptions,
-  constrained, sdc, ir (1.88%), routing, goals and record. ASAP7 has no
-  antenna rules and no LVS deck, so antenna is not applicable and lvs traced
-  metal and vias only.
-- Clocks: clock slew at TT 49.1 ps (60 allowed), clk_core port skew 30.5 ps
-  (47.15 allowed); the check failed only on its stale pending row.
-- clk_tx insertion 325.8 ps at SS (350 allowed; make-5: 452.4 ps).
+- Sign-off checks passed: lock, size, structure, bench, equiv, design,
+  coverage (100% lines and branches), crossings, placement, grid, lvs, power
+  (139.8 mW), rtl, gatesim, macros, parasitics, corners, drc, mutants,
+  exceptions, constrained, sdc, ir (1.88%), routing, clocks and goals.
+  ASAP7 has no antenna rules and no LVS deck, so antenna is not applicable
+  and lvs traced metal and vias only.
+- Electrical: no pin over the slew or capacitance limits (worst slew 319.4 ps
+  at SS against 320).
+- Clocks: clock slew at TT 48.7 ps (60 allowed), clk_core port skew 31.5 ps
+  (47.15 allowed).
+- clk_tx insertion 345.7 ps at SS (350 allowed); the clk_core tree at FF
+  (77.9 ps skew, 277.8 ps insertion).
 - Own checks passed: four-state, scan shift (28 chains), lane spread (49.4
-  to 55.7 ps per lane, 77.1 ps lane to lane at SS), SLVT share (3.89%),
+  to 52.9 ps per lane, 58.8 ps lane to lane at SS), SLVT share (3.88%),
   starting utilization (50.11%).
 
-What is open:
+What is open, in make-6:
 
-- Slack: setup -26.0 ps at SS on 4 clock-gate enables fed from
-  `cap_valid`; hold -7.2 ps at FF on 23 lane 1 output registers, behind a
-  clock repeater of the ECO's clock repair.
-- Electrical: 2 pins at 327.8 ps slew at SS (320 allowed).
-- Faults: four release faults cannot catch: the SLVT fault's message also
-  stood in the passing output (corrected after the release), and the clock
-  tree, idle-power and timing-model checks fail on the unspoiled build.
-- Clock tree (own check): clk_core skew 106.7 ps and insertion 395.3 ps at
-  SS, 85.7 ps skew at FF. The distribution from the south pin to the gates
-  costs 160 to 190 ps at SS on the kit's resistive clock wires.
+- Slack: setup -15.0 ps at SS on 2 clock-gate enables fed from `cap_valid`,
+  whose gate clock arrives about 215 ps before the mean register arrival that
+  the input budget counts from; hold -0.9 ps at FF on 4 `capture_addr`
+  registers fed from `cap_addr`, whose padding the ECO sizes before it
+  routes every net afresh.
+- Clock tree (own check): clk_core skew 88.1 ps and insertion 375.5 ps at
+  SS (80 and 350 allowed).
 - Idle power: 27.32% of full load against 15%.
-- Timing models: 12 of 64 arcs a corner differ by more than 2 ps.
+- Timing models: with the corrected table look-up (2c8ca29), 2 of 64 arcs
+  at each corner, `scan_out[0]` and `scan_out[27]`, whose drivers stand far
+  from their pins. Before that correction the check also reported 3 to 13 ps
+  on the functional outputs; that was the check's own error (plan, section
+  9.1).
+- Faults under `--release` (release-1.0): the clock-tree, idle-power and
+  timing-model faults cannot show their check turning from pass to fail
+  while the check fails on the clean build.
 
-After the release, trial eco-7 (runs/eco-7.rst; its ECO settings are on
-main since 785b27a) met electrical and clocks and brought slack to -15.0 ps
-setup and -0.9 ps hold, with clk_core at 88.1 ps skew and 375.5 ps
-insertion at SS and the FF tree met. It has not been through a full run.
+ECO_TRIALS_PLACEHOLDER
 
 Clock tree and idle power have each been missed by three attempts or more
 with their causes stated (signoff/pending); they stay open with their best
@@ -81,12 +83,12 @@ numbers past 255 are exercised by the `epoch_wrap` test, which follows
 `close_guard` in one bench run (`+test=close_guard +then=epoch_wrap`),
 because sign-off allows the bench twelve runs; it passes. Branch balancing
 uses SS arrivals only. The ECO's clock repair places its repeaters on
-Steiner estimates, which put the latest clk_core register at 349.1 ps where
-the routed tree gave 395.3 ps (eco-6). The ECO's hold swaps cannot slow a path whose cells
-are all RVT already, and hold repair leaves the lane paths alone. The
-timing models leave out the wire from the last driver to each output pin,
-so 12 of their 64 arcs differ from the block's timing by more than 2 ps
-(plan, section 9.1).
+Steiner estimates. The ECO's hold swaps cannot slow a path whose cells are
+all RVT already, and hold repair leaves the lane paths alone. The ECO
+routes every net afresh, so its repair works on wires that the route then
+changes: input-port hold moved by about 12 ps between the repair and the
+routed result in eco-9, and the `cap_valid` gate enables ended anywhere
+from met to -17.9 ps in trials with the same 10 ps aim.
 
 ## Targets
 
@@ -94,29 +96,29 @@ Each figure names the run that made it; the runs are described in runs/.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, release-1.0, 894c9cc |
-| Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, release-1.0, 894c9cc |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | -26.0 ps (missed) | release-1.0, 894c9cc |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | -7.2 ps (missed) | release-1.0, 894c9cc |
-| Starting utilization | 52% | 50.11% | release-1.0, 894c9cc |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 65,519 final | release-1.0, 894c9cc |
-| SLVT share of cells | 32% max | 3.89% | release-1.0, 894c9cc |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max | release-1.0, 894c9cc |
-| Line and branch coverage | 90% min | 100%, 100% | release-1.0, 894c9cc |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 106.7 ps, 395.3 ps (missed) | release-1.0, 894c9cc |
-| clk_core skew at FF | 80 ps max | 85.7 ps (missed) | release-1.0, 894c9cc |
-| clk_tx insertion at SS | 350 ps max | 325.8 ps | release-1.0, 894c9cc |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 55.7 ps, 77.1 ps | release-1.0, 894c9cc |
-| Idle against full-load cell power | 15% max | 27.32% (missed) | release-1.0, 894c9cc |
-| Clock slew at TT (signoff) | 60 ps max | 49.1 ps | release-1.0, 894c9cc |
-| Data slew at SS (signoff) | 320 ps max | 327.8 ps on 2 pins (missed) | release-1.0, 894c9cc |
-| Static IR drop per rail | 2% max | 1.88% (13.2 mV) | release-1.0, 894c9cc |
-| Routing DRC | none | none | release-1.0, 894c9cc |
+| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, make-6, a8df636 |
+| Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, make-6, a8df636 |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | -15.0 ps (missed) | make-6, a8df636 |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | -0.9 ps (missed) | make-6, a8df636 |
+| Starting utilization | 52% | 50.11% | make-6, a8df636 |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 64,879 final | make-6, a8df636 |
+| SLVT share of cells | 32% max | 3.88% | make-6, a8df636 |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max | make-6, a8df636 |
+| Line and branch coverage | 90% min | 100%, 100% | make-6, a8df636 |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 88.1 ps, 375.5 ps (missed) | make-6, a8df636 |
+| clk_core skew at FF | 80 ps max | 77.9 ps | make-6, a8df636 |
+| clk_tx insertion at SS | 350 ps max | 345.7 ps | make-6, a8df636 |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.9 ps, 58.8 ps | make-6, a8df636 |
+| Idle against full-load cell power | 15% max | 27.32% (missed) | make-6, a8df636 |
+| Clock slew at TT (signoff) | 60 ps max | 48.7 ps | make-6, a8df636 |
+| Data slew at SS (signoff) | 320 ps max | 319.4 ps | make-6, a8df636 |
+| Static IR drop per rail | 2% max | 1.88% (13.2 mV) | make-6, a8df636 |
+| Routing DRC | none | none | make-6, a8df636 |
 
-The lane-skew and idle-power reports for the hub and PHY owners are in
-doc/generated/, written by `make reports` from the release run's final
-database. Flat timing across a hierarchy does not apply: the block is one
-flat level.
+The lane-skew and idle-power reports for the hub and PHY owners in
+doc/generated/ were written by `make reports` from release-1.0's final
+database and name that run. Flat timing across a hierarchy does not apply:
+the block is one flat level.
 
 ## Release 1.0
 
