@@ -29,10 +29,10 @@ proc open_corners {name tree_built} {
 # -----------------------------------------------------------------------------
 # Setup by sizing and buffering first, then by swaps and sizes into SLVT on
 # what still fails, since SLVT leaks most when the block idles
-proc repair_setup {} {
-  repair_timing -setup -repair_tns 100
+proc repair_setup {{margin 0}} {
+  repair_timing -setup -repair_tns 100 -setup_margin $margin
   unset_dont_use $::slvt_cells
-  repair_timing -setup -repair_tns 100 -sequence $::slvt_moves -skip_last_gasp
+  repair_timing -setup -repair_tns 100 -setup_margin $margin -sequence $::slvt_moves -skip_last_gasp
   set_dont_use $::slvt_cells
 }
 
@@ -60,7 +60,10 @@ proc repair_hold {} {
 # pin, it would slow the register paths into that pin. Each cell stands at
 # the pin that it feeds. Call it ahead of repair_hold, which sets the
 # inputs false.
-proc pad_input_hold {cell rounds} {
+proc pad_input_hold {cell rounds {margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set padded 0
@@ -68,7 +71,7 @@ proc pad_input_hold {cell rounds} {
     # Pins are kept as objects: their names hold brackets, which get_pins
     # would read as patterns
     set pins {}
-    foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $::hold_margin \
+    foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set points [get_property $path points]
       set port [get_full_name [get_property [lindex $points 0] pin]]

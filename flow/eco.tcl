@@ -297,6 +297,70 @@ log_clocks "clocks after repair"
 step_done "clock repair"
 
 # -----------------------------------------------------------------------------
+# Output pin buffers
+# -----------------------------------------------------------------------------
+# The driver and the block's own loads of a far output move to a new net, and
+# a buffer beside the pin drives the port's net, which keeps its name for the
+# Verilog netlist. The buffer stands inside the core at the pin's place;
+# detailed placement legalises it.
+proc buffer_output_pins {master_name reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set inset [expr {$dbu * 1}]
+  set buffered 0
+  set far_um 0.0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+    if {[regexp {^link[0-9]+_} $port]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] != 1} {
+      utl::warn FLW 131 "output $port shares its net with another port; left unbuffered"
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    if {!$ok} {
+      utl::error FLW 132 "output $port has no placed pin"
+    }
+    lassign [iterm_location $driver] driver_x driver_y
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    set name port_out_[incr buffered]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set far_um [expr {max($far_um, $distance)}]
+  }
+  return [list $buffered $far_um]
+}
+
+lassign [buffer_output_pins $output_pin_buffer $output_pin_reach] port_buffers far_um
+utl::info FLW 133 [format "%d output pins buffered beside their pins; farthest driver %.1f um away" \
+                     $port_buffers $far_um]
+estimate_parasitics -placement
+read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
+step_done "output pin buffers"
+
+# -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 # Changed nets are estimated from their Steiner trees while repair runs. The
@@ -314,9 +378,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_mode]
 log_figures 111 "after design repair"
-repair_setup
+repair_setup $eco_setup_margin
 step_done "setup repair"
-pad_input_hold $input_hold_cell $input_hold_rounds
+pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin
 repair_hold
 step_done "hold repair"
 
@@ -374,6 +438,7 @@ utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them ha
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set_routing_layers -signal $signal_layers -clock $eco_clock_layers
 global_route -congestion_iterations 100 \
   -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
 step_done "global route"

@@ -251,6 +251,27 @@ set clock_repeater_reach 80.0
 # take slower flavours on their paths
 set hold_swap_target     2.0
 
+# The ECO routes every net afresh after its repair, which moved slack by up
+# to 9 ps (trial eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps
+# at FF; setup ended at -15.0 ps). Setup repair aims eco_setup_margin (ps)
+# above zero, and input-port paths are padded up to eco_input_hold_margin.
+set eco_setup_margin      10
+set eco_input_hold_margin 14
+
+# The ECO routes the clock nets that feed only clock cells on these layers.
+# M6 and M7 have 11.9 and 12.5 ohm/um, against 20.3 and 19.3 on M4 and M5,
+# where the trunks lay before (the distribution from the south pin to the
+# gates cost 160 to 190 ps at SS).
+set eco_clock_layers      M6-M7
+
+# An output port whose driver stands more than output_pin_reach (um) from
+# its pin gets a buffer beside the pin, so that the wire between them lies
+# inside the cell arcs: write_timing_model leaves out the wire from the last
+# driver to a pin (plan, section 9.1). The lane ports are left to the lane
+# stage.
+set output_pin_buffer     BUFx4f_ASAP7_75t_R
+set output_pin_reach      10.0
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
