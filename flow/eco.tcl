@@ -131,9 +131,19 @@ proc upsize_clock_cells {master_name slew_limit} {
 # Clock pins over their limit, by net: register, gate and SRAM clock pins
 # over sink_limit, and clock buffer inputs over buffer_limit (make-5: a
 # leaf's far feed buffer took 172 ps of slew and 52 ps of wire at SS). The
-# lane clock buffers are left out: the lanes' output registers hold their
-# data paths by their clock alone (trial eco-6: a repeater ahead of lane 1's
-# clock buffer cost 7.2 ps of hold at FF on 23 lane registers).
+# lane clock buffers, and the register pins on their nets, are left out: the
+# lanes' output registers hold their data paths by their clock alone (trial
+# eco-6: a repeater ahead of lane 1's clock buffer cost 7.2 ps of hold at FF
+# on 23 lane registers).
+proc lane_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::lane_clock_pattern [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc slow_clock_pins {sink_limit buffer_limit} {
   set by_net [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
@@ -142,7 +152,7 @@ proc slow_clock_pins {sink_limit buffer_limit} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
     set net [clock_iterm_net $iterm]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [lane_clock_net $net]} continue
     dict lappend by_net [$net getName] $iterm
   }
   foreach net [[ord::get_db_block] getNets] {
@@ -256,20 +266,25 @@ proc feed_clock_group {net iterms master_name reach_um} {
 }
 
 proc clock_arrivals {} {
-  set result {}
-  foreach clock {clk_core clk_tx} {
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-      set clocks [get_property $pin clocks]
-      if {![llength $clocks] || [get_property [lindex $clocks 0] full_name] ne $clock} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[string match *u_icg [$inst getName]]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
+  set arrivals [dict create clk_core {} clk_tx {}]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set clock [get_property [lindex $clocks 0] full_name]
+    if {![dict exists $arrivals $clock]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match *u_icg [$inst getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      dict lappend arrivals $clock $arrival
     }
-    lappend result $clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+  set result {}
+  dict for {clock values} $arrivals {
+    if {![llength $values]} {
+      utl::error FLW 134 "no register clock pin of $clock has an arrival"
+    }
+    lappend result $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
   }
   return $result
 }
