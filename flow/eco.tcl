@@ -453,7 +453,6 @@ utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them ha
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $signal_layers -clock $eco_clock_layers
 global_route -congestion_iterations 100 \
   -congestion_report_file [file join $report_dir 6_3_congestion.rpt]
 step_done "global route"

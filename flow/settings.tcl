@@ -258,12 +258,6 @@ set hold_swap_target     2.0
 set eco_setup_margin      10
 set eco_input_hold_margin 14
 
-# The ECO routes the clock nets that feed only clock cells on these layers.
-# M6 and M7 have 11.9 and 12.5 ohm/um, against 20.3 and 19.3 on M4 and M5,
-# where the trunks lay before (the distribution from the south pin to the
-# gates cost 160 to 190 ps at SS).
-set eco_clock_layers      M6-M7
-
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin, so that the wire between them lies
 # inside the cell arcs: write_timing_model leaves out the wire from the last
