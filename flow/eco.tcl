@@ -56,13 +56,6 @@ proc log_figures {id label} {
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-estimate_parasitics -placement
-set renamed [extract_corners 6_3_eco_before]
-utl::info FLW 110 "$renamed nets renamed apart from their instances"
-report_corners 6_3_eco_before
-log_figures 111 "before ECO"
-step_done "extraction"
-
 # -----------------------------------------------------------------------------
 # Cells and nets before the edits
 # -----------------------------------------------------------------------------
@@ -82,6 +75,88 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
+
+# -----------------------------------------------------------------------------
+# Output pin buffers
+# -----------------------------------------------------------------------------
+# The driver and the block's own loads of a far output move to a new net, and
+# a buffer beside the pin drives the port's net, which keeps its name for the
+# Verilog netlist. The buffer stands inside the core at the pin's place;
+# detailed placement legalises it. The port's net loses its routed wire, so
+# that the extraction below leaves both nets to their placement estimates: a
+# wire read from the routed SPEF by the port net's name would otherwise hang
+# the old driver's wire on the new buffer (trial eco-8 left 18 slew
+# violations after design repair that way).
+proc buffer_output_pins {master_name reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set inset [expr {$dbu * 1}]
+  set buffered 0
+  set far_um 0.0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+    if {[regexp {^link[0-9]+_} $port]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] != 1} {
+      utl::warn FLW 131 "output $port shares its net with another port; left unbuffered"
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    if {!$ok} {
+      utl::error FLW 132 "output $port has no placed pin"
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    if {!$ok} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+    set name port_out_[incr buffered]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set far_um [expr {max($far_um, $distance)}]
+  }
+  return [list $buffered $far_um]
+}
+
+lassign [buffer_output_pins $output_pin_buffer $output_pin_reach] port_buffers far_um
+utl::info FLW 133 [format "%d output pins buffered beside their pins; farthest driver %.1f um away" \
+                     $port_buffers $far_um]
+step_done "output pin buffers"
+
+estimate_parasitics -placement
+set renamed [extract_corners 6_3_eco_before]
+utl::info FLW 110 "$renamed nets renamed apart from their instances"
+report_corners 6_3_eco_before
+log_figures 111 "before ECO, output pins buffered"
+step_done "extraction"
+
+# Nets before the edits, once extraction has renamed some
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -310,70 +385,6 @@ estimate_parasitics -placement
 read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
 log_clocks "clocks after repair"
 step_done "clock repair"
-
-# -----------------------------------------------------------------------------
-# Output pin buffers
-# -----------------------------------------------------------------------------
-# The driver and the block's own loads of a far output move to a new net, and
-# a buffer beside the pin drives the port's net, which keeps its name for the
-# Verilog netlist. The buffer stands inside the core at the pin's place;
-# detailed placement legalises it.
-proc buffer_output_pins {master_name reach_um} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  set core [$block getCoreArea]
-  set inset [expr {$dbu * 1}]
-  set buffered 0
-  set far_um 0.0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set port [$bterm getName]
-    if {[regexp {^link[0-9]+_} $port]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    if {[llength [$net getBTerms]] != 1} {
-      utl::warn FLW 131 "output $port shares its net with another port; left unbuffered"
-      continue
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
-    if {!$ok} {
-      utl::error FLW 132 "output $port has no placed pin"
-    }
-    lassign [iterm_location $driver] driver_x driver_y
-    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
-    if {$distance <= $reach_um} continue
-    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
-    set name port_out_[incr buffered]
-    set inner [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    set far_um [expr {max($far_um, $distance)}]
-  }
-  return [list $buffered $far_um]
-}
-
-lassign [buffer_output_pins $output_pin_buffer $output_pin_reach] port_buffers far_um
-utl::info FLW 133 [format "%d output pins buffered beside their pins; farthest driver %.1f um away" \
-                     $port_buffers $far_um]
-estimate_parasitics -placement
-read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
-step_done "output pin buffers"
 
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
