@@ -259,10 +259,11 @@ set eco_setup_margin      10
 set eco_input_hold_margin 14
 
 # An output port whose driver stands more than output_pin_reach (um) from
-# its pin gets a buffer beside the pin, so that the wire between them lies
-# inside the cell arcs: write_timing_model leaves out the wire from the last
-# driver to a pin (plan, section 9.1). The lane ports are left to the lane
-# stage.
+# its pin gets a buffer beside the pin. A timing model gives the wire behind
+# a port only as the pin's capacitance, which a long resistive wire is not
+# (make-6: the models of scan_out[0] and scan_out[27] were 28.4 and 17.8 ps
+# early at SS), and the pin's slew no longer depends on the block's wire
+# (plan, section 9.1). The lane ports are left to the lane stage.
 set output_pin_buffer     BUFx4f_ASAP7_75t_R
 set output_pin_reach      10.0
 
