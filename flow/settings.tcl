@@ -252,11 +252,14 @@ set clock_repeater_reach 80.0
 set hold_swap_target     2.0
 
 # The ECO routes every net afresh after its repair, which moved slack by up
-# to 9 ps (trial eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps
+# to 12 ps (trial eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps
 # at FF; setup ended at -15.0 ps). Setup repair aims eco_setup_margin (ps)
 # above zero, and input-port paths are padded up to eco_input_hold_margin.
+# Padded to 14 ps in trial eco-9, cap_addr[23] came out of the route at
+# +2.0 ps in the flow's two-corner timing and at -1.6 ps in sign-off's, which
+# extracts each corner itself: 20 ps covers both with a few ps to spare.
 set eco_setup_margin      10
-set eco_input_hold_margin 14
+set eco_input_hold_margin 20
 
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin. A timing model gives the wire behind
