@@ -86,8 +86,10 @@ foreach inst [$block getInsts] {
 # that the extraction below leaves both nets to their placement estimates: a
 # wire read from the routed SPEF by the port net's name would otherwise hang
 # the old driver's wire on the new buffer (trial eco-8 left 18 slew
-# violations after design repair that way).
-proc buffer_output_pins {master_name reach_um} {
+# violations after design repair that way). A far driver feeds the buffer
+# through repeaters: left to design repair on Steiner estimates, the wires of
+# 240 um to two port buffers reached 328 ps of slew once routed (eco-10).
+proc buffer_output_pins {master_name reach_um repeater_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
@@ -122,31 +124,47 @@ proc buffer_output_pins {master_name reach_um} {
     }
     set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
     if {$distance <= $reach_um} continue
-    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
-    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
     set name port_out_[incr buffered]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set inner [odb::dbNet_create $block ${name}_net]
+    set feed [odb::dbNet_create $block ${name}_net]
     foreach iterm [$net getITerms] {
       $iterm disconnect
-      $iterm connect $inner
+      $iterm connect $feed
     }
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
+    # Repeaters at most repeater_um apart from the driver, the last buffer
+    # beside the pin
+    set stages [expr {max(1, int(ceil($distance / $repeater_um)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {$stage / double($stages)}]
+      set x [expr {int($driver_x + ($pin_x - $driver_x) * $share)}]
+      set y [expr {int($driver_y + ($pin_y - $driver_y) * $share)}]
+      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+      set buffer_name [expr {$stage == $stages ? $name : "${name}_repeater_$stage"}]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      if {$stage == $stages} {
+        [$buffer findITerm Y] connect $net
+      } else {
+        set feed [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm Y] connect $feed
+        incr ::output_repeaters
+      }
+    }
     set far_um [expr {max($far_um, $distance)}]
   }
   return [list $buffered $far_um]
 }
 
-lassign [buffer_output_pins $output_pin_buffer $output_pin_reach] port_buffers far_um
-utl::info FLW 133 [format "%d output pins buffered beside their pins; farthest driver %.1f um away" \
-                     $port_buffers $far_um]
+set ::output_repeaters 0
+lassign [buffer_output_pins $output_pin_buffer $output_pin_reach $output_repeater_reach] port_buffers far_um
+utl::info FLW 133 [format "%d output pins buffered beside their pins, with %d repeaters; farthest driver %.1f um away" \
+                     $port_buffers $::output_repeaters $far_um]
 step_done "output pin buffers"
 
 estimate_parasitics -placement

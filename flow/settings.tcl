@@ -258,7 +258,10 @@ set hold_swap_target     2.0
 # Padded to 14 ps in trial eco-9, cap_addr[23] came out of the route at
 # +2.0 ps in the flow's two-corner timing and at -1.6 ps in sign-off's, which
 # extracts each corner itself: 20 ps covers both with a few ps to spare.
-set eco_setup_margin      10
+# The cap_valid clock-gate enables met setup with the 10 ps aim in eco-8 and
+# eco-9 and missed by 17.9 ps in eco-10, whose repair differed only in the
+# order of the port buffers: the aim is 20 ps.
+set eco_setup_margin      20
 set eco_input_hold_margin 20
 
 # An output port whose driver stands more than output_pin_reach (um) from
@@ -269,6 +272,7 @@ set eco_input_hold_margin 20
 # (plan, section 9.1). The lane ports are left to the lane stage.
 set output_pin_buffer     BUFx4f_ASAP7_75t_R
 set output_pin_reach      10.0
+set output_repeater_reach 80.0
 
 # -----------------------------------------------------------------------------
 # Routing
