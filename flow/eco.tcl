@@ -56,13 +56,6 @@ proc log_figures {id label} {
                        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-estimate_parasitics -placement
-set renamed [extract_corners 6_3_eco_before]
-utl::info FLW 110 "$renamed nets renamed apart from their instances"
-report_corners 6_3_eco_before
-log_figures 111 "before ECO"
-step_done "extraction"
-
 # -----------------------------------------------------------------------------
 # Cells and nets before the edits
 # -----------------------------------------------------------------------------
@@ -82,6 +75,106 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
+
+# -----------------------------------------------------------------------------
+# Output pin buffers
+# -----------------------------------------------------------------------------
+# The driver and the block's own loads of a far output move to a new net, and
+# a buffer beside the pin drives the port's net, which keeps its name for the
+# Verilog netlist. The buffer stands inside the core at the pin's place;
+# detailed placement legalises it. The port's net loses its routed wire, so
+# that the extraction below leaves both nets to their placement estimates: a
+# wire read from the routed SPEF by the port net's name would otherwise hang
+# the old driver's wire on the new buffer (trial eco-8 left 18 slew
+# violations after design repair that way). A far driver feeds the buffer
+# through repeaters: left to design repair on Steiner estimates, the wires of
+# 240 um to two port buffers reached 328 ps of slew once routed (eco-10).
+proc buffer_output_pins {master_name reach_um repeater_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set inset [expr {$dbu * 1}]
+  set buffered 0
+  set far_um 0.0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set port [$bterm getName]
+    if {[regexp {^link[0-9]+_} $port]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] != 1} {
+      utl::warn FLW 131 "output $port shares its net with another port; left unbuffered"
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    if {!$ok} {
+      utl::error FLW 132 "output $port has no placed pin"
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    if {!$ok} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    set name port_out_[incr buffered]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set feed [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    # Repeaters at most repeater_um apart from the driver, the last buffer
+    # beside the pin
+    set stages [expr {max(1, int(ceil($distance / $repeater_um)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set share [expr {$stage / double($stages)}]
+      set x [expr {int($driver_x + ($pin_x - $driver_x) * $share)}]
+      set y [expr {int($driver_y + ($pin_y - $driver_y) * $share)}]
+      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
+      set buffer_name [expr {$stage == $stages ? $name : "${name}_repeater_$stage"}]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      if {$stage == $stages} {
+        [$buffer findITerm Y] connect $net
+      } else {
+        set feed [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm Y] connect $feed
+        incr ::output_repeaters
+      }
+    }
+    set far_um [expr {max($far_um, $distance)}]
+  }
+  return [list $buffered $far_um]
+}
+
+set ::output_repeaters 0
+lassign [buffer_output_pins $output_pin_buffer $output_pin_reach $output_repeater_reach] port_buffers far_um
+utl::info FLW 133 [format "%d output pins buffered beside their pins, with %d repeaters; farthest driver %.1f um away" \
+                     $port_buffers $::output_repeaters $far_um]
+step_done "output pin buffers"
+
+estimate_parasitics -placement
+set renamed [extract_corners 6_3_eco_before]
+utl::info FLW 110 "$renamed nets renamed apart from their instances"
+report_corners 6_3_eco_before
+log_figures 111 "before ECO, output pins buffered"
+step_done "extraction"
+
+# Nets before the edits, once extraction has renamed some
 set nets_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -131,9 +224,19 @@ proc upsize_clock_cells {master_name slew_limit} {
 # Clock pins over their limit, by net: register, gate and SRAM clock pins
 # over sink_limit, and clock buffer inputs over buffer_limit (make-5: a
 # leaf's far feed buffer took 172 ps of slew and 52 ps of wire at SS). The
-# lane clock buffers are left out: the lanes' output registers hold their
-# data paths by their clock alone (trial eco-6: a repeater ahead of lane 1's
-# clock buffer cost 7.2 ps of hold at FF on 23 lane registers).
+# lane clock buffers, and the register pins on their nets, are left out: the
+# lanes' output registers hold their data paths by their clock alone (trial
+# eco-6: a repeater ahead of lane 1's clock buffer cost 7.2 ps of hold at FF
+# on 23 lane registers).
+proc lane_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $::lane_clock_pattern [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc slow_clock_pins {sink_limit buffer_limit} {
   set by_net [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
@@ -142,7 +245,7 @@ proc slow_clock_pins {sink_limit buffer_limit} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
     set net [clock_iterm_net $iterm]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [lane_clock_net $net]} continue
     dict lappend by_net [$net getName] $iterm
   }
   foreach net [[ord::get_db_block] getNets] {
@@ -256,20 +359,25 @@ proc feed_clock_group {net iterms master_name reach_um} {
 }
 
 proc clock_arrivals {} {
-  set result {}
-  foreach clock {clk_core clk_tx} {
-    set arrivals {}
-    foreach pin [get_pins -hierarchical */CLK] {
-      set clocks [get_property $pin clocks]
-      if {![llength $clocks] || [get_property [lindex $clocks 0] full_name] ne $clock} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if {[string match *u_icg [$inst getName]]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
+  set arrivals [dict create clk_core {} clk_tx {}]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} continue
+    set clock [get_property [lindex $clocks 0] full_name]
+    if {![dict exists $arrivals $clock]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match *u_icg [$inst getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      dict lappend arrivals $clock $arrival
     }
-    lappend result $clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+  set result {}
+  dict for {clock values} $arrivals {
+    if {![llength $values]} {
+      utl::error FLW 134 "no register clock pin of $clock has an arrival"
+    }
+    lappend result $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
   }
   return $result
 }
@@ -314,9 +422,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_mode]
 log_figures 111 "after design repair"
-repair_setup
+repair_setup $eco_setup_margin
 step_done "setup repair"
-pad_input_hold $input_hold_cell $input_hold_rounds
+pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin
 repair_hold
 step_done "hold repair"
 

@@ -251,6 +251,29 @@ set clock_repeater_reach 80.0
 # take slower flavours on their paths
 set hold_swap_target     2.0
 
+# The ECO routes every net afresh after its repair, which moved slack by up
+# to 12 ps (trial eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps
+# at FF; setup ended at -15.0 ps). Setup repair aims eco_setup_margin (ps)
+# above zero, and input-port paths are padded up to eco_input_hold_margin.
+# Padded to 14 ps in trial eco-9, cap_addr[23] came out of the route at
+# +2.0 ps in the flow's two-corner timing and at -1.6 ps in sign-off's, which
+# extracts each corner itself: 20 ps covers both with a few ps to spare.
+# The cap_valid clock-gate enables met setup with the 10 ps aim in eco-8 and
+# eco-9 and missed by 17.9 ps in eco-10, whose repair differed only in the
+# order of the port buffers: the aim is 20 ps.
+set eco_setup_margin      20
+set eco_input_hold_margin 20
+
+# An output port whose driver stands more than output_pin_reach (um) from
+# its pin gets a buffer beside the pin. A timing model gives the wire behind
+# a port only as the pin's capacitance, which a long resistive wire is not
+# (make-6: the models of scan_out[0] and scan_out[27] were 28.4 and 17.8 ps
+# early at SS), and the pin's slew no longer depends on the block's wire
+# (plan, section 9.1). The lane ports are left to the lane stage.
+set output_pin_buffer     BUFx4f_ASAP7_75t_R
+set output_pin_reach      10.0
+set output_repeater_reach 80.0
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
