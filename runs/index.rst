@@ -307,6 +307,17 @@ run's own reports.
      - 65,360
      - 10,431
      - eco-10.rst
+   * - eco-12
+     - make-6's routed database, ECO stage of a02e024 (on main as 31ad592)
+     - sign-off
+     - -17.7 (sign-off)
+     - -0.037
+     - +0.4 (FF, sign-off)
+     - 0
+     - 0
+     - 65,652
+     - not read
+     - eco-12.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off

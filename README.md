@@ -68,16 +68,18 @@ What is open, in make-6:
   timing-model faults cannot show their check turning from pass to fail
   while the check fails on the clean build.
 
-After make-6, ECO trials on copies of its routed database (branch eco-v4,
-not merged; runs/eco-8.rst to eco-10.rst) changed only the ECO stage:
-output pins with far drivers get a buffer beside the pin, setup repair and
-input-port hold padding aim above zero for the full route that follows,
-and the clock trunks were tried on M6-M7. eco-9 met setup and electrical and
-missed hold by 1.6 ps on capture inputs; eco-10 missed setup by 17.9 ps and
-slew on two far-fed port buffers. With the port buffers, the timing models
-agree with the block on all 64 arcs at every corner. No trial met clk_core
-skew and insertion at SS (376.6 to 381.9 ps). Trial eco-12 is described in
-runs/eco-12.rst.
+After make-6, ECO trials on copies of its routed database changed only the
+ECO stage (runs/eco-8.rst to eco-12.rst): output pins with far drivers get a
+buffer beside the pin, fed through repeaters; setup repair and input-port
+hold padding aim 20 ps above zero for the full route that follows; the
+clock trunks were tried on M6-M7 with no effect beyond the spread between
+routes. The last of them, **eco-12**, is merged to main (31ad592), and its
+views are the committed ones. On make-6's route it met hold (+0.4 ps at FF)
+and electrical (worst slew 317.6 ps), its timing models agree with the block
+on all 64 arcs at every corner, and setup stays open at -17.7 ps on the
+same `cap_valid` clock-gate enables; clk_core at SS is 89.4 ps and 375.8
+ps. It has not been through a full run: the next full run of main is
+expected to repeat it, since the stages before the ECO repeat exactly.
 
 Clock tree and idle power have each been missed by three attempts or more
 with their causes stated (signoff/pending); they stay open with their best
