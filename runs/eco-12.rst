@@ -21,7 +21,7 @@ ECO log::
    0 routing violations after the ECO; no open nets after the ECO
    slew swaps: 9 drivers faster, 0 slew violations left
 
-Sign-off: SIGNOFF FAIL::
+Sign-off: SIGNOFF FAIL, 27 passed::
 
    OPEN  slack       setup/func/SS: -17.7 ps, cap_valid to u_capture.g_slice[2].u_gate.u_icg/ENA,
                      4 of 28168 endpoints, 37.0 ps in all; hold met at every corner and mode
@@ -30,7 +30,8 @@ Sign-off: SIGNOFF FAIL::
                      the stale pending row of the branch
    FAIL  rebuilt     its views were not committed when it ran
 
-Figures: 65,652 cells (final report).
+Figures: power 139.86 mW, cell area 10,452 um2 (sign-off), 65,652 cells
+(final report), wire 701,750 um.
 
 Own checks::
 

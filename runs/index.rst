@@ -316,7 +316,7 @@ run's own reports.
      - 0
      - 0
      - 65,652
-     - not read
+     - 10,452
      - eco-12.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
