@@ -23,7 +23,7 @@ signoff` on a clean checkout of a8df636, with an empty build folder and the
 locked limits beside it, on a new machine. It ended in SIGNOFF FAIL with 26
 checks passed; failed: slack (open), electrical (its pending row had nothing
 left under it and is removed since) and rebuilt (the committed views were
-release-1.0's; make-6's are committed since). Figures are in
+release-1.0's; make-6's were committed after it, and eco-12's since). Figures are in
 runs/signoff.csv. The ECO stage of a8df636 repeated trial eco-7 exactly.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
