@@ -96,6 +96,7 @@ proc buffer_output_pins {master_name reach_um repeater_um} {
   set core [$block getCoreArea]
   set inset [expr {$dbu * 1}]
   set buffered 0
+  set repeaters 0
   set far_um 0.0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -153,18 +154,18 @@ proc buffer_output_pins {master_name reach_um repeater_um} {
       } else {
         set feed [odb::dbNet_create $block ${buffer_name}_net]
         [$buffer findITerm Y] connect $feed
-        incr ::output_repeaters
+        incr repeaters
       }
     }
     set far_um [expr {max($far_um, $distance)}]
   }
-  return [list $buffered $far_um]
+  return [list $buffered $repeaters $far_um]
 }
 
-set ::output_repeaters 0
-lassign [buffer_output_pins $output_pin_buffer $output_pin_reach $output_repeater_reach] port_buffers far_um
+lassign [buffer_output_pins $output_pin_buffer $output_pin_reach $output_repeater_reach] \
+  port_buffers port_repeaters far_um
 utl::info FLW 133 [format "%d output pins buffered beside their pins, with %d repeaters; farthest driver %.1f um away" \
-                     $port_buffers $::output_repeaters $far_um]
+                     $port_buffers $port_repeaters $far_um]
 step_done "output pin buffers"
 
 estimate_parasitics -placement

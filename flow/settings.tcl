@@ -251,16 +251,17 @@ set clock_repeater_reach 80.0
 # take slower flavours on their paths
 set hold_swap_target     2.0
 
-# The ECO routes every net afresh after its repair, which moved slack by up
-# to 12 ps (trial eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps
-# at FF; setup ended at -15.0 ps). Setup repair aims eco_setup_margin (ps)
-# above zero, and input-port paths are padded up to eco_input_hold_margin.
-# Padded to 14 ps in trial eco-9, cap_addr[23] came out of the route at
-# +2.0 ps in the flow's two-corner timing and at -1.6 ps in sign-off's, which
-# extracts each corner itself: 20 ps covers both with a few ps to spare.
-# The cap_valid clock-gate enables met setup with the 10 ps aim in eco-8 and
-# eco-9 and missed by 17.9 ps in eco-10, whose repair differed only in the
-# order of the port buffers: the aim is 20 ps.
+# The ECO routes every net afresh after its repair, which moves slack (trial
+# eco-7: input-port hold, padded to 8 ps, ended at -0.9 ps at FF; setup
+# ended at -15.0 ps). Setup repair aims eco_setup_margin (ps) above zero, and
+# input-port paths are padded up to eco_input_hold_margin. Padded to 14 ps
+# in trial eco-9, cap_addr[23] lost 12 ps in the route, came out at +2.0 ps
+# in the flow's two-corner timing and at -1.6 ps in sign-off's, which
+# extracts each corner itself; padded to 20 ps in eco-12, hold held by
+# 0.4 ps. The cap_valid clock-gate enables met setup with the 10 ps aim in
+# eco-8 and eco-9 and missed by 17.9 ps in eco-10, whose repair differed
+# only in the order of the port buffers; with the 20 ps aim, eco-12 still
+# missed by 17.7 ps, so the aim alone does not close that path.
 set eco_setup_margin      20
 set eco_input_hold_margin 20
 
