@@ -307,6 +307,17 @@ run's own reports.
      - 65,360
      - 10,431
      - eco-10.rst
+   * - eco-11
+     - make-6's routed database, ECO stage of 3a29574 (input padding 20 ps alone)
+     - stopped in the ECO stage once eco-10 was read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - eco-10.rst (last paragraph)
    * - eco-12
      - make-6's routed database, ECO stage of a02e024 (on main as 31ad592)
      - sign-off
