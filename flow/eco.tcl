@@ -411,7 +411,9 @@ step_done "clock repair"
 # Changed nets are estimated from their Steiner trees while repair runs. The
 # incremental global router is left out, since it stopped on a pin that its
 # guide missed (make-4: GRT-0703 in the first setup move, with fresh guides
-# too); every net is routed afresh after the repair instead.
+# too); every net is detail-routed afresh after the repair instead, along
+# guides that the global router takes from a net's old wire where the net
+# keeps it (Routing, below).
 hold_lane_outputs
 repair_design -slew_margin $eco_slew_margin
 
@@ -479,6 +481,33 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them had wires, now removed"
+
+# The global router takes the guide of a net that still has its wire from
+# that wire, so an untouched net keeps the route it had. The nets of the SS
+# setup paths under the repair's aim lose their wires too and are routed
+# anew. In make-6 and trial eco-12 the cap_valid clock-gate enable net kept
+# make-6's route: 195 um for a 136 um span, 61 um of it on M2-M3 (setup
+# -17.7 ps); routed anew from the same database it took 150 um on M4-M6.
+set critical_nets [dict create]
+foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $eco_setup_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    dict set critical_nets [$net getName] $net
+  }
+}
+set critical_cleared 0
+foreach net [dict values $critical_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr critical_cleared
+  }
+}
+utl::info FLW 135 "[dict size $critical_nets] nets on SS setup paths under $eco_setup_margin ps, $critical_cleared of them had wires, now removed"
 
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

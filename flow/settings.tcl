@@ -261,7 +261,9 @@ set hold_swap_target     2.0
 # 0.4 ps. The cap_valid clock-gate enables met setup with the 10 ps aim in
 # eco-8 and eco-9 and missed by 17.9 ps in eco-10, whose repair differed
 # only in the order of the port buffers; with the 20 ps aim, eco-12 still
-# missed by 17.7 ps, so the aim alone does not close that path.
+# missed by 17.7 ps, so the aim alone does not close that path: its enable
+# net kept make-6's detoured route, which the ECO now routes anew with the
+# other nets of the setup paths under the aim (eco.tcl, Routing).
 set eco_setup_margin      20
 set eco_input_hold_margin 20
 
