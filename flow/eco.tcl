@@ -406,6 +406,109 @@ log_clocks "clocks after repair"
 step_done "clock repair"
 
 # -----------------------------------------------------------------------------
+# Repeaters on long nets of the setup paths
+# -----------------------------------------------------------------------------
+# Setup repair leaves a long net that it cannot mend as one wire, and the
+# route then decides its delay: the cap_valid clock-gate enables cross about
+# 150 um from the west-edge logic to the gates, and a BUFx12f driving that
+# wire took 106 to 114 ps at SS (make-6, eco-12, eco-13), more where the
+# route ran on M2-M3. A net on an SS setup path still under the aim after
+# repair, whose loads on the path lie within group_um of their centre and
+# whose driver stands more than reach_um from it, gets repeaters at even
+# shares of the way, at most reach_um apart; the net's loads near that centre
+# move to the last repeater's net, its other loads stay with the driver.
+# The new nets have no parasitics until the route, so their paths time early
+# until then; estimating them from placement and reading the extracted
+# wires again, as the clock repair does, would put the extracted wires back
+# on the nets that design repair has split (132 slew violations on make-6's
+# route), so it is not done here. They are routed anew, being new.
+proc repeat_critical_nets {master_name margin reach_um group_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set group_dbu [expr {$group_um * $dbu}]
+  # The loads that each path takes from its nets; a path found is read at once
+  set path_loads [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set previous NULL
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm ne "NULL" && $previous ne "NULL" && [$previous isOutputSignal]
+          && [$iterm isInputSignal] && [$iterm getNet] eq [$previous getNet]} {
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "CLOCK" && ![llength [$net getBTerms]]} {
+          dict lappend path_loads [$net getName] $iterm
+        }
+      }
+      set previous $iterm
+    }
+  }
+  set nets 0
+  set repeaters 0
+  dict for {net_name loads} $path_loads {
+    set net [$block findNet $net_name]
+    set loads [lsort -unique $loads]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [iterm_location $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set spread 0
+    foreach iterm $loads {
+      lassign [iterm_location $iterm] x y
+      set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    if {$spread > $group_dbu} continue
+    lassign [iterm_location $driver] driver_x driver_y
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+    set segments [expr {int(ceil($distance / $reach_um))}]
+    if {$segments < 2} continue
+    set moved {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $centre_x) + abs($y - $centre_y) <= $group_dbu} {
+        lappend moved $iterm
+      }
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+    }
+    set feed $net
+    for {set stage 1} {$stage < $segments} {incr stage} {
+      set share [expr {$stage / double($segments)}]
+      set name critical_repeater_[incr ::critical_repeaters]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {int($driver_x + ($centre_x - $driver_x) * $share)}] \
+                          [expr {int($driver_y + ($centre_y - $driver_y) * $share)}]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $buffer_net
+      set feed $buffer_net
+      incr repeaters
+    }
+    foreach iterm $moved {
+      $iterm connect $feed
+    }
+    incr nets
+  }
+  return [list $nets $repeaters]
+}
+
+# -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 # Changed nets are estimated from their Steiner trees while repair runs. The
@@ -426,6 +529,10 @@ repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_mode]
 log_figures 111 "after design repair"
 repair_setup $eco_setup_margin
+set ::critical_repeaters 0
+lassign [repeat_critical_nets $critical_repeater $eco_setup_margin $critical_repeater_reach \
+           $critical_group_reach] repeated_nets critical_repeaters
+utl::info FLW 136 "$critical_repeaters repeaters on $repeated_nets long nets of SS setup paths under $eco_setup_margin ps"
 step_done "setup repair"
 pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin
 repair_hold
@@ -530,7 +637,7 @@ foreach net [$block getNets] {
     incr untouched
   }
 }
-utl::info FLW 113 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $untouched}] nets to route"
+utl::info FLW 113 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $critical_cleared + $untouched}] nets to route"
 
 set drc_report [file join $report_dir 6_3_eco_drc.rpt]
 detailed_route \

@@ -267,6 +267,14 @@ set hold_swap_target     2.0
 set eco_setup_margin      20
 set eco_input_hold_margin 20
 
+# Long nets of the setup paths that repair leaves under its aim get
+# repeaters at most critical_repeater_reach (um) apart, where the path's
+# loads on the net lie within critical_group_reach (um) of their centre
+# (eco.tcl, Repeaters on long nets of the setup paths)
+set critical_repeater       BUFx12f_ASAP7_75t_SL
+set critical_repeater_reach 80.0
+set critical_group_reach    20.0
+
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin. A timing model gives the wire behind
 # a port only as the pin's capacitance, which a long resistive wire is not
