@@ -329,6 +329,50 @@ run's own reports.
      - 65,652
      - 10,452
      - eco-12.rst
+   * - eco-13
+     - make-6's routed database, ECO stage of a29059e
+     - sign-off
+     - -17.2 (sign-off)
+     - -0.052
+     - +1.3 (FF, sign-off)
+     - 0
+     - 0
+     - 65,652
+     - 10,452
+     - eco-13.rst
+   * - eco-14
+     - make-6's routed database, ECO stage of da0612b
+     - sign-off, stopped after power
+     - -13.3 (sign-off)
+     - -0.037
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0
+     - 65,655
+     - 10,451
+     - eco-14.rst
+   * - make-7
+     - 7d7be9a, then a29059e; stopped (superseded by the next commit)
+     - power grid, then detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row
+   * - make-8
+     - da0612b; stopped once eco-14 had shown the same misses
+     - global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off
