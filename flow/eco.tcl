@@ -616,7 +616,7 @@ foreach net [dict values $critical_nets] {
 }
 utl::info FLW 135 "[dict size $critical_nets] nets on SS setup paths under $eco_setup_margin ps, $critical_cleared of them had wires, now removed"
 
-foreach {layer adjustment} $route_layer_adjustments {
+foreach {layer adjustment} $eco_route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 \

@@ -291,6 +291,14 @@ set output_repeater_reach 80.0
 # Capacity that global route leaves to the detailed router, by layer
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
+# The ECO's global route leaves less of M2 and M3 to the nets that it routes
+# anew. Routed anew in trials eco-13 and eco-14, the cap_valid clock-gate
+# enable nets and their repeater nets took 40 to 57 um of M2 each, whose
+# resistance cost about 50 ps a 75 um segment at SS, while M2 and M3 were
+# 22% used and M5 and M7 12% and 4% (make-6's global route). The nets that
+# keep their wires keep their routes.
+set eco_route_layer_adjustments {M2 0.5 M3 0.5 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
 # Every row is filled; decaps would add leakage to the idle budget. The
 # filler placer wants fillers of each threshold voltage that stands in a row
 # (DPL-0050 with the LVT ones alone).
