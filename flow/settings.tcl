@@ -239,7 +239,13 @@ set input_hold_rounds 4
 # the compressor stage's far feed buffer made its registers later (375.0 to
 # 395.3 ps): the limit is set above every buffer input of make-5 until the
 # rule sizes its chains by routed delay.
-set eco_slew_margin      25
+# Design repair times a net that it has resized or buffered on a Steiner
+# estimate, which the route exceeds: on make-6's route, repair left the net
+# from u_log_manager.channel_data[167] to _58555_/A2 at 224 ps by its
+# estimate (15.0 fF of wire), which was 273 ps extracted (17.1 fF) and
+# 319 to 321 ps once the ECO had routed it again (eco-12 to eco-14). The
+# margin of 35% sets the target at 208 ps.
+set eco_slew_margin      35
 set lane_clock_pattern   clk_tx_lane*
 set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
 set clock_cell_slew      60.0

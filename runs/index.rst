@@ -329,6 +329,17 @@ run's own reports.
      - 65,652
      - 10,452
      - eco-12.rst
+   * - eco-13
+     - make-6's routed database, ECO stage of a29059e
+     - sign-off
+     - -17.2 (sign-off)
+     - -0.052
+     - +1.3 (FF, sign-off)
+     - 0
+     - 0
+     - 65,652
+     - 10,452
+     - eco-13.rst
    * - eco-6
      - make-5's routed database, ECO stage of 9324917, views committed as 894c9cc
      - sign-off
