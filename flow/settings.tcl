@@ -239,7 +239,13 @@ set input_hold_rounds 4
 # the compressor stage's far feed buffer made its registers later (375.0 to
 # 395.3 ps): the limit is set above every buffer input of make-5 until the
 # rule sizes its chains by routed delay.
-set eco_slew_margin      25
+# Design repair times a net that it has resized or buffered on a Steiner
+# estimate, which the route exceeds: on make-6's route, repair left the net
+# from u_log_manager.channel_data[167] to _58555_/A2 at 224 ps by its
+# estimate (15.0 fF of wire), which was 273 ps extracted (17.1 fF) and
+# 319 to 321 ps once the ECO had routed it again (eco-12 to eco-14). The
+# margin of 35% sets the target at 208 ps.
+set eco_slew_margin      35
 set lane_clock_pattern   clk_tx_lane*
 set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
 set clock_cell_slew      60.0
@@ -290,6 +296,14 @@ set output_repeater_reach 80.0
 # -----------------------------------------------------------------------------
 # Capacity that global route leaves to the detailed router, by layer
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# The ECO's global route leaves less of M2 and M3 to the nets that it routes
+# anew. Routed anew in trials eco-13 and eco-14, the cap_valid clock-gate
+# enable nets and their repeater nets took 40 to 57 um of M2 each, whose
+# resistance cost about 50 ps a 75 um segment at SS, while M2 and M3 were
+# 22% used and M5 and M7 12% and 4% (make-6's global route). The nets that
+# keep their wires keep their routes.
+set eco_route_layer_adjustments {M2 0.5 M3 0.5 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Every row is filled; decaps would add leakage to the idle budget. The
 # filler placer wants fillers of each threshold voltage that stands in a row
