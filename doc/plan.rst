@@ -127,6 +127,17 @@ Transmit lanes     linkN_clk   430 ps either side Lane registers on the forwardi
 Return lane        clk_ack     300 to 1,100 ps    Input registers at the pins
 =================  ==========  =================  ===========================================
 
+The capture inputs reach clock gates as well as registers: ``cap_valid``
+and ``cap_close_valid`` enable the capture unit's clock gates through a few
+gates of logic at the west edge. The gates stand about 150 um east of that
+logic, in the capture unit, and are clocked some 200 ps ahead of the mean
+register arrival that the budget counts from, so these enables have about
+230 ps at SS for logic and wire. The wire alone took 106 to 114 ps when it
+ran on M2 (runs eco-12 to eco-14). The ECO stage therefore gives the long
+nets of the setup paths that repair cannot close repeaters, routes the nets
+of those paths anew, and leaves its global route half of M2 and M3; in
+trial eco-16 the enables met with 3 to 12 ps to spare.
+
 3.3 Source-synchronous lanes
 ----------------------------
 

@@ -351,6 +351,28 @@ run's own reports.
      - 65,655
      - 10,451
      - eco-14.rst
+   * - eco-15
+     - make-6's routed database, ECO stage of b85e21f
+     - sign-off
+     - -8.4 (sign-off)
+     - -0.024
+     - -0.5 (FF, sign-off)
+     - 0
+     - 0
+     - 65,655
+     - 10,451
+     - eco-15.rst
+   * - eco-16
+     - make-6's routed database, ECO stage of 544cf09 (main's flow since 3af65d6)
+     - sign-off and own checks
+     - +0.6 (sign-off)
+     - 0
+     - +1.7 (FF, sign-off)
+     - 0
+     - 0
+     - 66,313
+     - 10,513
+     - eco-16.rst
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route
