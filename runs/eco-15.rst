@@ -32,8 +32,8 @@ Sign-off: SIGNOFF FAIL, 27 passed; failed electrical and rebuilt, slack open::
 65,655 cells and 10,451 um2 after the ECO.
 
 Own checks: clock_tree failed (90.8 ps skew and 378.2 ps insertion at SS,
-80.3 ps skew at FF); four-state, scan shift and lane spread passed; the
-rest were not read before this record.
+80.3 ps skew at FF) and idle_power failed (27.20%); four-state, scan shift,
+lane spread, SLVT share (3.85%), utilization and timing models passed.
 
 The repeater nets now ran on M4-M6 (``critical_repeater_1_net`` 47.6 um of
 M6, ``critical_repeater_2_net`` 43.5 um), but ``net4738`` still took 35 um

@@ -47,3 +47,10 @@ The enable nets now run on M5-M6 (``net4702`` 65 um of M6, ``net4738``
 buffered (its far load is on a buffer's net). The margins are thin: 0.6 ps
 of setup, 1.7 ps of hold and 2.3 ps of slew. The design repair margin costs
 581 buffers more than eco-14.
+
+Own checks::
+
+   PASS four_state, scan_shift, lane_spread (SS: 48.6 to 52.3 ps per lane, 58.7 ps lane to lane)
+   FAIL clock_tree   SS: clk_core skew 89.8 ps, insertion 377.5 ps; FF: skew 80.6 ps (80 allowed)
+   FAIL idle_power   27.08% (4.888 mW idle)
+   PASS slvt_share (3.80%), utilization (50.11%), timing_model (every arc within 2 ps or 1%)

@@ -18,68 +18,68 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 **Not signed off. Release 1.0 (894c9cc) is made with listed misses** (see
 Release 1.0 below).
 
-The latest full run of the flow is **make-6** (runs/make-6.rst): `make
-signoff` on a clean checkout of a8df636, with an empty build folder and the
-locked limits beside it, on a new machine. It ended in SIGNOFF FAIL with 26
-checks passed; failed: slack (open), electrical (its pending row had nothing
-left under it and is removed since) and rebuilt (the committed views were
-release-1.0's; make-6's were committed after it, and eco-12's since). Figures are in
-runs/signoff.csv. The ECO stage of a8df636 repeated trial eco-7 exactly.
+The flow on main (since 3af65d6) has met every sign-off check on a copy of
+make-6's routed database: trial **eco-16** (runs/eco-16.rst) ran main's ECO
+stage, fill, views and sign-off there, and failed only on the pending row
+of slack, which then had nothing under it and is removed, and on the
+committed views, which are eco-16's since. Setup met by 0.6 ps at SS, hold
+by 1.7 ps at FF, slew by 2.3 ps. It has not been through a full run: the
+stages before the ECO repeat exactly at 8 threads (make-6 repeated make-5's
+route), so a full `make signoff` of main is expected to repeat eco-16, but
+that is not shown. The next step is that full run, then the release run.
+
+The latest full run of the flow is still **make-6** (runs/make-6.rst, a8df636,
+SIGNOFF FAIL with 26 passed: setup -15.0 ps, hold -0.9 ps). Two later full
+runs (make-7, make-8) were stopped once trials of their commits had shown
+the same misses.
+
+How setup and slew were closed on make-6's route (trials eco-13 to eco-16,
+each on a copy of it):
+
+- The `cap_valid` clock-gate enables cross about 150 um from the west-edge
+  logic to the capture gates, which are clocked some 200 ps before the mean
+  register arrival that the input budget counts from (doc/plan.rst,
+  section 3.2). Routed on M2, that wire cost 106 to 114 ps at SS.
+- The global router takes an untouched net's guide from its old wire, so the
+  ECO's full reroute kept make-6's detour for the enable net (eco-12). The
+  nets of the setup paths under the repair's aim now lose their wires first
+  (a29059e, eco-13); the long ones get repeaters (da0612b, eco-14); and the
+  ECO's global route leaves half of M2 and M3 (b85e21f, eco-15). In eco-16
+  the enables met with 12.1 ps to spare, on M5-M6.
+- Design repair judged a scan flop's 85 um net by an estimate (224 ps)
+  where its extracted wire gave 273 ps, and the route took it to 320.8 ps
+  (eco-14). Design repair in the ECO now aims 35% under the slew limit
+  (544cf09), at the cost of 581 buffers.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
 Commit 5e69254 changed the RTL after the freeze, with the idle-power report
 as its reason: the hold registers of the bus crossings and the log
 manager's rotation selects are clock-gated.
 
-What is closed, in make-6:
+What is closed, in eco-16 (main's flow on make-6's route):
 
 - Sign-off checks passed: lock, size, structure, bench, equiv, design,
-  coverage (100% lines and branches), crossings, placement, grid, lvs, power
-  (139.8 mW), rtl, gatesim, macros, parasitics, corners, drc, mutants,
-  exceptions, constrained, sdc, ir (1.88%), routing, clocks and goals.
-  ASAP7 has no antenna rules and no LVS deck, so antenna is not applicable
-  and lvs traced metal and vias only.
-- Electrical: no pin over the slew or capacitance limits (worst slew 319.4 ps
-  at SS against 320).
-- Clocks: clock slew at TT 48.7 ps (60 allowed), clk_core port skew 31.5 ps
-  (47.15 allowed).
-- clk_tx insertion 345.7 ps at SS (350 allowed); the clk_core tree at FF
-  (77.9 ps skew, 277.8 ps insertion).
-- Own checks passed: four-state, scan shift (28 chains), lane spread (49.4
-  to 52.9 ps per lane, 58.8 ps lane to lane at SS), SLVT share (3.88%),
-  starting utilization (50.11%).
+  coverage (100% lines and branches), crossings, placement, grid, lvs,
+  power (139.9 mW), rtl, gatesim, macros, parasitics, corners, drc,
+  mutants, exceptions, constrained, sdc, ir (1.89%), routing, clocks,
+  electrical, goals and record; every timing item of slack. ASAP7 has no
+  antenna rules and no LVS deck, so antenna is not applicable and lvs
+  traced metal and vias only.
+- Own checks passed: four-state, scan shift (28 chains), lane spread
+  (48.6 to 52.3 ps per lane, 58.7 ps lane to lane at SS), SLVT share,
+  starting utilization, timing models.
 
-What is open, in make-6:
+What is open:
 
-- Slack: setup -15.0 ps at SS on 2 clock-gate enables fed from `cap_valid`,
-  whose gate clock arrives about 215 ps before the mean register arrival that
-  the input budget counts from; hold -0.9 ps at FF on 4 `capture_addr`
-  registers fed from `cap_addr`, whose padding the ECO sizes before it
-  routes every net afresh.
-- Clock tree (own check): clk_core skew 88.1 ps and insertion 375.5 ps at
-  SS (80 and 350 allowed).
-- Idle power: 27.32% of full load against 15%.
-- Timing models: with the corrected table look-up (2c8ca29), 2 of 64 arcs
-  at each corner, `scan_out[0]` and `scan_out[27]`, whose drivers stand far
-  from their pins. Before that correction the check also reported 3 to 13 ps
-  on the functional outputs; that was the check's own error (plan, section
-  9.1).
-- Faults under `--release` (release-1.0): the clock-tree, idle-power and
-  timing-model faults cannot show their check turning from pass to fail
-  while the check fails on the clean build.
-
-After make-6, ECO trials on copies of its routed database changed only the
-ECO stage (runs/eco-8.rst to eco-12.rst): output pins with far drivers get a
-buffer beside the pin, fed through repeaters; setup repair and input-port
-hold padding aim 20 ps above zero for the full route that follows; the
-clock trunks were tried on M6-M7 with no effect beyond the spread between
-routes. The last of them, **eco-12**, is merged to main (31ad592), and its
-views are the committed ones. On make-6's route it met hold (+0.4 ps at FF)
-and electrical (worst slew 317.6 ps), its timing models agree with the block
-on all 64 arcs at every corner, and setup stays open at -17.7 ps on the
-same `cap_valid` clock-gate enables; clk_core at SS is 89.4 ps and 375.8
-ps. It has not been through a full run: the next full run of main is
-expected to repeat it, since the stages before the ECO repeat exactly.
+- A full `make signoff` of main from a clean checkout (above), and so the
+  sign-off verdict of the committed flow.
+- Clock tree (own check): clk_core skew 89.8 ps and insertion 377.5 ps at
+  SS (80 and 350 allowed), and 80.6 ps skew at FF, in eco-16 (make-6: 88.1,
+  375.5 and 77.9 ps).
+- Idle power: 27.08% of full load against 15% in eco-16 (4.888 mW idle; make-6: 27.32%).
+- Faults under `--release` (release-1.0): the clock-tree and idle-power
+  faults cannot show their check turning from pass to fail while the check
+  fails on the clean build.
 
 Clock tree and idle power have each been missed by three attempts or more
 with their causes stated (signoff/pending); they stay open with their best
@@ -96,10 +96,11 @@ because sign-off allows the bench twelve runs; it passes. Branch balancing
 uses SS arrivals only. The ECO's clock repair places its repeaters on
 Steiner estimates. The ECO's hold swaps cannot slow a path whose cells are
 all RVT already, and hold repair leaves the lane paths alone. The ECO
-routes every net afresh, so its repair works on wires that the route then
-changes: input-port hold moved by about 12 ps between the repair and the
-routed result in eco-9, and the `cap_valid` gate enables ended anywhere
-from met to -17.9 ps in trials with the same 10 ps aim.
+routes every net again after its repair, so its repair works on wires that
+the route then changes; eco-16's margins (0.6 ps setup, 1.7 ps hold, 2.3
+ps slew) are thin against that. Why the ECO's design repair left the scan
+flop's net on an estimate in one order of commands and buffered it in
+another was not read.
 
 ## Targets
 
@@ -107,24 +108,27 @@ Each figure names the run that made it; the runs are described in runs/.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, make-6, a8df636 |
-| Last ack beat to first released write | 15.373 ns max | 7.15 ns | bench, largest over runs, make-6, a8df636 |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | -15.0 ps (missed) | make-6, a8df636 |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | -0.9 ps (missed) | make-6, a8df636 |
-| Starting utilization | 52% | 50.11% | make-6, a8df636 |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 64,879 final | make-6, a8df636 |
-| SLVT share of cells | 32% max | 3.88% | make-6, a8df636 |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max | make-6, a8df636 |
-| Line and branch coverage | 90% min | 100%, 100% | make-6, a8df636 |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 88.1 ps, 375.5 ps (missed) | make-6, a8df636 |
-| clk_core skew at FF | 80 ps max | 77.9 ps | make-6, a8df636 |
-| clk_tx insertion at SS | 350 ps max | 345.7 ps | make-6, a8df636 |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.9 ps, 58.8 ps | make-6, a8df636 |
-| Idle against full-load cell power | 15% max | 27.32% (missed) | make-6, a8df636 |
-| Clock slew at TT (signoff) | 60 ps max | 48.7 ps | make-6, a8df636 |
-| Data slew at SS (signoff) | 320 ps max | 319.4 ps | make-6, a8df636 |
-| Static IR drop per rail | 2% max | 1.88% (13.2 mV) | make-6, a8df636 |
-| Routing DRC | none | none | make-6, a8df636 |
+| Link drain, flits per transmit cycle | 1.0 min | 1.0 | bench `test=workload`, eco-16, 544cf09 |
+| Last ack beat to first released write | 15.373 ns max | 7.22 ns | bench, largest over runs, eco-16, 544cf09 |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | +0.6 ps | eco-16, 544cf09 |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | +1.7 ps | eco-16, 544cf09 |
+| Starting utilization | 52% | 50.11% | eco-16, 544cf09 |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 66,313 final | eco-16, 544cf09 |
+| SLVT share of cells | 32% max | 3.80% | eco-16, 544cf09 |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max | eco-16, 544cf09 |
+| Line and branch coverage | 90% min | 100%, 100% | eco-16, 544cf09 |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.8 ps, 377.5 ps (missed) | eco-16, 544cf09 |
+| clk_core skew at FF | 80 ps max | 80.6 ps (missed) | eco-16, 544cf09 |
+| clk_tx insertion at SS | 350 ps max | 330.0 ps | eco-16, 544cf09 |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.3 ps, 58.7 ps | eco-16, 544cf09 |
+| Idle against full-load cell power | 15% max | 27.08% (missed) | eco-16, 544cf09 |
+| Clock slew at TT (signoff) | 60 ps max | 56.8 ps | eco-16, 544cf09 |
+| Data slew at SS (signoff) | 320 ps max | 317.7 ps | eco-16, 544cf09 |
+| Static IR drop per rail | 2% max | 1.89% (13.2 mV) | eco-16, 544cf09 |
+| Routing DRC | none | none | eco-16, 544cf09 |
+
+eco-16 is a trial: main's ECO stage, fill, views and sign-off on a copy of
+make-6's routed database (runs/eco-16.rst), not a full run.
 
 The lane-skew and idle-power reports for the hub and PHY owners in
 doc/generated/ were written by `make reports` from release-1.0's final
