@@ -417,11 +417,13 @@ step_done "clock repair"
 # whose driver stands more than reach_um from it, gets repeaters at even
 # shares of the way, at most reach_um apart; the net's loads near that centre
 # move to the last repeater's net, its other loads stay with the driver.
-# The new nets have no parasitics until the route, so their paths time early
-# until then; estimating them from placement and reading the extracted
-# wires again, as the clock repair does, would put the extracted wires back
-# on the nets that design repair has split (132 slew violations on make-6's
-# route), so it is not done here. They are routed anew, being new.
+# The new nets have no parasitics until the route, while the driver's net
+# keeps its extracted wire to the far loads, so these paths are not timed
+# on their new wires until then. Estimating the new nets from placement and
+# reading the extracted wires again, as the clock repair does, would put the
+# extracted wires back on the nets that design repair has split (132 slew
+# violations on make-6's route), so it is not done here. They are routed
+# anew, being new.
 proc repeat_critical_nets {master_name margin reach_um group_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -223,10 +223,8 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set input_hold_cell   HB2xp67_ASAP7_75t_R
 set input_hold_rounds 4
 
-# Timing ECO on the routed wires. repair_design aims this many percent under
-# the slew limit, since the final route differs from the one extracted (at
-# 15%, trial eco-6 left two pins 2.4% over behind a 115 um wire). A
-# clock cell whose output slew at SS exceeds clock_cell_slew (ps) takes the
+# Timing ECO on the routed wires (the design repair margin follows the
+# setup and hold aims below). A clock cell whose output slew at SS exceeds clock_cell_slew (ps) takes the
 # repair buffer's size; clock pins slower than clock_pin_slew at SS (the
 # specification's 60 ps at TT reads 2 to 5% higher at SS), and clock
 # buffer inputs slower than clock_buffer_slew, get a buffer beside them, with
@@ -239,13 +237,6 @@ set input_hold_rounds 4
 # the compressor stage's far feed buffer made its registers later (375.0 to
 # 395.3 ps): the limit is set above every buffer input of make-5 until the
 # rule sizes its chains by routed delay.
-# Design repair times a net that it has resized or buffered on a Steiner
-# estimate, which the route exceeds: on make-6's route, repair left the net
-# from u_log_manager.channel_data[167] to _58555_/A2 at 224 ps by its
-# estimate (15.0 fF of wire), which was 273 ps extracted (17.1 fF) and
-# 319 to 321 ps once the ECO had routed it again (eco-12 to eco-14). The
-# margin of 35% sets the target at 208 ps.
-set eco_slew_margin      35
 set lane_clock_pattern   clk_tx_lane*
 set clock_repair_buffer  BUFx12f_ASAP7_75t_SL
 set clock_cell_slew      60.0
@@ -272,6 +263,16 @@ set hold_swap_target     2.0
 # other nets of the setup paths under the aim (eco.tcl, Routing).
 set eco_setup_margin      20
 set eco_input_hold_margin 20
+
+# Design repair in the ECO aims eco_slew_margin (%) under the slew limit,
+# since the final route differs from the one extracted (at 15%, trial eco-6
+# left two pins 2.4% over behind a 115 um wire). On make-6's route, the net from u_log_manager.channel_data[167] to
+# _58555_/A2 was at 273 ps extracted (17.1 fF of wire); after design repair
+# it carried 15.0 fF, an estimate, and 224 ps, under the 240 ps that a 25%
+# margin sets, and the ECO's route took it to 319 to 321 ps (eco-12 to
+# eco-14). 35% sets the target at 208 ps (eco-16: 0 pins over, 581 buffers
+# more than eco-14).
+set eco_slew_margin       35
 
 # Long nets of the setup paths that repair leaves under its aim get
 # repeaters at most critical_repeater_reach (um) apart, where the path's
