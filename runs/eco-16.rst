@@ -54,3 +54,15 @@ Own checks::
    FAIL clock_tree   SS: clk_core skew 89.8 ps, insertion 377.5 ps; FF: skew 80.6 ps (80 allowed)
    FAIL idle_power   27.08% (4.888 mW idle)
    PASS slvt_share (3.80%), utilization (50.11%), timing_model (every arc within 2 ps or 1%)
+
+Sign-off of the committed tree. With eco-16's views committed and the slack
+pending row removed (b4ea671), ``signoff run signoff/nikau_cle.toml --out
+build/signoff/main_b4ea671 -j 8`` was run from a checkout of b4ea671 on
+eco-16's build::
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  slack, electrical, clocks, routing, drc, ir and the rest
+   SIGNOFF PASS nikau_cle: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is a trial database (make-6's route with main's ECO), not a full run
+from a clean checkout.

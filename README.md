@@ -22,8 +22,12 @@ The flow on main (since 3af65d6) has met every sign-off check on a copy of
 make-6's routed database: trial **eco-16** (runs/eco-16.rst) ran main's ECO
 stage, fill, views and sign-off there, and failed only on the pending row
 of slack, which then had nothing under it and is removed, and on the
-committed views, which are eco-16's since. Setup met by 0.6 ps at SS, hold
-by 1.7 ps at FF, slew by 2.3 ps. It has not been through a full run: the
+committed views, which are eco-16's since. `signoff run` of the committed
+tree at b4ea671 on eco-16's build then gave **SIGNOFF PASS** (30 passed;
+frozen, antenna, levels and faults not applicable). Setup met by 0.6 ps at
+SS, hold by 1.7 ps at FF, slew by 2.3 ps. That verdict is of a trial
+database, not of a full run from a clean checkout, so the block is not
+counted as signed off. It has not been through a full run: the
 stages before the ECO repeat exactly at 8 threads (make-6 repeated make-5's
 route), so a full `make signoff` of main is expected to repeat eco-16, but
 that is not shown. The next step is that full run, then the release run.
