@@ -71,6 +71,84 @@ proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The output pin that drives a net (the last one found), or NULL
+proc net_driver {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The mean place of a group of pins, in database units (integer division)
+proc iterms_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A chain of buffers of one master, one for each name, on the way from one
+# place {x y} toward another: the k-th stands at k/shares of the way, inside
+# box {x_min y_min x_max y_max} where one is given. The first takes feed at
+# its input; each drives a new net named after it (of sig_type where one is
+# given), and the last drives the net drive instead where one is given.
+# Returns the net that the last buffer drives.
+proc lay_repeaters {master names shares from to feed {drive ""} {sig_type ""} {box ""}} {
+  set block [ord::get_db_block]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set stage 0
+  foreach name $names {
+    set share [expr {[incr stage] / double($shares)}]
+    set x [expr {int($from_x + ($to_x - $from_x) * $share)}]
+    set y [expr {int($from_y + ($to_y - $from_y) * $share)}]
+    if {$box ne ""} {
+      lassign $box x_min y_min x_max y_max
+      set x [expr {min(max($x, $x_min), $x_max - [$master getWidth])}]
+      set y [expr {min(max($y, $y_min), $y_max - [$master getHeight])}]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {$drive ne "" && $stage == [llength $names]} {
+      set net $drive
+    } else {
+      set net [odb::dbNet_create $block ${name}_net]
+      if {$sig_type ne ""} {
+        $net setSigType $sig_type
+      }
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set feed $net
+  }
+  return $feed
+}
+
+# The database pins of each SS setup path with less than margin (ps) of
+# slack, start to end, a list a path; a port stands as NULL. Each path's
+# points are read as soon as it is found.
+proc setup_path_pins {margin} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend paths [lmap point [get_property $path points] {sta::sta_to_db_pin [get_property $point pin]}]
+  }
+  return $paths
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
@@ -95,6 +173,8 @@ proc buffer_output_pins {master_name reach_um repeater_um} {
   set master [[ord::get_db] findMaster $master_name]
   set core [$block getCoreArea]
   set inset [expr {$dbu * 1}]
+  set inside [list [expr {[$core xMin] + $inset}] [expr {[$core yMin] + $inset}] \
+                [expr {[$core xMax] - $inset}] [expr {[$core yMax] - $inset}]]
   set buffered 0
   set repeaters 0
   set far_um 0.0
@@ -108,12 +188,7 @@ proc buffer_output_pins {master_name reach_um repeater_um} {
       utl::warn FLW 131 "output $port shares its net with another port; left unbuffered"
       continue
     }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
     lassign [$bterm getFirstPinLocation] ok pin_x pin_y
     if {!$ok} {
@@ -138,25 +213,13 @@ proc buffer_output_pins {master_name reach_um repeater_um} {
     # Repeaters at most repeater_um apart from the driver, the last buffer
     # beside the pin
     set stages [expr {max(1, int(ceil($distance / $repeater_um)))}]
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      set share [expr {$stage / double($stages)}]
-      set x [expr {int($driver_x + ($pin_x - $driver_x) * $share)}]
-      set y [expr {int($driver_y + ($pin_y - $driver_y) * $share)}]
-      set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset - [$master getWidth])}]
-      set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset - [$master getHeight])}]
-      set buffer_name [expr {$stage == $stages ? $name : "${name}_repeater_$stage"}]
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
-      if {$stage == $stages} {
-        [$buffer findITerm Y] connect $net
-      } else {
-        set feed [odb::dbNet_create $block ${buffer_name}_net]
-        [$buffer findITerm Y] connect $feed
-        incr repeaters
-      }
+    set names {}
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      lappend names ${name}_repeater_$stage
     }
+    lappend names $name
+    lay_repeaters $master $names $stages [list $driver_x $driver_y] [list $pin_x $pin_y] $feed $net "" $inside
+    incr repeaters [expr {$stages - 1}]
     set far_um [expr {max($far_um, $distance)}]
   }
   return [list $buffered $repeaters $far_um]
@@ -268,11 +331,6 @@ proc slow_clock_pins {sink_limit buffer_limit} {
   return $by_net
 }
 
-proc iterm_location {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc feed_slow_clock_pins {master_name slew_limit buffer_slew_limit reach_um} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -307,30 +365,16 @@ proc feed_slow_clock_pins {master_name slew_limit buffer_slew_limit reach_um} {
 }
 
 proc feed_clock_group {net iterms master_name reach_um} {
-  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set buffers 0
-  set net_name [$net getName]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  set driver [net_driver $net]
   if {$driver eq "NULL"} {
-    utl::warn FLW 125 "clock net $net_name has no cell driver; its [llength $iterms] slow pins are left"
+    utl::warn FLW 125 "clock net [$net getName] has no cell driver; its [llength $iterms] slow pins are left"
     return 0
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set centre_x [expr {$sum_x / [llength $iterms]}]
-  set centre_y [expr {$sum_y / [llength $iterms]}]
-  lassign [iterm_location $driver] driver_x driver_y
+  set centre [iterms_centre $iterms]
+  lassign $centre centre_x centre_y
+  set from [iterm_location $driver]
+  lassign $from driver_x driver_y
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
   set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
   # Repeaters from the driver toward the pins, the last beside them; the
@@ -338,25 +382,16 @@ proc feed_clock_group {net iterms master_name reach_um} {
   foreach iterm $iterms {
     $iterm disconnect
   }
-  set feed $net
+  set names {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set share [expr {$stage / double($stages)}]
-    set name clock_repair_[incr ::clock_repairs]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $buffer setLocation [expr {int($driver_x + ($centre_x - $driver_x) * $share)}] \
-                        [expr {int($driver_y + ($centre_y - $driver_y) * $share)}]
-    $buffer setPlacementStatus PLACED
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $buffer_net
-    set feed $buffer_net
-    incr buffers
+    lappend names clock_repair_[incr ::clock_repairs]
   }
+  set feed [lay_repeaters [[ord::get_db] findMaster $master_name] $names $stages $from $centre \
+              $net "" CLOCK]
   foreach iterm $iterms {
     $iterm connect $feed
   }
-  return $buffers
+  return $stages
 }
 
 proc clock_arrivals {} {
@@ -429,13 +464,11 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set group_dbu [expr {$group_um * $dbu}]
-  # The loads that each path takes from its nets; a path found is read at once
+  # The loads that each path takes from its nets
   set path_loads [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $margin \
-                  -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pins [setup_path_pins $margin] {
     set previous NULL
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    foreach iterm $pins {
       if {$iterm ne "NULL" && $previous ne "NULL" && [$previous isOutputSignal]
           && [$iterm isInputSignal] && [$iterm getNet] eq [$previous getNet]} {
         set net [$iterm getNet]
@@ -451,29 +484,18 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
   dict for {net_name loads} $path_loads {
     set net [$block findNet $net_name]
     set loads [lsort -unique $loads]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      lassign [iterm_location $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
+    set centre [iterms_centre $loads]
+    lassign $centre centre_x centre_y
     set spread 0
     foreach iterm $loads {
       lassign [iterm_location $iterm] x y
       set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
     }
     if {$spread > $group_dbu} continue
-    lassign [iterm_location $driver] driver_x driver_y
+    set from [iterm_location $driver]
+    lassign $from driver_x driver_y
     set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
     set segments [expr {int(ceil($distance / $reach_um))}]
     if {$segments < 2} continue
@@ -488,23 +510,15 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
     foreach iterm $moved {
       $iterm disconnect
     }
-    set feed $net
+    set names {}
     for {set stage 1} {$stage < $segments} {incr stage} {
-      set share [expr {$stage / double($segments)}]
-      set name critical_repeater_[incr ::critical_repeaters]
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {int($driver_x + ($centre_x - $driver_x) * $share)}] \
-                          [expr {int($driver_y + ($centre_y - $driver_y) * $share)}]
-      $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block ${name}_net]
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $buffer_net
-      set feed $buffer_net
-      incr repeaters
+      lappend names critical_repeater_[incr ::critical_repeaters]
     }
+    set feed [lay_repeaters $master $names $segments $from $centre $net]
     foreach iterm $moved {
       $iterm connect $feed
     }
+    incr repeaters [llength $names]
     incr nets
   }
   return [list $nets $repeaters]
@@ -598,10 +612,8 @@ utl::info FLW 112 "$changed_nets nets changed pins or moved, $cleared of them ha
 # make-6's route: 195 um for a 136 um span, 61 um of it on M2-M3 (setup
 # -17.7 ps); routed anew from the same database it took 150 um on M4-M6.
 set critical_nets [dict create]
-foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $eco_setup_margin \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+foreach pins [setup_path_pins $eco_setup_margin] {
+  foreach iterm $pins {
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue

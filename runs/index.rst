@@ -373,6 +373,17 @@ run's own reports.
      - 66,313
      - 10,513
      - eco-16.rst
+   * - eco-17
+     - make-6's routed database, ECO stage of the commit that adds eco-17.rst (shared procedures, no change in behaviour)
+     - ECO stage
+     - as eco-16 (database byte for byte equal)
+     - as eco-16
+     - as eco-16
+     - 0
+     - 0
+     - as eco-16
+     - as eco-16
+     - eco-17.rst
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route
