@@ -8,19 +8,8 @@ set max_core_skew_ps      80.0
 set max_core_insertion_ps 350.0
 set max_tx_insertion_ps   350.0
 
-proc fail {reason} {
-  puts "FAIL clock_tree: $reason"
-  exit 1
-}
-
-foreach name {CHECK_ODB CHECK_CORNER FLOW_HOME} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-}
-if {![file exists $::env(CHECK_ODB)]} {
-  fail "no database $::env(CHECK_ODB)"
-}
+source [file join [file dirname [info script]] check_start.tcl]
+check_start clock_tree {CHECK_ODB CHECK_CORNER FLOW_HOME}
 
 # -----------------------------------------------------------------------------
 # Design at the corner, clocks propagated

@@ -2,7 +2,8 @@
 # check_common.tcl      Design set-up shared by the project checks
 # =============================================================================
 
-# Each check defines fail, which ends the run with the reason.
+# Each check defines fail by check_start (check_start.tcl), which ends the run
+# with the reason.
 
 # -----------------------------------------------------------------------------
 # Design at one corner

@@ -8,28 +8,9 @@ set max_idle_ratio_pct 15.0
 # Least share of the netlist's pins that the simulation must annotate
 set min_annotated_pct 95.0
 
-proc fail {reason} {
-  puts "FAIL idle_power: $reason"
-  exit 1
-}
-
-proc run {log args} {
-  if {[catch {exec {*}$args >& $log}]} {
-    puts [exec tail -20 $log]
-    fail "[file tail [lindex $args 0]] failed, see $log"
-  }
-}
-
-foreach name {CHECK_ODB FLOW_HOME} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-}
-if {![file exists $::env(CHECK_ODB)]} {
-  fail "no database $::env(CHECK_ODB)"
-}
-set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/idle_power"}]
-file mkdir $out_dir
+source [file join [file dirname [info script]] check_start.tcl]
+check_start idle_power {CHECK_ODB FLOW_HOME}
+set out_dir [check_out_dir idle_power]
 
 source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] check_report.tcl]

@@ -8,19 +8,8 @@ set max_lane_spread_ps 60.0
 set max_link_spread_ps 150.0
 set lanes              4
 
-proc fail {reason} {
-  puts "FAIL lane_spread: $reason"
-  exit 1
-}
-
-foreach name {CHECK_ODB CHECK_CORNER FLOW_HOME} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-}
-if {![file exists $::env(CHECK_ODB)]} {
-  fail "no database $::env(CHECK_ODB)"
-}
+source [file join [file dirname [info script]] check_start.tcl]
+check_start lane_spread {CHECK_ODB CHECK_CORNER FLOW_HOME}
 
 source [file join [file dirname [info script]] check_report.tcl]
 set report [report_wanted]

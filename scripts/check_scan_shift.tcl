@@ -8,28 +8,9 @@ set max_chain_length 500
 # Bits compared at scan_out beyond the longest chain
 set extra_cycles 64
 
-proc fail {reason} {
-  puts "FAIL scan_shift: $reason"
-  exit 1
-}
-
-proc run {log args} {
-  if {[catch {exec {*}$args >& $log}]} {
-    puts [exec tail -20 $log]
-    fail "[lindex $args 0] failed, see $log"
-  }
-}
-
-foreach name {CHECK_ODB FLOW_HOME} {
-  if {![info exists ::env($name)]} {
-    fail "$name is not set"
-  }
-}
-if {![file exists $::env(CHECK_ODB)]} {
-  fail "no database $::env(CHECK_ODB)"
-}
-set out_dir [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/scan_shift"}]
-file mkdir $out_dir
+source [file join [file dirname [info script]] check_start.tcl]
+check_start scan_shift {CHECK_ODB FLOW_HOME}
+set out_dir [check_out_dir scan_shift]
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

@@ -5,14 +5,8 @@
 # Specification: SLVT cells are at most 32% of all standard cells
 set max_share_pct 32.0
 
-proc fail {reason} {
-  puts "FAIL slvt_share: $reason"
-  exit 1
-}
-
-if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
-  fail "no database (CHECK_ODB)"
-}
+source [file join [file dirname [info script]] check_start.tcl]
+check_start slvt_share CHECK_ODB
 read_db $::env(CHECK_ODB)
 
 # -----------------------------------------------------------------------------

@@ -6,14 +6,8 @@
 set target_pct    52.0
 set tolerance_pct 2.0
 
-proc fail {reason} {
-  puts "FAIL utilization: $reason"
-  exit 1
-}
-
-if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
-  fail "no floorplan database (CHECK_ODB)"
-}
+source [file join [file dirname [info script]] check_start.tcl]
+check_start utilization CHECK_ODB
 read_db $::env(CHECK_ODB)
 
 set block [ord::get_db_block]
