@@ -5,16 +5,20 @@ Nikau-CLE integration notes
 Nikau-CLE (level ``nikau_cle``) is hardened flat in ASAP7 as one block of
 320.60 x 201.96 um with 18 SRAM macros. It takes dirty lines from the memory
 hub on its west edge and posted writes on its north edge, and drives the four
-backup-link lanes out of its east edge, where the return lane comes in. These
-notes give what the chip integrator and the owners of the hub and of the PHY
-need to place, connect and time it. The block is not signed off. Figures are
-those of run make-5 (commit 5e8a30d, RTL of d7349ed) unless another run is
-named. Release 1.0 (commit 894c9cc, run release-1.0) has the same RTL and
-floorplan; its views are the ones in views/, and its own figures are in the
-README's targets table and runs/release-1.0.rst: setup -26.0 ps at SS and
-hold -7.2 ps at FF, clk_core insertion 395.3 ps and clk_tx insertion
-325.8 ps at SS, 139.9 mW, IR drop 1.88%. The sections below were not yet
-rewritten with them.
+backup-link lanes out of its east edge, where the return lane comes in.
+The measured figures in these notes are those of run release-1.1, the
+release run of commit def6786, which is recorded in runs/release-1.1.rst.
+
+The block is not signed off, because two of the project's checks miss the
+specification in run release-1.1. The clock-tree check measured 89.8 ps of
+``clk_core`` skew and 377.5 ps of ``clk_core`` insertion at SS, against the
+specification's 80 ps and 350 ps, and 80.6 ps of ``clk_core`` skew at FF.
+The idle-power check measured idle cell power at 27.08% of full load,
+against the specification's 15%. Both misses are open in signoff/pending.
+Sign-off itself passed on run release-1.1 (29 checks passed, and frozen,
+antenna, levels, faults and record not applicable). Setup is met
+there by 0.6 ps at SS, hold by 1.7 ps at FF and the data slew limit of
+320 ps by 2.3 ps.
 
 1 Hand-off views
 ================
@@ -22,57 +26,122 @@ rewritten with them.
 1.1 Views
 ---------
 
-The views below are written by the flow into the build folder
-(``build/flow``) by ``make final`` and ``make views``.
+The views are written by ``make views`` into ``build/flow/views/`` from the
+final database (``6_final.odb``) and its extraction (``6_final.spef``), in
+one OpenROAD session for each mode and one for each corner. They are listed
+below.
 
-==================  =================================  ===============================================
-View                File                               Use and content
-==================  =================================  ===============================================
-Layout              ``6_final.gds``                    Chip stream-out. The standard cells are
-                                                       instances of the kit's cell GDS, one file per
-                                                       threshold voltage, to be merged with the chip.
-                                                       The SRAMs have no layout in the kit and are
-                                                       empty cells.
-Routed database     ``6_final.odb``                    OpenROAD database after fill, supplies
-                                                       connected
-DEF                 ``6_final.def``                    The same placement and routing, written with
-                                                       the database
-Abstract            ``views/nikau_cle.lef``            Chip floorplan and routing, occupied layers
-                                                       bloated to full obstructions
-Timing models       ``views/nikau_cle_SS.lib``,        Chip timing at SS and FF, from the functional
-                    ``views/nikau_cle_FF.lib``         constraints without their driving cells
-Netlist             ``6_final.v``                      Chip netlist and gate-level simulation, with
-                                                       taps and fillers as pinless instances and no
-                                                       supply pins
-Parasitics          ``6_final.spef``,                  Block-level timing with the netlist
-                    ``views/nikau_cle_SS.spef``,
-                    ``views/nikau_cle_FF.spef``
-Constraints         ``views/nikau_cle_func.sdc``,      Functional and shift-mode constraints as the
-                    ``views/nikau_cle_shift.sdc``      timer holds them after the clock trees
-                                                       (propagated clocks, ``scan_en`` held as in
-                                                       sign-off)
-==================  =================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - Use and content
+   * - Layout
+     - ``nikau_cle.gds``
+     - Chip stream-out, linked to the flow's final GDS. The standard-cell
+       layouts are copied in from the kit's cell GDS, one file per threshold
+       voltage. The SRAMs have no layout in the kit and are empty cells.
+   * - Routed database
+     - ``nikau_cle.odb``
+     - OpenROAD database after fill, supplies connected
+   * - DEF
+     - ``nikau_cle.def``
+     - The same placement and routing, written with the database
+   * - Abstract
+     - ``nikau_cle.lef``
+     - Chip floorplan and routing, occupied layers bloated to full
+       obstructions
+   * - Timing models
+     - ``nikau_cle_SS.lib``, ``nikau_cle_TT.lib``, ``nikau_cle_FF.lib``
+     - Chip timing at SS, TT and FF (section 1.3)
+   * - Netlist
+     - ``nikau_cle.v``
+     - Chip netlist and gate-level simulation. The physical cells (taps and
+       fillers) are left out, and the netlist has no supply pins.
+   * - Physical netlist
+     - ``nikau_cle_physical.v``
+     - Chip-level physical verification. All placed instances are included,
+       with 10,178 taps and 812,008 fillers in run release-1.1, and the netlist
+       connects the supply pins of the instances and of the block.
+   * - Parasitics
+     - ``nikau_cle_SS.spef``, ``nikau_cle_TT.spef``, ``nikau_cle_FF.spef``
+     - Block-level timing with the netlist
+   * - Constraints
+     - ``nikau_cle_func.sdc``, ``nikau_cle_shift.sdc``
+     - Functional and shift-mode constraints as the timer holds them after
+       the clock trees (propagated clocks, ``scan_mode`` and ``scan_en`` held
+       at the mode's values, port drivers and loads as in sign-off)
+
+The three SPEF files are copies of ``6_final.spef``, the one extraction,
+because the kit has only one set of extraction rules. The constraints of
+each mode are written with all three corners loaded, so that the reference
+register of each port is the one nearest the mean clock arrival at all three
+corners (section 5).
 
 1.2 Committed and built views
 -----------------------------
 
-No view is committed. Each is built from the committed RTL, constraints
+The abstract, the three timing models and the two constraint files are
+committed under ``views/``. Each begins with a line that names
+``flow/views.tcl`` as its source, and that line does not change from run to
+run. Sign-off's rebuilt check compares each committed view with the one that
+``make views`` builds from the final database, and ``make views-update``
+copies the built views into ``views/``. In run release-1.1 sign-off's rebuilt
+check found each of the six committed views equal to the view built there.
+
+The layout, database, DEF, both netlists and the parasitics are not
+committed. They are built from the committed RTL, constraints
 (``constraints/func.sdc`` and ``constraints/shift.sdc``) and flow scripts.
-The only committed hand-off item is the lane pin order table of section 6.2.
+The lane pin order table of section 6.2 is committed as well.
 
-The views of ``make views`` were written once, on the database of run
-make-1, and their timing summaries agreed with sign-off's (setup WNS
--32.5 ps at SS and 160.3 ps at FF). The layout, database, DEF, netlist and
-SPEF were last built in run make-5. Three of the views asked for at
-hand-off are missing or only partly there, as listed below.
+1.3 Timing models
+-----------------
 
-- No TT timing model is written. The views script writes models for SS
-  and FF only, so chip timing at TT has no model of this block.
-- There is one extraction, made with the kit's only set of rules. The SS
-  and FF SPEF files are copies of ``6_final.spef``.
-- There is one netlist, and it holds the physical cells. A netlist without
-  them would come from ``write_verilog -remove_cells`` on the final
-  database, which the flow does not run.
+Each corner's model is written by ``write_timing_model`` in an OpenROAD
+session of its own, because with two corners loaded the fast model took the
+slow clock-to-output delays. The models are written from the functional
+constraints without their port drivers (845 ``set_driving_cell`` commands in
+run release-1.1), which ``write_timing_model`` would count into each arc. The
+definitions of the forwarded lane clocks are left out as well. The lane
+outputs are timed against ``clk_tx`` instead, and each ``linkN_clk`` pin has
+one combinational arc from ``clk_tx``, negative unate through the forwarding
+inverter. At chip level the lane clocks can be defined again on these pins,
+as generated clocks of ``clk_tx``, inverted, as the functional constraints
+define them.
+
+The extraction is read again before each model is written, so the output
+arcs are tables over load and hold none of the 10 fF of the constraints.
+Source latency is set to zero, and the block's clock insertion is held in
+the models as a clock-tree path arc on each clock pin. The models hold no
+external delays, no clock uncertainty and no derates.
+
+The project's timing-model check compares each model with the block's timing
+at its corner on 64 arcs. They are 26 input setup arcs and 30
+clock-to-output arcs, sampled from the single-bit ports and the lowest and
+highest bit of each bus, and the rising and falling arcs of the four lane
+clocks. The block's timing is measured as ``write_timing_model`` measures
+its arcs, once without derates and once with sign-off's. Each arc must lie
+within 2 ps or 1% of the figure without derates, whichever is larger. In run
+release-1.1 all 64 arcs at each of the three corners were within it. The largest
+difference of model from block in each class, and the range of the
+difference against sign-off's derated timing over all 64 arcs, are listed
+below.
+
+======  ============  ============================  ==========  ============================
+Corner  Input setup   Clock to output               Lane clock  Model against derated block
+======  ============  ============================  ==========  ============================
+SS      under 0.1 ps  -3.2 ps (``io_out_data[0]``)  -0.6 ps     5.2 to 43.7 ps shorter
+TT      under 0.1 ps  -2.9 ps (``io_out_data[0]``)  -0.5 ps     4.4 to 30.0 ps shorter
+FF      under 0.1 ps  -3.2 ps (``io_out_data[0]``)  -0.6 ps     3.8 to 22.9 ps shorter
+======  ============  ============================  ==========  ============================
+
+Sign-off derates cell and net delays by 1.05 late and 0.95 early, and SRAM
+cell delays by 1.10 and 0.90. The models hold none of these derates, and
+each sampled model arc is shorter than the block's derated figure.
+Chip-level timing with the models must therefore derate the block to match
+sign-off. The check does not compare the hold arcs.
 
 2 Clocks
 ========
@@ -99,19 +168,23 @@ leaf of its lane's output registers, so its rising edge lies 625 ps after the
 launching ``clk_tx`` edge, in the middle of the flit. The lane clocks run
 whenever ``clk_tx`` runs, also when the link is idle.
 
-The timing models are written from the propagated clock trees, with no
-source latency, so the block's insertion is inside them. The project's
-clock-tree check measured the insertion below in run make-5.
+The block's insertion is inside the timing models (section 1.3). The
+project's clock-tree check measured the insertion and skew below in run
+release-1.1, from the late arrival of the rising edge at the register and SRAM
+clock pins. The limits are the specification's.
 
-===============================  ==========  ==========  ===========
-Insertion                        SS          FF          Limit
-===============================  ==========  ==========  ===========
-``clk_core``                     375.0 ps    277.6 ps    350 ps
-``clk_tx``                       452.4 ps    323.3 ps    350 ps
-===============================  ==========  ==========  ===========
+=============  =========  ==========  ==========  ======
+Clock          Figure     SS          FF          Limit
+=============  =========  ==========  ==========  ======
+``clk_core``   Insertion  377.5 ps    279.7 ps    350 ps
+``clk_core``   Skew       89.8 ps     80.6 ps     80 ps
+``clk_tx``     Insertion  330.0 ps    219.0 ps    350 ps
+=============  =========  ==========  ==========  ======
 
-Both clocks miss the limit at SS, and ``clk_core`` skew was 89.0 ps at SS
-and 81.0 ps at FF against its limit of 80 ps.
+``clk_core`` misses its insertion limit at SS and its skew limit at both
+corners, while ``clk_tx`` meets its limit. The check runs at SS and FF only,
+and no TT figure was measured. Sign-off's clock checks passed in run release-1.1,
+with a clock slew of 56.8 ps at TT against the specification's 60 ps.
 
 3 Resets
 ========
@@ -167,23 +240,30 @@ shift      1              1            Every clock at 200 MHz, every clock gate 
 -------------------------
 
 The scan ports stand on the south edge, at the mouths of the south-row
-macro channels. The 28 chains are assigned to clocks as below.
+macro channels. The 28 chains are assigned to clocks as below, with the
+length of each chain in run release-1.1.
 
-===========  ============  ===============================
-Chains       Clock         Ports
-===========  ============  ===============================
-0 to 24      ``clk_core``  ``scan_in[24:0]``, ``scan_out[24:0]``
-25           ``clk_tx``    ``scan_in[25]``, ``scan_out[25]``
-26           ``clk_ack``   ``scan_in[26]``, ``scan_out[26]``
-27           ``pclk``      ``scan_in[27]``, ``scan_out[27]``
-===========  ============  ===============================
+===========  ============  =======================================  ======================
+Chains       Clock         Ports                                    Flops per chain
+===========  ============  =======================================  ======================
+0 to 24      ``clk_core``  ``scan_in[24:0]``, ``scan_out[24:0]``    480 (481 in chain 24)
+25           ``clk_tx``    ``scan_in[25]``, ``scan_out[25]``        408
+26           ``clk_ack``   ``scan_in[26]``, ``scan_out[26]``        54
+27           ``pclk``      ``scan_in[27]``, ``scan_out[27]``        372
+===========  ============  =======================================  ======================
 
 Every flop is an SDFH scan flop except the synchronizer and
-reset-synchronizer flops, which are not scanned. A chain holds at most 500
-flops (481 in the longest, run make-5). SDFH has only an inverted output,
-so the shift data is inverted at every stage, and a chain of n flops returns
-its input inverted n times. The flow writes the chain order, by chain and
-position with each flop's clock net, to ``build/flow/reports/5_1_scan_order.txt``.
+reset-synchronizer flops, which are not scanned. The specification allows
+at most 500 flops in a chain. SDFH has only an inverted output, so the shift
+data is inverted at every stage, and a chain of n flops returns its input
+inverted n times. In run release-1.1 only chain 24, with its odd length, returns
+its input inverted. The flow writes the chain order, by chain and position
+with each flop's clock net, to ``build/flow/reports/5_1_scan_order.txt``.
+
+The project's scan-shift check found all 28 chains shifting in run release-1.1,
+with none broken. Shift mode is timed by sign-off but not exercised by the
+bench, and the equivalence checks compare the netlists only with
+``scan_en`` and ``scan_mode`` low.
 
 5 Port budgets
 ==============
@@ -237,6 +317,19 @@ hold (-430 ps) on the lane's own clock. In shift mode every other port has
 0 to 1,000 ps against the 5 ns clocks, and the lanes and the return lane keep
 their functional budgets.
 
+The written constraints take as each port's reference the register clock
+pin nearest the mean arrival of its clock at the port registers. Sign-off
+measured the mean arrivals below, from the clock pin, in run release-1.1.
+
+=============  ========  ========  ========
+Clock          SS        TT        FF
+=============  ========  ========  ========
+``clk_core``   295.0 ps  237.3 ps  207.8 ps
+``clk_tx``     271.4 ps  211.5 ps  180.8 ps
+``clk_ack``    96.2 ps   74.8 ps   64.8 ps
+``pclk``       89.9 ps   68.4 ps   57.5 ps
+=============  ========  ========  ========
+
 6 Pins
 ======
 
@@ -281,29 +374,29 @@ before hand-off.
 The block has two supply nets, VDD and VSS. Their pins are the M9 straps of
 the upper mesh (1.6 um wide, 21.6 um pitch), which M7 and M8 join to the M5
 and M6 mesh over the cells and to the macros' M4 supply pins. Sign-off feeds
-each net over these pins.
+each net as an ideal supply over its 15 pin shapes on M9.
 
-The static IR limit is 2% of the supply on each rail, and the block takes
-the whole of it. The figures below are those of the named runs.
+The specification limits the static IR drop to 2% of the supply on each
+rail. Sign-off measured the drop below in run release-1.1, at the power of the
+full-load window (section 8).
 
-=========  ===================  ====================================================
-Run        Static drop          Note
-=========  ===================  ====================================================
-make-5     1.88% (13.2 mV)      Sign-off, at the power of the full-load window
-make-2     1.89% (13.2 mV)      Sign-off, the flow before the clock tree revision
-route-1    1.89% on VDD         The same figure before make-2's flow changes
-route-2    2.16% (15.1 mV)      Withdrawn run, raised at an upsized clock feed buffer
-=========  ===================  ====================================================
+=====  ===================  ====================================================
+Rail   Static drop          Worst point
+=====  ===================  ====================================================
+VDD    1.89% (13.2 mV)      ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.9) um
+VSS    1.37% (9.58 mV)      ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.9) um
+=====  ===================  ====================================================
 
-So only 0.12 points of the 2% are left for the chip's own grid, by the
-figure of run make-5. The drop of the chip's grid up to the M9 pins adds to
-the block's, and the integrator must share the 2% between the two levels.
+Only 0.11 points of the 2% (0.80 mV) are left on VDD for the chip's grid,
+and 0.63 points (4.42 mV) on VSS. The drop of the chip's grid up to the M9
+pins adds to the block's, and the integrator must share the 2% between the
+two levels.
 
 8 Power
 =======
 
 Power was measured on the workload's full-load and idle windows, at the
-typical corner. The figures below come from the named runs.
+typical corner. The figures are listed below with their sources.
 
 .. list-table::
    :header-rows: 1
@@ -311,27 +404,39 @@ typical corner. The figures below come from the named runs.
 
    * - Figure
      - Value
-     - Run
-   * - Sign-off power, full-load window, final netlist with extracted parasitics, SRAMs included
-     - 139.68 mW
-     - make-5
+     - Source
+   * - Sign-off power, full-load window, final netlist with extracted
+       parasitics, SRAMs included
+     - 139.9 mW
+     - release-1.1, sign-off
+   * - SRAM macros within sign-off's power
+     - 121.8 mW
+     - release-1.1, sign-off
    * - SRAM macros at full rate (4 mW for each 256x128, 2 mW for each 256x64)
      - 68 mW
      - the specification's figures
    * - Cell power, full load, SRAMs excluded
-     - 17.808 mW
-     - make-5, own check
+     - 18.052 mW
+     - release-1.1, project check
    * - Cell power, idle, SRAMs excluded
-     - 4.780 mW
-     - make-5, own check
+     - 4.888 mW
+     - release-1.1, project check
+   * - Clock network power, idle (trunk, chains, gates and gated
+       buffers, summed from the classes of the idle-power report)
+     - 3.61 mW
+     - release-1.1, project check
    * - Idle against full load
-     - 26.84%
-     - make-5, own check
+     - 27.08%
+     - release-1.1, project check
 
-The idle figure misses its target of 15% of full load (2.67 mW of
-17.81 mW). It includes the clock gates of commit 5e69254 and the revised
-clock tree. The trunk, the free branch and the SRAM clocks run at idle
-(doc/generated/idle_power.rst gives the power by class and by unit).
+Sign-off takes the SRAMs' power from what their Liberty models and the
+specification's figures state, and its SRAM share is an estimate. The idle
+figure misses the specification's limit of 15% of full load (2.71 mW of
+18.05 mW). It includes the clock gates of commit 5e69254 and the revised
+clock tree. The trunk, the free branch and the SRAM clocks run at idle, and
+the clock network draws most of the idle cell power. Power by class and by
+unit is given in Standard-cell power at full load and idle, sections 2 (By
+class) and 3 (By unit).
 
 9 Requirements on the hub and the PHY
 =====================================
@@ -383,7 +488,17 @@ Idle link                  The lane clocks run whenever ``clk_tx`` runs, and idl
 =========================  =====================================================================
 
 Inside the block the specification limits the pin spread of one lane to
-60 ps and of all four lanes to 150 ps, at SS and FF. In run make-5 the
-lanes spread 50.1 to 53.4 ps at SS and the four lanes 60.6 ps. At FF the
-worst lane spread 23.4 ps and the four lanes 39.1 ps
-(doc/generated/lane_skew.rst).
+60 ps and of all four lanes to 150 ps, at SS and FF. The project's
+lane-spread check measured the spreads below in run release-1.1, and both
+corners meet the limits. The method is described in Transmit lane skew at
+the pins, sections 1 (SS corner) and 2 (FF corner).
+
+======  ================  ==============
+Corner  One lane          All four lanes
+======  ================  ==============
+SS      48.6 to 52.3 ps   58.7 ps
+FF      16.8 to 22.0 ps   37.3 ps
+======  ================  ==============
+
+The bench does not exercise the 430 ps lane window, because simulation has
+no delays. The window is checked by timing alone.

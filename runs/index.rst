@@ -384,6 +384,39 @@ run's own reports.
      - as eco-16
      - as eco-16
      - eco-17.rst
+   * - make-9
+     - f2a4fe8, a full run from an empty build folder
+     - views (the machine was replaced before it ended; its build is lost)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row; its ECO database was byte for byte eco-16's (release-1.1.rst)
+   * - make-10
+     - def6786, a full run from an empty build folder
+     - detailed route (the machine was replaced; its build is lost)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row
+   * - release-1.1
+     - def6786, clean checkout and empty build folder, then --release
+     - sign-off, own checks and release sign-off
+     - +0.6 (sign-off)
+     - 0
+     - +1.7 (FF, sign-off)
+     - 0
+     - 0
+     - 66,353 (sign-off)
+     - 10,515 (sign-off)
+     - release-1.1.rst
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route

@@ -1,14 +1,14 @@
-.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.0 (make reports REPORT_RUN=release-1.0)
+.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.1 (make reports REPORT_RUN=release-1.1)
 
 ==============================
 Transmit lane skew at the pins
 ==============================
 
 :Generator:  ``scripts/check_lane_spread.tcl``
-:Run:        release-1.0
-:Scripts:    commit 894c9cc, with uncommitted changes
-:Database:   ``build/flow/6_final.odb``, SHA-256 44bf0abd1b74781a
-:Parasitics: ``build/flow/6_final.spef``, SHA-256 00c836fc86669b89
+:Run:        release-1.1
+:Scripts:    commit def6786, with uncommitted changes
+:Database:   ``build/flow/6_final.odb``, SHA-256 8d02ee12f979a0eb
+:Parasitics: ``build/flow/6_final.spef``, SHA-256 3f359782a36837fd
 
 Pin arrivals of the four transmit lanes are timed on the database above with
 propagated clocks, at each corner in an OpenROAD session of its own. Data and
@@ -29,14 +29,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   400.2     409.5     401.6      409.3      449.6  49.4
-0     early  344.2     353.0     345.8      352.9      388.5  44.3
-1     late   415.9     424.8     416.3      423.9      465.4  49.5
-1     early  358.7     366.9     359.2      366.2      403.0  44.3
-2     late   418.1     427.4     418.7      426.2      472.6  54.4
-2     early  357.8     366.4     358.4      365.4      405.5  47.7
-3     late   421.6     430.9     423.7      431.4      477.3  55.7
-3     early  360.6     369.2     362.7      369.9      409.5  48.9
+0     late   394.5     403.8     396.2      403.8      443.1  48.6
+0     early  338.9     347.7     340.7      347.8      382.5  43.5
+1     late   401.4     410.4     401.7      409.3      452.9  51.5
+1     early  344.9     353.1     345.3      352.3      390.7  45.8
+2     late   398.0     407.1     398.5      406.1      449.1  51.1
+2     early  341.0     349.4     341.6      348.6      386.2  45.2
+3     late   400.9     410.2     404.0      411.6      453.2  52.3
+3     early  343.3     351.9     346.4      353.5      389.7  46.4
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -44,8 +44,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[19] fall``  400.2    ``link3_clk rise``  477.3    77.1
-early  ``link0_data[19] fall``  344.2    ``link3_clk rise``  409.5    65.3
+late   ``link0_data[19] fall``  394.5    ``link3_clk rise``  453.2    58.7
+early  ``link0_data[19] fall``  338.9    ``link1_clk rise``  390.7    51.8
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -53,11 +53,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       49.4    60     pass
-1       49.5    60     pass
-2       54.4    60     pass
-3       55.7    60     pass
-0 to 3  77.1    150    pass
+0       48.6    60     pass
+1       51.5    60     pass
+2       51.1    60     pass
+3       52.3    60     pass
+0 to 3  58.7    150    pass
 ======  ======  =====  ======
 
 The check's verdict at SS is PASS.
@@ -71,14 +71,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   243.5     245.0     244.1      244.8      261.1  17.6
-0     early  211.2     212.4     211.8      212.2      225.4  14.2
-1     late   254.9     256.6     255.2      255.7      272.1  17.2
-1     early  221.7     223.0     222.0      222.3      235.6  13.8
-2     late   271.0     272.6     271.2      271.7      296.6  25.6
-2     early  233.3     234.6     233.5      233.8      253.7  20.3
-3     late   274.0     275.7     274.9      275.5      300.1  26.1
-3     early  235.9     237.2     236.7      237.1      256.7  20.8
+0     late   239.2     240.8     239.9      240.5      256.1  16.8
+0     early  207.3     208.5     208.0      208.4      220.8  13.5
+1     late   253.1     254.8     253.3      253.9      274.9  21.8
+1     early  219.3     220.6     219.5      219.8      237.0  17.7
+2     late   252.0     253.5     252.1      252.6      273.6  21.6
+2     early  217.4     218.6     217.6      217.9      234.7  17.3
+3     late   254.5     256.2     255.8      256.5      276.6  22.0
+3     early  219.6     220.8     220.7      221.2      237.2  17.7
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -86,8 +86,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[15] fall``  243.5    ``link3_clk rise``  300.1    56.6
-early  ``link0_data[15] fall``  211.2    ``link3_clk rise``  256.7    45.4
+late   ``link0_data[19] fall``  239.2    ``link3_clk rise``  276.6    37.3
+early  ``link0_data[19] fall``  207.3    ``link3_clk rise``  237.2    29.9
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -95,11 +95,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       17.6    60     pass
-1       17.2    60     pass
-2       25.6    60     pass
-3       26.1    60     pass
-0 to 3  56.6    150    pass
+0       16.8    60     pass
+1       21.8    60     pass
+2       21.6    60     pass
+3       22.0    60     pass
+0 to 3  37.3    150    pass
 ======  ======  =====  ======
 
 The check's verdict at FF is PASS.
