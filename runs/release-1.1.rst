@@ -89,4 +89,21 @@ wire.
 Release sign-off (--release)
 ============================
 
-The release sign-off was still running when this record was committed; its result follows in the next commit of this record.
+SIGNOFF FAIL, 30 passed; failed: faults only; not applicable: frozen,
+antenna, levels::
+
+   PASS  every check of the sign-off above, and record (21 of 21 figures equal to
+         runs/signoff.csv as this run's --record wrote it)
+   ERROR faults      8 of 10 items passed, 1235 s
+         error clock_tree_slow_root: the command fails without the fault:
+               make: *** [scripts/checks.mk:56: check-clock_tree] Error 1
+         error idle_power_clock_load: the command fails without the fault:
+               make: *** [scripts/checks.mk:72: check-idle_power] Error 1
+         note: the project is over 3 GB, so its copies lack 466 built files of
+               over 1 MB; a fault's needs = [paths] adds some
+
+The two faults fail because their checks fail on the clean build (pending
+rows clock_tree, idle_power and faults:own_checks_failing); the other eight
+own-check faults were each seen to turn their check from pass to fail.
+Release 1.1 is therefore made with these listed misses and is not signed
+off.

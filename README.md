@@ -117,7 +117,9 @@ off. Its release run, release-1.1 (runs/release-1.1.rst), built every result
 from a clean checkout with an empty build folder and the locked limits
 beside it, by `make signoff` (SIGNOFF PASS, own checks clock tree and idle
 power failing), and ran `signoff run signoff/nikau_cle.toml --release` on
-that build (its result: runs/release-1.1.rst). The commits after def6786 change only the run
+that build: SIGNOFF FAIL with 30 passed, failed only on faults, where the
+clock-tree and idle-power faults cannot catch while their checks fail on
+the clean build; the other eight faults caught. The commits after def6786 change only the run
 records, pending, the generated reports and the documents. Release 1.0
 (894c9cc, runs/release-1.0.rst) is superseded.
 
