@@ -70,9 +70,11 @@ Clock insertion read on this database
 =====================================
 
 The latest and the earliest ``clk_core`` register were walked back to the
-clock port on the final database with its SPEF, at SS (an analysis script
-outside the repository, reading arrivals by the same set-up as the
-clock-tree check; not a check)::
+clock port on the final database with its SPEF, at SS and FF, by ``make
+clock-stages`` (scripts/clock_stages.tcl, an analysis that reads the design
+as the clock-tree check does; not a check). The script was committed after
+the run; its output on this build is the same, line for line, as that of
+the first draft of it that gave the figures. At SS::
 
    latest   slice_epoch[7]/CLK      377.5 ps: wire 134.9, cells 242.6 (11 stages)
             port, root, band feed, region buffer (123.5 ps), the compressor's

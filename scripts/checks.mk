@@ -290,3 +290,15 @@ reports:
 	    $(CHECK_RUN) scripts/check_idle_power.tcl)
 	@mkdir -p $(REPORTS_DOC)
 	cp $(REPORTS_BUILD)/lane_skew.rst $(REPORTS_BUILD)/idle_power.rst $(REPORTS_DOC)/
+
+# -----------------------------------------------------------------------------
+# Analysis
+# -----------------------------------------------------------------------------
+# The stages of the latest and earliest clk_core clock paths on the final
+# database, at each corner of the clock-tree check
+.PHONY: clock-stages
+clock-stages:
+	@for corner in $(CHECK_CORNERS); do \
+	  CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_CORNER=$$corner \
+	    $(CHECK_RUN) scripts/clock_stages.tcl || exit 1; \
+	done

@@ -119,9 +119,10 @@ beside it, by `make signoff` (SIGNOFF PASS, own checks clock tree and idle
 power failing), and ran `signoff run signoff/nikau_cle.toml --release` on
 that build: SIGNOFF FAIL with 30 passed, failed only on faults, where the
 clock-tree and idle-power faults cannot catch while their checks fail on
-the clean build; the other eight faults caught. The commits after def6786 change only the run
-records, pending, the generated reports and the documents. Release 1.0
-(894c9cc, runs/release-1.0.rst) is superseded.
+the clean build; the other eight faults caught. The commits after def6786
+change the run records, pending, the generated reports and the documents,
+and add the clock-stage analysis (`make clock-stages`), which no flow stage
+or check uses. Release 1.0 (894c9cc, runs/release-1.0.rst) is superseded.
 
 ## Use
 
@@ -136,6 +137,7 @@ records, pending, the generated reports and the documents. Release 1.0
 | `make signoff` | Every result from the sources, then `signoff run` and the own checks on the final database |
 | `make views` | Hand-off views from the final database, one corner a session |
 | `make reports REPORT_RUN=name` | Lane-skew and idle-power reports into doc/generated/ |
+| `make clock-stages` | The latest and earliest clk_core clock paths, stage by stage, on the final database |
 
 The test command is `make ci`. Builds go to build/, which may be a link to a
 folder elsewhere.
