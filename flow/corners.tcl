@@ -25,6 +25,31 @@ proc open_corners {name tree_built} {
 }
 
 # -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+# The route stage and the ECO route in detail alike: the router's DRC report,
+# its count of violations, and the antenna check, which stops the stage on a
+# net that breaks the rules. Each stage keeps its own reports and messages.
+proc detailed_route_checked {drc_name antenna_name count_id antenna_id {context ""}} {
+  set drc_report [file join $::report_dir $drc_name]
+  detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  step_done "detailed route"
+
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  utl::info FLW $count_id "$violations routing violations$context"
+
+  set antenna_nets [check_antennas -report_file [file join $::report_dir $antenna_name]]
+  if {$antenna_nets} {
+    utl::error FLW $antenna_id "$antenna_nets nets break antenna rules"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Setup by sizing and buffering first, then by swaps and sizes into SLVT on

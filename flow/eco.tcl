@@ -653,22 +653,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 113 "wires of $untouched untouched nets removed too, [expr {$changed_nets + $critical_cleared + $untouched}] nets to route"
 
-set drc_report [file join $report_dir 6_3_eco_drc.rpt]
-detailed_route \
-  -output_drc $drc_report \
-  -drc_report_iter_step 5 \
-  -verbose 1
-step_done "detailed route"
-
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-utl::info FLW 114 "$violations routing violations after the ECO"
-
-set antenna_nets [check_antennas -report_file [file join $report_dir 6_3_antennas.txt]]
-if {$antenna_nets} {
-  utl::error FLW 115 "$antenna_nets nets break antenna rules"
-}
+detailed_route_checked 6_3_eco_drc.rpt 6_3_antennas.txt 114 115 " after the ECO"
 
 # -----------------------------------------------------------------------------
 # Connectivity, database and figures
