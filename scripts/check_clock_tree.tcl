@@ -26,24 +26,7 @@ open_design $corner 1
 # Arrivals of the rising edge at register and SRAM clock pins
 # -----------------------------------------------------------------------------
 # Clock gates are not sinks: their delay is inside the arrival at the
-# registers behind them. Late arrivals are used throughout, so that the skew
-# is the tree's own and not the spread between early and late derates.
-proc sink_arrivals {clock} {
-  set pins [all_registers -clock $clock -clock_pins]
-  if {[llength $pins] == 0} {
-    fail "clock $clock reaches no register"
-  }
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-      fail "no arrival of $clock at [get_full_name $pin]"
-    }
-    lappend arrivals [list $arrival [get_full_name $pin]]
-  }
-  return [lsort -real -index 0 $arrivals]
-}
-
+# registers behind them (sink_arrivals in check_common.tcl).
 set core      [sink_arrivals clk_core]
 set tx        [sink_arrivals clk_tx]
 set core_min  [lindex $core 0]

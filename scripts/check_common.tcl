@@ -64,6 +64,30 @@ proc open_design {corner clock_tree} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock arrivals at the sinks
+# -----------------------------------------------------------------------------
+# Late arrivals of the rising edge at every register and SRAM clock pin of a
+# clock, as {arrival pin_name}, earliest first. Late arrivals are used
+# throughout, so that a skew is the tree's own and not the spread between
+# early and late derates. The clock-tree check and the clock-stage analysis
+# both take their sinks from here.
+proc sink_arrivals {clock} {
+  set pins [all_registers -clock $clock -clock_pins]
+  if {[llength $pins] == 0} {
+    fail "clock $clock reaches no register"
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      fail "no arrival of $clock at [get_full_name $pin]"
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# -----------------------------------------------------------------------------
 # Cell models for netlist simulation
 # -----------------------------------------------------------------------------
 # Writes models of every master in the open database to out_dir: the kit's

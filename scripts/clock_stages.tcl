@@ -5,7 +5,8 @@
 # An analysis, not a check: it prints the latest and the earliest clk_core
 # register clock pin at one corner, walked back stage by stage to the clock
 # port, with the wire and cell delay of each stage. It reads the design as
-# the clock-tree check does (check_common.tcl), on late arrivals.
+# the clock-tree check does and takes its sinks from the same procedure
+# (check_common.tcl), on late arrivals.
 
 source [file join [file dirname [info script]] check_start.tcl]
 check_start clock_stages {CHECK_ODB CHECK_CORNER FLOW_HOME}
@@ -80,15 +81,8 @@ proc walk {sink} {
   puts [format "  total %.1f ps: wire %.1f, cell %.1f" [arrival $sink rise] $wire $cell]
 }
 
-set sinks {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  lappend sinks [list [arrival $pin rise] $pin]
-}
-if {[llength $sinks] == 0} {
-  fail "clk_core reaches no register"
-}
-set sinks [lsort -real -index 0 $sinks]
+set sinks [sink_arrivals clk_core]
 foreach {name sink} [list latest [lindex $sinks end 1] earliest [lindex $sinks 0 1]] {
-  puts "$name clk_core sink at $corner: [get_full_name $sink]"
-  walk $sink
+  puts "$name clk_core sink at $corner: $sink"
+  walk [get_pins $sink]
 }
