@@ -302,3 +302,12 @@ clock-stages:
 	  CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_SPEF=$(CHECK_FINAL_SPEF) CHECK_CORNER=$$corner \
 	    $(CHECK_RUN) scripts/clock_stages.tcl || exit 1; \
 	done
+
+# The idle power of the clock buffers and registers that no gate stops, by
+# what lies below each buffer, under the idle activity that check-idle_power
+# wrote
+.PHONY: idle-clock-loads
+idle-clock-loads:
+	CHECK_ODB=$(CHECK_FINAL_ODB) CHECK_SPEF=$(CHECK_FINAL_SPEF) \
+	  CHECK_SAIF=$(CHECKS_BUILD)/idle_power/idle.saif \
+	  $(CHECK_RUN) scripts/idle_clock_loads.tcl

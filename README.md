@@ -138,6 +138,7 @@ or check uses. Release 1.0 (894c9cc, runs/release-1.0.rst) is superseded.
 | `make views` | Hand-off views from the final database, one corner a session |
 | `make reports REPORT_RUN=name` | Lane-skew and idle-power reports into doc/generated/ |
 | `make clock-stages` | The latest and earliest clk_core clock paths, stage by stage, on the final database |
+| `make idle-clock-loads` | The idle power of the clock buffers and registers that no gate stops, by what lies below each buffer, on the final database (after `make check-idle_power`) |
 
 The test command is `make ci`. Builds go to build/, which may be a link to a
 folder elsewhere.
