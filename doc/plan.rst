@@ -115,17 +115,17 @@ Every port is timed against its clock at the mean clock arrival of the port
 registers. The budgets are listed below; the external delays come from the
 specification.
 
-=================  ==========  =================  ===========================================
-Interface          Clock       External delay     Inside the block
-=================  ==========  =================  ===========================================
-Capture            clk_core    0 to 420 ps        Input straight into the capture register
-Epoch close        clk_core    0 to 420 ps        Input register; ready from a register
-Posted writes      clk_core    0 to 380 ps        Input and output registers at the ports
-APB                pclk        0 to 5 ns          Registered outputs
-Scan               per chain   0 to 20% of period Shift paths only
-Transmit lanes     linkN_clk   430 ps either side Lane registers on the forwarding leaf
-Return lane        clk_ack     300 to 1,100 ps    Input registers at the pins
-=================  ==========  =================  ===========================================
+=================  ==========  ===================  ===========================================
+Interface          Clock       External delay       Inside the block
+=================  ==========  ===================  ===========================================
+Capture            clk_core    0 to 420 ps          Input straight into the capture register
+Epoch close        clk_core    0 to 420 ps          Input register; ready from a register
+Posted writes      clk_core    0 to 380 ps          Input and output registers at the ports
+APB                pclk        0 to 5 ns            Registered outputs
+Scan               per chain   0 to 20% of period   Shift paths only
+Transmit lanes     linkN_clk   430 ps either side   Lane registers on the forwarding leaf
+Return lane        clk_ack     300 to 1,100 ps      Input registers at the pins
+=================  ==========  ===================  ===========================================
 
 The capture inputs reach clock gates as well as registers: ``cap_valid``
 and ``cap_close_valid`` enable the capture unit's clock gates through a few
@@ -511,6 +511,57 @@ Allowed                                         --      3.16
 The margin is small, so the free branch must stay lean. The branches behind
 the gates, their drivers and their delay cells draw nothing at idle except
 leakage.
+
+Measured in release-1.1, the ungated clock buffers overspend the budget by
+about 2 mW, which is the whole miss (4.888 mW at idle against 2.91 mW
+budgeted). The table below is the output of ``make idle-clock-loads``
+(scripts/idle_clock_loads.tcl) on release-1.1's final database under the
+idle activity of its idle-power check; its buffers add up to the trunk and
+chain classes of the idle-power report (514 cells, 3.389 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated at idle, release-1.1
+     - Cells
+     - Idle, mW
+     - Budget, mW
+   * - ``clk_core`` buffers feeding gates only
+     - 46
+     - 0.289
+     - 0.15 (trunk)
+   * - ``clk_core`` buffers feeding the SRAM clocks only
+     - 135
+     - 0.926
+     - 0.65 for the free branch with the SRAM feeds
+   * - ``clk_core`` buffers feeding free registers (four of them SRAMs or
+       gates too)
+     - 113
+     - 1.262
+     - (in the row above)
+   * - ``clk_tx`` buffers
+     - 165
+     - 0.826
+     - 0.25
+   * - ``clk_ack`` and ``pclk`` buffers
+     - 55
+     - 0.086
+     - 0.28
+   * - Ungated registers (599 ``clk_core``, 296 ``clk_tx``, 56 ``clk_ack``,
+       351 ``pclk``)
+     - 1,302
+     - 1.170
+     - 1.26
+
+The registers keep to their budget; the buffers do not. Each SRAM branch has
+two BUFx12f and about five delay cells that run at every edge, and the free
+branch spans the die with 113 buffers for 599 registers, since the free
+registers stand in every unit. The ``clk_tx`` tree carries the delay chains
+that level its free leaves with its gated branches (35 groups delayed at the
+tree stage). The next attempt therefore lies in these three: clocks of the
+SRAMs gated by their enables, or fed by smaller buffers with fewer delay
+cells; a leaner free branch, or fewer free registers; and ``clk_tx`` gated
+branches that end level with its free leaves without delaying them.
 
 8 RTL freeze
 ============

@@ -89,20 +89,20 @@ Own checks (make -k checks on the final database with SPEF)::
 Lane spread at SS is 50.1 to 53.4 ps per lane and 60.6 ps lane to lane
 (make-2: 64.9 ps on lane 0), so the lane_spread row is removed.
 
-==========================================  ==========  ==========
-Figure                                      make-2      make-5
-==========================================  ==========  ==========
-Setup WNS at SS, sign-off                   -36.5 ps    +2.2 ps
-Hold WNS at FF, sign-off                    -13.4 ps    -2.3 ps
-Routing violations                          1           0
-Clock pins over 60 ps at TT                 9           23
-Slew pins over the limit at SS              354         58
-clk_core skew, insertion at SS              104.0, 405.0  89.0, 375.0 ps
-clk_tx insertion at SS                      447.9 ps    452.4 ps
-Lane 0 spread at SS                         64.9 ps     50.1 ps
-Idle against full-load cell power           39.45%      26.84%
-Cells, final                                68,541      64,638
-==========================================  ==========  ==========
+==========================================  ===============  ===============
+Figure                                      make-2           make-5
+==========================================  ===============  ===============
+Setup WNS at SS, sign-off                   -36.5 ps         +2.2 ps
+Hold WNS at FF, sign-off                    -13.4 ps         -2.3 ps
+Routing violations                          1                0
+Clock pins over 60 ps at TT                 9                23
+Slew pins over the limit at SS              354              58
+clk_core skew, insertion at SS              104.0, 405.0     89.0, 375.0 ps
+clk_tx insertion at SS                      447.9 ps         452.4 ps
+Lane 0 spread at SS                         64.9 ps          50.1 ps
+Idle against full-load cell power           39.45%           26.84%
+Cells, final                                68,541           64,638
+==========================================  ===============  ===============
 
 Not run or not checked
 ======================

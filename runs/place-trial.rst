@@ -26,17 +26,17 @@ The summary report::
 The failing endpoints, grouped by the signal that each register drives, are
 listed below (the report's own grouping; the worst of each).
 
-================================================  =========  =========
-Endpoint group                                    Worst, ps  Endpoints
-================================================  =========  =========
-``fifo_wr_word`` (log read mux into the FIFO)     -117.0     66
-``resend_count``, ``ack_count``, ``sts_core_src`` -112.7     21
-``link0_data`` to ``link3_data`` (lane flops)     -103.1     93
-``u_capture`` (close input to its credit)         -96.8      2
-``linkN_frame`` (lane outputs, ideal clocks)      -85.4      4
-``store_used``, ``io_out_addr``                   -82.8      9
-``io_in_ready``                                   -48.9      1
-================================================  =========  =========
+==================================================  =========  =========
+Endpoint group                                      Worst, ps  Endpoints
+==================================================  =========  =========
+``fifo_wr_word`` (log read mux into the FIFO)       -117.0     66
+``resend_count``, ``ack_count``, ``sts_core_src``   -112.7     21
+``link0_data`` to ``link3_data`` (lane flops)       -103.1     93
+``u_capture`` (close input to its credit)           -96.8      2
+``linkN_frame`` (lane outputs, ideal clocks)        -85.4      4
+``store_used``, ``io_out_addr``                     -82.8      9
+``io_in_ready``                                     -48.9      1
+==================================================  =========  =========
 
 Diagnosis. The read bus runs from two macro rows to the FIFO at the east edge
 in one stage behind a 12:1 mux; the counters take their increment from a

@@ -35,7 +35,7 @@ Trial  Change                                        Result
 4      Root drives every gate on one net             Gate clock pins at 384 ps
                                                      (100 um and 98 pins); withdrawn
 5      Root at the pin drives the last level         ``clk_core`` 334.7 to 400.8 ps
-6      No balancing, to read the branches as built  Latest middles 367 and 352 ps
+6      No balancing, to read the branches as built   Latest middles 367 and 352 ps
                                                      (``u_comp_select`` data gate,
                                                      a compressor slice in the
                                                      west strip)
