@@ -417,6 +417,17 @@ run's own reports.
      - 66,353 (sign-off)
      - 10,515 (sign-off)
      - release-1.1.rst
+   * - route-share
+     - release-1.1's global-route database, route and ECO of a3214be (shared detailed-route procedure)
+     - ECO
+     - as release-1.1 (database byte for byte equal)
+     - as release-1.1
+     - as release-1.1
+     - 0
+     - 0
+     - as release-1.1
+     - as release-1.1
+     - route-share.rst
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route

@@ -76,8 +76,7 @@ routes every net again after its repair, so its repair works on wires that
 the route then changes; the margins (0.6 ps setup, 1.7 ps hold, 2.3 ps
 slew) are thin against that. Why the ECO's design repair left a scan flop's
 net on an estimate in one order of commands and buffered it in another was
-not read. The ECO's detailed-route, DRC-count and antenna steps repeat those
-of the route stage rather than sharing them.
+not read.
 
 ## Targets
 
