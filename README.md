@@ -51,8 +51,9 @@ What is open:
   takes 242.6 of its 377.5 ps in 11 cell stages, and the skew lies in the
   gated branches below the region buffers (runs/release-1.1.rst).
 - Idle power (own check): 27.08% of full load against 15% (4.888 mW idle,
-  18.052 mW full). The trunk, the free branch and the SRAM clocks run at
-  idle.
+  18.052 mW full). The clock buffers that no gate stops draw 3.389 mW of
+  it (SRAM branches 0.926, free branch 1.262, clk_tx 0.826 mW) against
+  1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
 - Faults under `--release`: the clock-tree and idle-power faults cannot
   show their check turning from pass to fail while the check fails on the
   clean build; `make faults` shows each failing on a spoiled copy.
