@@ -428,6 +428,17 @@ run's own reports.
      - as release-1.1
      - as release-1.1
      - route-share.rst
+   * - far-leaves
+     - 77b98ad (branch far-leaves, not merged) from release-1.1's placed database
+     - sign-off and own checks
+     - +1.5 (sign-off)
+     - 0
+     - -6.7 (FF, sign-off, 17 input endpoints)
+     - 0
+     - 0
+     - not read
+     - not read
+     - far-leaves.rst
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route

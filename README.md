@@ -49,7 +49,12 @@ What is open:
 - Clock tree (own check): clk_core skew 89.8 ps and insertion 377.5 ps at
   SS (80 and 350 allowed), and 80.6 ps skew at FF. The latest register
   takes 242.6 of its 377.5 ps in 11 cell stages, and the skew lies in the
-  gated branches below the region buffers (runs/release-1.1.rst).
+  gated branches below the region buffers (runs/release-1.1.rst). Trial
+  far-leaves found its cause in three groups of far registers fed over
+  127 to 130 um of wire, and fed them from near them: skew 66.9 ps at SS
+  and 55.9 ps at FF, insertion 354.9 ps, but clk_tx 377.6 ps after the
+  ECO's reroute and sign-off failing on slew and input hold; it is on the
+  branch far-leaves, not merged (runs/far-leaves.rst).
 - Idle power (own check): 27.08% of full load against 15% (4.888 mW idle,
   18.052 mW full). The clock buffers that no gate stops draw 3.389 mW of
   it (SRAM branches 0.926, free branch 1.262, clk_tx 0.826 mW) against
