@@ -126,8 +126,14 @@ that build: SIGNOFF FAIL with 30 passed, failed only on faults, where the
 clock-tree and idle-power faults cannot catch while their checks fail on
 the clean build; the other eight faults caught. The commits after def6786
 change the run records, pending, the generated reports and the documents,
-and add the clock-stage analysis (`make clock-stages`), which no flow stage
-or check uses. Release 1.0 (894c9cc, runs/release-1.0.rst) is superseded.
+and add two analyses that no flow stage or check uses (`make clock-stages`,
+`make idle-clock-loads`). Two of them change code without changing results:
+the route stage and the ECO share one detailed-route procedure (run
+route-share gave release-1.1's route and ECO databases byte for byte), and
+the clock-tree check takes its sinks from a procedure it shares with the
+clock-stage analysis (both printed the same output as before on
+release-1.1's build). Release 1.0 (894c9cc, runs/release-1.0.rst) is
+superseded.
 
 ## Use
 
