@@ -439,6 +439,17 @@ run's own reports.
      - not read
      - not read
      - far-leaves.rst
+   * - make-11
+     - main with far-leaves merged (6a94804, an unlanded branch), a full run from an empty build folder; stopped at detailed route once far-leaves had failed sign-off
+     - detailed route (stopped)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row; its synthesis, placed and tree databases were byte for byte those of release-1.1 and far-leaves
    * - make-7
      - 7d7be9a, then a29059e; stopped (superseded by the next commit)
      - power grid, then detailed route
