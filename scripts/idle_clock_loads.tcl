@@ -53,7 +53,7 @@ proc loads_below {net clock} {
       foreach kind {gates registers srams} {
         dict incr below $kind [dict get $own $kind]
       }
-    } elseif {[regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [$master getName]]} {
+    } elseif {[power_class $::clock_class $name [$master getName]] eq "registers"} {
       dict incr below registers
       lappend ::registers [list $clock $name]
     }
@@ -61,7 +61,7 @@ proc loads_below {net clock} {
   return $below
 }
 
-set clocks {clk_core clk_tx clk_ack pclk}
+set clocks $power_clock_ports
 set buffers {}
 set registers {}
 set block [ord::get_db_block]

@@ -27,11 +27,13 @@ proc power_unit {name} {
 # Clock buffers are split by where they stand: the tree builder's ahead of
 # any gate (trunk), the flow's delay and feed chains ahead of any gate
 # (named clk_feed_*), and every buffer behind a gate, which the gate stops.
+set power_clock_ports {clk_core clk_tx clk_ack pclk}
+
 proc clock_classes {} {
   set block [ord::get_db_block]
   set clock_class [dict create]
   set pending {}
-  foreach port {clk_core clk_tx clk_ack pclk} {
+  foreach port $::power_clock_ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       fail "no clock port $port"
