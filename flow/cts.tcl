@@ -354,6 +354,7 @@ foreach gate $core_gates {
 # of their own, beside them, fed from the leaf buffer's input, so the depth
 # of the tree stays as it was.
 set split 0
+set far_feeds {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
@@ -389,6 +390,7 @@ foreach net [$block getNets] {
   }
   feed $far [[$leaf findITerm A] getNet] [list [[$leaf getMaster] getName]] \
     [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+  lappend far_feeds [list clk_feed_$::fed [$leaf getName]]
   incr split
   utl::info FLW 73 [format "%s: %d sinks beyond %.0f um fed apart" [$net getName] [llength $far] \
                       $clock_leaf_reach]
@@ -495,6 +497,80 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Far sinks fed from near them
+# -----------------------------------------------------------------------------
+# A group of far sinks fed from its leaf's input net hangs on a wire from
+# the builder's buffer above the leaf, which can stand across the die from
+# the group. In release-1.1 three groups of eight registers (the
+# compressor's stage epochs and two capture epoch registers) were fed over
+# 127 to 130 um of wire, and were the latest clk_core registers at SS
+# (356.1 to 377.5 ps, against 349.1 ps for every other one) and at FF.
+# A group whose feed stands beyond clock_leaf_reach is fed instead from
+# the net of its own branch that stands within clock_leaf_reach of it and
+# reaches it latest without passing its leaf's input, through a tap buffer
+# and delay buffers up to that arrival. The branch ends at a clock gate, the
+# free tap or the clock port, so a gated group stays behind its gate.
+proc branch_top {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![is_tree_buffer $inst] || [$inst getName] eq "clk_core_free"} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set refed 0
+foreach item $far_feeds {
+  lassign $item buffer_name leaf_name
+  set buffer [$block findInst $buffer_name]
+  set leaf   [$block findInst $leaf_name]
+  if {$buffer eq "NULL" || $leaf eq "NULL"} continue
+  set input [$buffer findITerm A]
+  lassign [micron_xy $input] x y
+  set feed_net [$input getNet]
+  lassign [micron_xy [driver_of $feed_net]] feed_x feed_y
+  set feed_distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+  if {$feed_distance <= $clock_leaf_reach} continue
+  set wanted [pin_arrival [$leaf findITerm A]]
+  set best ""
+  foreach net [tree_nets [branch_top $feed_net]] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getInst]] || [$driver getInst] eq $buffer} continue
+    lassign [micron_xy $driver] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $clock_leaf_reach} continue
+    set reach [expr {[pin_arrival $driver] + $clock_tap_delay + $clock_wire_delay * $distance}]
+    if {$reach > $wanted} continue
+    if {$best eq "" || $reach > [lindex $best 1]} {
+      set best [list $net $reach $tap_x $tap_y]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 69 [format "%s: no net of its branch within %.0f um reaches it before %.1f ps, fed\
+                               from %.0f um" $buffer_name $clock_leaf_reach $wanted $feed_distance]
+    continue
+  }
+  lassign $best net reach tap_x tap_y
+  set masters [list $clock_tap_buffer]
+  for {set step 0} {$step < int(($wanted - $reach) / $clock_branch_step)} {incr step} {
+    lappend masters $clock_branch_delay
+  }
+  feed [list $input] $net $masters [list $tap_x $tap_y]
+  incr refed
+  utl::info FLW 63 [format "%s: fed from %s over %d cells, not from %.0f um; %.1f ps at %s's input" \
+                      $buffer_name [$net getName] [llength $masters] $feed_distance $wanted $leaf_name]
+}
+utl::info FLW 72 "$refed of [llength $far_feeds] far groups fed from near them"
+remove_idle_buffers
+detailed_placement
 estimate_parasitics -placement
 
 foreach clock {clk_tx} {
