@@ -280,6 +280,11 @@ SRAM branches              A BUFx12f halfway to the SRAM and one at its pin, wit
                            meets the mean clock arrival of its writers
 Branches                   A tree of its own behind each gate driver and the free
                            tap, from the tree builder without dummy loads
+Far groups                 Sinks beyond 60 um of their leaf buffer get a buffer of
+                           its size beside them; where the net above the leaf
+                           stands farther than 60 um from them too, that buffer is
+                           fed from the nearest net of the same branch, through a
+                           tap buffer and delay cells up to the leaf's arrival
 Balance                    SLVT BUFx2 delay cells right behind each gate or the free
                            tap, until the middles of all branches meet; ahead of
                            the gate where its enable misses setup
