@@ -441,6 +441,227 @@ log_clocks "clocks after repair"
 step_done "clock repair"
 
 # -----------------------------------------------------------------------------
+# Late branches trimmed on the routed wires
+# -----------------------------------------------------------------------------
+# The tree stage sets its delay cells on placement estimates. On the route's
+# extracted wires some branches end later than that: in trial far-leaves, 136
+# clk_core registers ended between 350 and 354.9 ps at SS, the latest behind
+# three delay cells of the compressor select's field gate, and the clk_tx
+# register cfg_tx_hold ended at 377.6 ps behind three delay cells of its far
+# feed. While a register of clk_core or clk_tx ends after clock_trim_target
+# (ps at SS), the delay cell nearest to it on its clock path goes, as long as
+# the earliest register below that cell stays at or after its clock's
+# earliest register once the cell's delay is gone, so that skew does not
+# grow. The lane clocks are left alone. A delay cell is a clock-tree feed
+# (clk_feed_*) of one of the tree's two delay masters.
+proc is_delay_cell {inst} {
+  return [expr {[string match clk_feed_* [$inst getName]]
+                && [[$inst getMaster] getName] in [list $::clock_branch_delay $::clock_delay_buffer]}]
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [clock_iterm_net $iterm] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock pins of registers and SRAMs below a clock cell's output, or NULL
+# when a lane clock cell or a port lies below it
+proc sinks_below {output} {
+  set sinks {}
+  set pending [list [$output getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]]} {
+      return NULL
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match $::lane_clock_pattern [$inst getName]]} {
+        return NULL
+      }
+      set next [clock_output $inst]
+      if {$next ne "NULL"} {
+        lappend pending [$next getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc iterm_sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin in {"" NULL}} {
+    utl::error FLW 137 "clock pin $name not found in the timing graph"
+  }
+  return $pin
+}
+
+proc iterm_arrival {iterm} {
+  set arrival [get_property [iterm_sta_pin $iterm] arrival_max_rise]
+  if {$arrival eq ""} {
+    utl::error FLW 137 "clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no arrival"
+  }
+  return $arrival
+}
+
+# Register and SRAM clock pins of clk_core and clk_tx at SS, latest first,
+# and each clock's earliest arrival
+proc clock_sinks {} {
+  set sinks {}
+  set earliest [dict create]
+  foreach clock {clk_core clk_tx} {
+    set values {}
+    foreach net [tree_nets_below [[[ord::get_db_block] findBTerm $clock] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [clock_output [$iterm getInst]] ne "NULL"} continue
+        set arrival [iterm_arrival $iterm]
+        lappend sinks [list $arrival $iterm $clock]
+        lappend values $arrival
+      }
+    }
+    dict set earliest $clock [tcl::mathfunc::min {*}$values]
+  }
+  return [list [lsort -real -decreasing -index 0 $sinks] $earliest]
+}
+
+# Every clock net from a root net down, through buffers and gates
+proc tree_nets_below {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set next [clock_output [$iterm getInst]]
+      if {$next ne "NULL"} {
+        lappend pending [$next getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# The delay cells on a clock pin's path to its port, nearest first
+proc delay_cells_above {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[is_delay_cell $inst]} {
+      lappend cells $inst
+    }
+    set input NULL
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [clock_iterm_net $candidate] ne "NULL"} {
+        set input $candidate
+      }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# A delay cell goes: its loads join its input net. Where that net fed the
+# cell alone, both nets give way to one new net, which placement estimates
+# until the route; else the loads join the input net, whose extracted wire
+# reached the cell beside them.
+proc remove_delay_cell {inst} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  set loads [lmap iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }]
+  set others [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] - 2}]
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  if {$others == 0 && ![llength [$in_net getBTerms]]} {
+    set driver [net_driver $in_net]
+    $driver disconnect
+    set net [odb::dbNet_create $block [$inst getName]_trim]
+    $net setSigType CLOCK
+    $driver connect $net
+    odb::dbNet_destroy $in_net
+  } else {
+    set net $in_net
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $out_net
+  odb::dbInst_destroy $inst
+}
+
+proc trim_late_branches {target} {
+  set removed 0
+  set kept [dict create]
+  while {1} {
+    lassign [clock_sinks] sinks earliest
+    set cell NULL
+    foreach sink $sinks {
+      lassign $sink arrival iterm clock
+      if {$arrival <= $target} break
+      foreach inst [delay_cells_above $iterm] {
+        if {[dict exists $kept [$inst getName]]} continue
+        set below [sinks_below [clock_output $inst]]
+        if {$below eq "NULL"} {
+          dict set kept [$inst getName] 1
+          continue
+        }
+        set delay [expr {[get_property [iterm_sta_pin [$inst findITerm Y]] arrival_max_rise]
+                         - [get_property [iterm_sta_pin [$inst findITerm A]] arrival_max_rise]}]
+        set first [tcl::mathfunc::min {*}[lmap load $below {iterm_arrival $load}]]
+        if {$first - $delay < [dict get $earliest $clock]} {
+          dict set kept [$inst getName] 1
+          continue
+        }
+        set cell $inst
+        break
+      }
+      if {$cell ne "NULL"} break
+    }
+    if {$cell eq "NULL"} break
+    utl::info FLW 138 [format "%s removed: %s at %.1f ps behind it" [$cell getName] \
+                         [[$iterm getInst] getName] $arrival]
+    remove_delay_cell $cell
+    incr removed
+  }
+  return $removed
+}
+
+# Between removals a new net has no wire in the timing, so a round ends with
+# the estimates and the extracted wires read again, and the next round trims
+# what then still ends late
+set trimmed 0
+for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
+  set removed [trim_late_branches $clock_trim_target]
+  estimate_parasitics -placement
+  read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
+  incr trimmed $removed
+  log_clocks "clocks after trim round $round"
+  if {!$removed} break
+}
+utl::info FLW 139 "$trimmed delay cells removed from branches ending after $clock_trim_target ps"
+step_done "late branches"
+
+# -----------------------------------------------------------------------------
 # Repeaters on long nets of the setup paths
 # -----------------------------------------------------------------------------
 # Setup repair leaves a long net that it cannot mend as one wire, and the
@@ -527,6 +748,106 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
+# Nets over their slew limit, from the checker's report on the timing as it
+# stands, one pin name a line
+proc slew_violators {} {
+  set block [ord::get_db_block]
+  set file [file join $::report_dir 6_3_eco_slew.txt]
+  report_check_types -max_slew -violators > $file
+  set channel [open $file]
+  set nets {}
+  while {[gets $channel line] >= 0} {
+    if {![string match {*(VIOLATED)*} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      close $channel
+      utl::error FLW 127 "unread line in $file: $line"
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set pin [sta::find_pin $name]
+      set iterm [expr {$pin in {"" NULL} ? "NULL" : [sta::sta_to_db_pin $pin]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      close $channel
+      utl::error FLW 127 "no net found for $name in $file"
+    }
+    lappend nets $net
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+# Nets over the slew limit on the extracted wires that design repair leaves
+# as they were: design repair judges a net on its placement estimate, and in
+# trial far-leaves a 93 um net that reached 336.7 ps at SS on the route's
+# wires (320 allowed) kept one buffer driving its seven loads, and failed
+# sign-off at 365.2 ps after the ECO's route. The loads of such a net that
+# lie more than slew_group_reach (um) from its driver move behind
+# repeaters laid toward their centre, at most critical_repeater_reach apart.
+proc extracted_slow_nets {} {
+  set nets [dict create]
+  foreach net [slew_violators] {
+    if {[$net getSigType] eq "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [$net isDoNotTouch]} continue
+    dict set nets [$net getName] [list [net_pins $net] [cell_state [$driver getInst]]]
+  }
+  return $nets
+}
+
+proc repeat_slow_nets {slow_before master_name reach_um group_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set nets 0
+  set repeaters 0
+  dict for {name state} $slow_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    if {[list [net_pins $net] [cell_state [$driver getInst]]] ne $state} continue
+    set from [iterm_location $driver]
+    lassign $from driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [iterm_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $group_um * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      utl::warn FLW 140 "$name is over the slew limit on its extracted wire with no load beyond $group_um um; left to the swaps"
+      continue
+    }
+    set centre [iterms_centre $far]
+    lassign $centre centre_x centre_y
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
+    foreach iterm $far {
+      $iterm disconnect
+    }
+    set names {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lappend names slew_repeater_[incr ::slew_repeaters]
+    }
+    set feed [lay_repeaters $master $names $stages $from $centre $net]
+    foreach iterm $far {
+      $iterm connect $feed
+    }
+    incr repeaters $stages
+    incr nets
+    utl::info FLW 141 [format "%s: %d of its loads %.0f um away behind %d repeaters" \
+                         $name [llength $far] $distance $stages]
+  }
+  return [list $nets $repeaters]
+}
+
 # Changed nets are estimated from their Steiner trees while repair runs. The
 # incremental global router is left out, since it stopped on a pin that its
 # guide missed (make-4: GRT-0703 in the first setup move, with fresh guides
@@ -534,6 +855,7 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
 # guides that the global router takes from a net's old wire where the net
 # keeps it (Routing, below).
 hold_lane_outputs
+set slow_extracted [extracted_slow_nets]
 repair_design -slew_margin $eco_slew_margin
 
 # scan_mode's case analysis holds nets constant in the functional mode that
@@ -543,6 +865,11 @@ repair_design -slew_margin $eco_slew_margin
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_mode]
+set ::slew_repeaters 0
+lassign [repeat_slow_nets $slow_extracted $critical_repeater $critical_repeater_reach \
+           $slew_group_reach] slow_nets slow_repeaters
+utl::info FLW 142 "[dict size $slow_extracted] nets over the slew limit on extracted wires before design repair;\
+                   $slow_repeaters repeaters on $slow_nets of them that it left"
 log_figures 111 "after design repair"
 repair_setup $eco_setup_margin
 set ::critical_repeaters 0
@@ -905,37 +1232,6 @@ step_done "Vt swaps"
 # Pins over their slew limit after the route: the driver of each goes one
 # flavour faster, twice at most, and back where a hold path got worse. The
 # pins come from the checker's report, one name a line.
-proc slew_violators {} {
-  set block [ord::get_db_block]
-  set file [file join $::report_dir 6_3_eco_slew.txt]
-  report_check_types -max_slew -violators > $file
-  set channel [open $file]
-  set nets {}
-  while {[gets $channel line] >= 0} {
-    if {![string match {*(VIOLATED)*} $line]} continue
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
-      close $channel
-      utl::error FLW 127 "unread line in $file: $line"
-    }
-    set slash [string last / $name]
-    if {$slash < 0} {
-      set bterm [$block findBTerm $name]
-      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    } else {
-      set pin [sta::find_pin $name]
-      set iterm [expr {$pin in {"" NULL} ? "NULL" : [sta::sta_to_db_pin $pin]}]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-    if {$net eq "NULL"} {
-      close $channel
-      utl::error FLW 127 "no net found for $name in $file"
-    }
-    lappend nets $net
-  }
-  close $channel
-  return [lsort -unique $nets]
-}
-
 proc slew_swaps {rounds slvt_limit} {
   set hold_before [hold_paths]
   set swapped [dict create]

@@ -244,6 +244,16 @@ set clock_pin_slew       55.0
 set clock_buffer_slew    200.0
 set clock_repeater_reach 80.0
 
+# The delay cells of a branch whose registers end after clock_trim_target
+# (ps at SS, 350 allowed) on the route's extracted wires go, nearest to the
+# late register first, in up to clock_trim_rounds rounds (eco.tcl, Late
+# branches trimmed on the routed wires).
+# From the extraction before the ECO to sign-off, the latest registers moved
+# by up to 9 ps (release-1.1 clk_tx 338.6 to 330.0 ps; far-leaves clk_core
+# 350.3 to 354.9 ps), so the target leaves 12 ps.
+set clock_trim_target    338.0
+set clock_trim_rounds    4
+
 # After the route, register and SRAM endpoints under this hold slack (ps)
 # take slower flavours on their paths
 set hold_swap_target     2.0
@@ -261,8 +271,11 @@ set hold_swap_target     2.0
 # missed by 17.7 ps, so the aim alone does not close that path: its enable
 # net kept make-6's detoured route, which the ECO now routes anew with the
 # other nets of the setup paths under the aim (eco.tcl, Routing).
+# In trial far-leaves the cap_addr paths into capture_addr, padded to
+# 20 ps, came out of the route at -6.7 ps in sign-off's hold at FF, so the
+# input padding aims 30 ps.
 set eco_setup_margin      20
-set eco_input_hold_margin 20
+set eco_input_hold_margin 30
 
 # Design repair in the ECO aims eco_slew_margin (%) under the slew limit,
 # since the final route differs from the one extracted (at 15%, trial eco-6
@@ -281,6 +294,12 @@ set eco_slew_margin       35
 set critical_repeater       BUFx12f_ASAP7_75t_SL
 set critical_repeater_reach 80.0
 set critical_group_reach    20.0
+
+# A net over the slew limit on the route's extracted wires that design
+# repair leaves (it judges on estimates) gets those repeaters ahead of its
+# loads beyond slew_group_reach (um) of its driver (eco.tcl, Repair on
+# extracted wires)
+set slew_group_reach        30.0
 
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin. A timing model gives the wire behind
