@@ -427,6 +427,15 @@ proc log_clocks {label} {
   utl::info FLW 124 [format "%s: clk_core registers at %.1f to %.1f ps, clk_tx up to %.1f ps at SS;\
                             %d clock pins over %.0f ps" $label $core_min $core_max $tx_max \
                        $over $::clock_pin_slew]
+  foreach clock {clk_core clk_tx} {
+    set rows {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend rows [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+    }
+    foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 2] {
+      utl::info FLW 143 [format "%s: %s latest: %.1f ps %s" $label $clock {*}$row]
+    }
+  }
 }
 
 set ::clock_repairs 0
@@ -455,8 +464,20 @@ step_done "clock repair"
 # grow. The lane clocks are left alone. A delay cell is a clock-tree feed
 # (clk_feed_*) of one of the tree's two delay masters.
 proc is_delay_cell {inst} {
-  return [expr {[string match clk_feed_* [$inst getName]]
-                && [[$inst getMaster] getName] in [list $::clock_branch_delay $::clock_delay_buffer]}]
+  if {![string match clk_feed_* [$inst getName]]
+      || [[$inst getMaster] getName] ni [list $::clock_branch_delay $::clock_delay_buffer $::clock_feed_buffer]} {
+    return 0
+  }
+  # A feed whose driver stands farther than clock_trim_reach carries its
+  # sinks' clock over a long wire, and stays
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [iterm_location $driver] driver_x driver_y
+  lassign [iterm_location [$inst findITerm A]] x y
+  set reach [expr {$::clock_trim_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y) <= $reach}]
 }
 
 proc clock_output {inst} {
@@ -637,7 +658,15 @@ proc trim_late_branches {target} {
       }
       if {$cell ne "NULL"} break
     }
-    if {$cell eq "NULL"} break
+    if {$cell eq "NULL"} {
+      foreach sink [lrange $sinks 0 9] {
+        lassign $sink arrival iterm clock
+        if {$arrival <= $target} break
+        utl::info FLW 144 [format "%s at %.1f ps: no delay cell above it can go" \
+                             [[$iterm getInst] getName] $arrival]
+      }
+      break
+    }
     utl::info FLW 138 [format "%s removed: %s at %.1f ps behind it" [$cell getName] \
                          [[$iterm getInst] getName] $arrival]
     remove_delay_cell $cell

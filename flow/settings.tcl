@@ -247,12 +247,15 @@ set clock_repeater_reach 80.0
 # The delay cells of a branch whose registers end after clock_trim_target
 # (ps at SS, 350 allowed) on the route's extracted wires go, nearest to the
 # late register first, in up to clock_trim_rounds rounds (eco.tcl, Late
-# branches trimmed on the routed wires).
-# From the extraction before the ECO to sign-off, the latest registers moved
-# by up to 9 ps (release-1.1 clk_tx 338.6 to 330.0 ps; far-leaves clk_core
-# 350.3 to 354.9 ps), so the target leaves 12 ps.
-set clock_trim_target    338.0
+# branches trimmed on the routed wires); a clock-tree feed whose driver
+# stands farther than clock_trim_reach (um) stays. The ECO's own clock
+# repair and trimming are estimated until the route: in trial late-trim,
+# with a 338 ps target, the compressor select's field-gate registers came
+# out of the route at 355.2 ps behind a clock-repair buffer fed over 47 um,
+# so the target leaves 18 ps.
+set clock_trim_target    332.0
 set clock_trim_rounds    4
+set clock_trim_reach     10.0
 
 # After the route, register and SRAM endpoints under this hold slack (ps)
 # take slower flavours on their paths
