@@ -363,6 +363,19 @@ end of the gated branches moved 31 ps earlier while the SRAM clocks stayed,
 so SRAM inputs would be expected to need more hold delay; that case was not
 routed.
 
+After the clock repair, the ECO trims branches that end late on the
+route's wires (make-12, runs/make-12.rst). While a ``clk_core`` or
+``clk_tx`` register ends after 332 ps at SS, the tree's delay or feed cell
+nearest to it on its clock path goes. A cell stays where its earliest
+register would then fall before its clock's earliest register, and so
+does a feed whose driver stands more than 10 um away. In make-12 this
+removed 15 cells; clk_tx ended at 330.5 ps and the gated branches at
+345 ps or earlier. The latest registers are now the free branch's far
+leaves (352.4 ps), which have no delay cell left. Their insertion is that
+of the builder's free subtree, whose root stands 45 um from the free tap
+and whose third level reaches leaves 66 um away. The next step is that
+subtree, not trimming.
+
 Routed, the 120 ps rule did not hold up. In trial eco-6 and release-1.0 the
 two repeaters that it put ahead of the compressor stage's far feed buffer
 made those registers later (375.0 to 395.3 ps at SS), and a repeater ahead

@@ -439,6 +439,50 @@ run's own reports.
      - not read
      - not read
      - far-leaves.rst
+   * - late-trim
+     - f2223e3 (branch late-trim, not merged) from far-leaves' routed database
+     - sign-off; own checks clock tree and lane spread only
+     - +0.5 (sign-off)
+     - 0
+     - +2.7 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - not read
+     - late-trim.rst
+   * - make-12
+     - 193b563 from a clean checkout, ECO onward with 9673a6d (ECO settings only); views committed as 6407b59
+     - sign-off and own checks
+     - +1.9 (sign-off)
+     - 0
+     - +0.1 (FF, sign-off)
+     - 0
+     - 0
+     - 66,659
+     - not read
+     - make-12.rst
+   * - touch-1
+     - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
+     - touch-up stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - touch.rst
+   * - touch-2
+     - c4ed634 (branch touch, not merged) on make-12's ECO database
+     - touch-up stage, stopped by the router (DRT-1231)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - touch.rst
    * - make-11
      - main with far-leaves merged (6a94804, an unlanded branch), a full run from an empty build folder; stopped at detailed route once far-leaves had failed sign-off
      - detailed route (stopped)

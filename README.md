@@ -26,6 +26,18 @@ eco-16, and its figures are eco-16's. Two of the project's own checks fail
 on it, clock tree and idle power, so the block is not signed off; under
 `--release` the faults of those two checks cannot catch either (below).
 
+**Main's flow since 6407b59** is that of make-12 (runs/make-12.rst). It
+is release-1.1's flow with two changes. Far sink groups are fed from near
+them (far-leaves), and the ECO trims clock branches that end late on the
+route's wires, repeats nets that are slow on extracted wires and pads input
+paths to 30 ps (late-trim). Its views are committed. make-12 ran
+`make signoff` from a clean checkout of 193b563, with its ECO onward on
+9673a6d (ECO settings only; the record says why). Its sign-off passed every
+check but rebuilt, which then passed 6 of 6 on the committed views
+(`signoff run --only rebuilt`). A full sign-off of 6407b59 in one run has
+not been made yet. Against release-1.1, the clock-tree check now misses
+only clk_core insertion, by 2.4 ps (below).
+
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
 Commit 5e69254 changed the RTL after the freeze, with the idle-power report
 as its reason: the hold registers of the bus crossings and the log
@@ -46,15 +58,19 @@ What is closed, in release-1.1:
 
 What is open:
 
-- Clock tree (own check): clk_core skew 89.8 ps and insertion 377.5 ps at
-  SS (80 and 350 allowed), and 80.6 ps skew at FF. The latest register
-  takes 242.6 of its 377.5 ps in 11 cell stages, and the skew lies in the
-  gated branches below the region buffers (runs/release-1.1.rst). Trial
-  far-leaves found its cause in three groups of far registers fed over
-  127 to 130 um of wire, and fed them from near them: skew 66.9 ps at SS
-  and 55.9 ps at FF, insertion 354.9 ps, but clk_tx 377.6 ps after the
-  ECO's reroute and sign-off failing on slew and input hold; it is on the
-  branch far-leaves, not merged (runs/far-leaves.rst).
+- Clock tree (own check): in make-12, clk_core insertion is 352.4 ps at
+  SS (350 allowed). The clk_core skew (65.8 ps at SS, 61.9 ps at FF) and
+  clk_tx insertion (330.5 ps) are met. In release-1.1 the misses were
+  skew 89.8 ps and insertion 377.5 ps at SS, and skew 80.6 ps at FF.
+  The latest registers are the free branch's far leaves. They have no
+  delay cell left to trim: the builder's free subtree starts 45 um from
+  the free tap and reaches leaves 66 um away (runs/make-12.rst).
+- The touch-up stage after the ECO is on branch touch (c4ed634), not
+  merged (runs/touch.rst). It edits the ECO's routed database and
+  reroutes only the nets it touches. On late-trim's database, that route
+  kept every other wire and mended the slew net and clk_tx. On make-12's
+  database the router stopped on a pin without access point, on a net
+  the stage had not touched.
 - Idle power (own check): 27.08% of full load against 15% (4.888 mW idle,
   18.052 mW full). The clock buffers that no gate stops draw 3.389 mW of
   it (SRAM branches 0.926, free branch 1.262, clk_tx 0.826 mW) against
@@ -79,40 +95,45 @@ uses SS arrivals only. The ECO's clock repair places its repeaters on
 Steiner estimates. The ECO's hold swaps cannot slow a path whose cells are
 all RVT already, and hold repair leaves the lane paths alone. The ECO
 routes every net again after its repair, so its repair works on wires that
-the route then changes; the margins (0.6 ps setup, 1.7 ps hold, 2.3 ps
-slew) are thin against that. Why the ECO's design repair left a scan flop's
+the route then changes. make-12's margins (1.9 ps setup, 0.1 ps hold,
+2.1 ps slew) are thin against that. The split of the ECO's procedures
+into flow/eco_procs.tcl on branch touch was not checked by running the ECO
+again. Why the ECO's design repair left a scan flop's
 net on an estimate in one order of commands and buffered it in another was
 not read.
 
 ## Targets
 
-Each figure comes from release-1.1 (commit def6786), its sign-off and its
-own checks; the runs are described in runs/.
+Release-1.1 figures come from that run (commit def6786), its sign-off and
+its own checks. make-12 figures come from the run of main's present flow
+(runs/make-12.rst: views committed as 6407b59), its sign-off and its own
+checks. The runs are described in runs/.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) |
-| Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | +0.6 ps |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | +1.7 ps |
-| Starting utilization | 52% | 50.11% |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 66,353 placed |
-| SLVT share of cells | 32% max | 3.80% |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max |
-| Line and branch coverage | 90% min | 100%, 100% |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.8 ps, 377.5 ps (missed) |
-| clk_core skew at FF | 80 ps max | 80.6 ps (missed) |
-| clk_tx insertion at SS | 350 ps max | 330.0 ps |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.3 ps, 58.7 ps (doc/generated/lane_skew.rst) |
-| Idle against full-load cell power | 15% max | 27.08% (missed; doc/generated/idle_power.rst) |
-| Clock slew at TT (signoff) | 60 ps max | 56.8 ps |
-| Data slew at SS (signoff) | 320 ps max | 317.7 ps |
-| Static IR drop per rail | 2% max | 1.89% (13.2 mV) |
-| Routing DRC | none | none |
+| Target | Limit | release-1.1 | make-12 (main) |
+|---|---|---|---|
+| Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) | 1.0 |
+| Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) | 7.22 ns |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | +0.6 ps | +1.9 ps |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | +1.7 ps | +0.1 ps |
+| Starting utilization | 52% | 50.11% | @UTIL@ |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 66,353 placed | 52,110 synthesized, 66,659 placed |
+| SLVT share of cells | 32% max | 3.80% | @SLVT@ |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max | 28 chains, 481 max |
+| Line and branch coverage | 90% min | 100%, 100% | 100%, 100% |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.8 ps, 377.5 ps (missed) | 65.8 ps, 352.4 ps (insertion missed) |
+| clk_core skew at FF | 80 ps max | 80.6 ps (missed) | 61.9 ps |
+| clk_tx insertion at SS | 350 ps max | 330.0 ps | 330.5 ps |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.3 ps, 58.7 ps (doc/generated/lane_skew.rst) | 55.0 ps, 58.7 ps |
+| Idle against full-load cell power | 15% max | 27.08% (missed; doc/generated/idle_power.rst) | @IDLE@ |
+| Clock slew at TT (signoff) | 60 ps max | 56.8 ps | 51.3 ps |
+| Data slew at SS and FF (signoff) | 320 ps max | 317.7 ps at SS | 315.6 ps at SS, 317.9 ps at FF |
+| Static IR drop per rail | 2% max | 1.89% (13.2 mV) | 1.89% (13.2 mV) |
+| Routing DRC | none | none | none |
 
 The lane-skew and idle-power reports for the hub and PHY owners in
 doc/generated/ were written by `make reports REPORT_RUN=release-1.1` from
-release-1.1's final database and name that run. Flat timing across a
+release-1.1's final database and name that run. They were not written again from
+make-12's database. Flat timing across a
 hierarchy does not apply: the block is one flat level.
 
 ## Release 1.1
