@@ -75,5 +75,21 @@ branch spreads from about 297 to 352 ps, so its far leaves set the
 insertion. Trimming cannot move that, and removing the free branch's feed
 would pull its early end below the clock's earliest register.
 
-Own checks (``make -k checks``): see the lines below; the README's
-targets table gives the figures.
+Own checks (``make -k checks``, make told not to remake any flow
+database)::
+
+   PASS four_state   1642 samples, every control output known
+   PASS scan_shift   28 chains, the longest 481 flops
+   FAIL clock_tree   SS: clk_core insertion 352.4 ps (skew 65.8 ps, clk_tx 330.5 ps met)
+   PASS clock_tree   FF: skew 61.9 ps, insertion 253.8 ps, clk_tx 239.8 ps
+   PASS lane_spread  SS: 51.8 to 55.0 ps per lane, 58.7 ps lane to lane
+   FAIL idle_power   26.96% (4.875 mW idle, 18.079 mW full)
+   PASS slvt_share   3.83%
+   PASS utilization  50.11%
+   PASS timing_model every sampled arc within 2.0 ps or 1% at SS, TT, FF
+
+Outcome: merged into main (6407b59), since its sign-off passes and its
+clock tree misses only the insertion, by 2.4 ps, against release-1.1's
+skew and insertion misses. Release 1.1 (def6786) stays the release. Still
+to come is one ``make signoff`` of main from a clean checkout, as a
+release run.

@@ -71,7 +71,8 @@ What is open:
   kept every other wire and mended the slew net and clk_tx. On make-12's
   database the router stopped on a pin without access point, on a net
   the stage had not touched.
-- Idle power (own check): 27.08% of full load against 15% (4.888 mW idle,
+- Idle power (own check): 26.96% of full load against 15% in make-12
+  (4.875 mW idle, 18.079 mW full); 27.08% in release-1.1 (4.888 mW idle,
   18.052 mW full). The clock buffers that no gate stops draw 3.389 mW of
   it (SRAM branches 0.926, free branch 1.262, clk_tx 0.826 mW) against
   1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
@@ -115,16 +116,16 @@ checks. The runs are described in runs/.
 | Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) | 7.22 ns |
 | Setup WNS, both modes, SS (signoff) | 0 ps min | +0.6 ps | +1.9 ps |
 | Hold WNS, both modes, FF (signoff) | 0 ps min | +1.7 ps | +0.1 ps |
-| Starting utilization | 52% | 50.11% | @UTIL@ |
+| Starting utilization | 52% | 50.11% | 50.11% (the same floorplan database, byte for byte) |
 | Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 66,353 placed | 52,110 synthesized, 66,659 placed |
-| SLVT share of cells | 32% max | 3.80% | @SLVT@ |
+| SLVT share of cells | 32% max | 3.80% | 3.83% |
 | Scan chains, flops per chain | 500 max | 28 chains, 481 max | 28 chains, 481 max |
 | Line and branch coverage | 90% min | 100%, 100% | 100%, 100% |
 | clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.8 ps, 377.5 ps (missed) | 65.8 ps, 352.4 ps (insertion missed) |
 | clk_core skew at FF | 80 ps max | 80.6 ps (missed) | 61.9 ps |
 | clk_tx insertion at SS | 350 ps max | 330.0 ps | 330.5 ps |
 | Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.3 ps, 58.7 ps (doc/generated/lane_skew.rst) | 55.0 ps, 58.7 ps |
-| Idle against full-load cell power | 15% max | 27.08% (missed; doc/generated/idle_power.rst) | @IDLE@ |
+| Idle against full-load cell power | 15% max | 27.08% (missed; doc/generated/idle_power.rst) | 26.96% (missed; 4.875 mW idle, 18.079 mW full) |
 | Clock slew at TT (signoff) | 60 ps max | 56.8 ps | 51.3 ps |
 | Data slew at SS and FF (signoff) | 320 ps max | 317.7 ps at SS | 315.6 ps at SS, 317.9 ps at FF |
 | Static IR drop per rail | 2% max | 1.89% (13.2 mV) | 1.89% (13.2 mV) |
