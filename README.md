@@ -146,16 +146,17 @@ beside it, by `make signoff` (SIGNOFF PASS, own checks clock tree and idle
 power failing), and ran `signoff run signoff/nikau_cle.toml --release` on
 that build: SIGNOFF FAIL with 30 passed, failed only on faults, where the
 clock-tree and idle-power faults cannot catch while their checks fail on
-the clean build; the other eight faults caught. The commits after def6786
-change the run records, pending, the generated reports and the documents,
-and add two analyses that no flow stage or check uses (`make clock-stages`,
+the clean build; the other eight faults caught. Up to bcc6d4b, the commits after
+def6786 change the run records, pending, the generated reports and the
+documents, and add two analyses that no flow stage or check uses (`make clock-stages`,
 `make idle-clock-loads`). Two of them change code without changing results:
 the route stage and the ECO share one detailed-route procedure (run
 route-share gave release-1.1's route and ECO databases byte for byte), and
 the clock-tree check takes its sinks from a procedure it shares with the
 clock-stage analysis (both printed the same output as before on
-release-1.1's build). Release 1.0 (894c9cc, runs/release-1.0.rst) is
-superseded.
+release-1.1's build). From 193b563 on, main's flow is make-12's (Status,
+above), with its own views committed (6407b59); it has not yet been
+released. Release 1.0 (894c9cc, runs/release-1.0.rst) is superseded.
 
 ## Use
 
