@@ -99,7 +99,10 @@ routes every net again after its repair, so its repair works on wires that
 the route then changes. make-12's margins (1.9 ps setup, 0.1 ps hold,
 2.1 ps slew) are thin against that. The split of the ECO's procedures
 into flow/eco_procs.tcl on branch touch was not checked by running the ECO
-again. Why the ECO's design repair left a scan flop's
+again. The ECO takes the nets that are slow on extracted wires in the order of
+their object handles, not their names. A second ECO run on make-12's
+routed database therefore laid two nets' repeaters in another order, under
+other names. The ECO is so not shown to repeat exactly from run to run. Why the ECO's design repair left a scan flop's
 net on an estimate in one order of commands and buffered it in another was
 not read.
 
