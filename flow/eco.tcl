@@ -88,6 +88,16 @@ proc iterm_location {iterm} {
 }
 
 # The mean place of a group of pins, in database units (integer division)
+# Instance terminals ordered by their instance and pin names, so that what
+# is laid for them comes in the same order in every run
+proc iterms_by_name {iterms} {
+  set named [dict create]
+  foreach iterm $iterms {
+    dict set named [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc iterms_centre {iterms} {
   set sum_x 0
   set sum_y 0
@@ -270,6 +280,9 @@ proc clock_iterm_net {iterm} {
   return $net
 }
 
+# Each upsized cell's former master and place are kept in
+# ::upsized_clock_cells by name, for the trimming below
+set ::upsized_clock_cells [dict create]
 proc upsize_clock_cells {master_name slew_limit} {
   set master [[ord::get_db] findMaster $master_name]
   set upsized 0
@@ -279,6 +292,8 @@ proc upsize_clock_cells {master_name slew_limit} {
     if {$output eq "NULL" || [clock_iterm_net $output] eq "NULL"} continue
     set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
     if {$slew eq "" || $slew <= $slew_limit} continue
+    dict set ::upsized_clock_cells [$inst getName] \
+      [list [[$inst getMaster] getName] [iterm_location [$inst findITerm A]]]
     $inst swapMaster $master
     incr upsized
   }
@@ -438,8 +453,64 @@ proc log_clocks {label} {
   }
 }
 
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [clock_iterm_net $iterm] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A register or SRAM clock pin on a tree net that drives clock_inner_buffers
+# or more clock buffers stands levels above its neighbours, and holds the
+# earliest arrival of its branch: in make-12, the free register
+# u_log_manager.stage4_north hung on the free subtree's third level beside
+# 14 leaf buffers, at 299.9 ps at SS against 330 ps and later for every
+# other free register, so that the trimming below kept the free branch's
+# delay cell and its far leaves ended at 352.4 ps. Each such pin joins the
+# net of the nearest of those buffers, one level down.
+proc lower_inner_sinks {min_buffers} {
+  set lowered 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set output [clock_output [$iterm getInst]]
+      if {$output ne "NULL"} {
+        lappend buffers $output
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $buffers] < $min_buffers || ![llength $sinks]} continue
+    foreach sink [iterms_by_name $sinks] {
+      lassign [iterm_location $sink] x y
+      set nearest NULL
+      foreach output $buffers {
+        lassign [iterm_location $output] buffer_x buffer_y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$nearest eq "NULL" || $distance < $best} {
+          set nearest $output
+          set best $distance
+        }
+      }
+      $sink disconnect
+      $sink connect [$nearest getNet]
+      utl::info FLW 145 [format "%s/%s moved from %s to %s, %.1f um away" [[$sink getInst] getName] \
+                           [[$sink getMTerm] getName] [$net getName] [[$nearest getNet] getName] \
+                           [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+      incr lowered
+    }
+  }
+  return $lowered
+}
+
 set ::clock_repairs 0
 log_clocks "clocks before repair"
+utl::info FLW 146 "[lower_inner_sinks $clock_inner_buffers] register clock pins moved down from inner tree nets"
 set upsized [upsize_clock_cells $clock_repair_buffer $clock_cell_slew]
 lassign [feed_slow_clock_pins $clock_repair_buffer $clock_pin_slew $clock_buffer_slew \
                                       $clock_repeater_reach] fed_nets fed_buffers
@@ -462,10 +533,22 @@ step_done "clock repair"
 # the earliest register below that cell stays at or after its clock's
 # earliest register once the cell's delay is gone, so that skew does not
 # grow. The lane clocks are left alone. A delay cell is a clock-tree feed
-# (clk_feed_*) of one of the tree's two delay masters.
+# (clk_feed_*) of one of the tree's delay masters. A feed that the clock
+# repair above upsized is judged by its former master and place: in make-12
+# the free branch's one delay cell (clk_feed_305, a BUFx2 behind the free
+# tap) was upsized for its 90 ps output slew and moved 3.8 um by the
+# legalizer, so the trimming passed it by, and the free branch's far leaves
+# ended at 352.4 ps at SS with no delay cell left above them.
 proc is_delay_cell {inst} {
-  if {![string match clk_feed_* [$inst getName]]
-      || [[$inst getMaster] getName] ni [list $::clock_branch_delay $::clock_delay_buffer $::clock_feed_buffer]} {
+  if {![string match clk_feed_* [$inst getName]]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set input_at [iterm_location [$inst findITerm A]]
+  if {[dict exists $::upsized_clock_cells [$inst getName]]} {
+    lassign [dict get $::upsized_clock_cells [$inst getName]] master input_at
+  }
+  if {$master ni [list $::clock_branch_delay $::clock_delay_buffer $::clock_feed_buffer]} {
     return 0
   }
   # A feed whose driver stands farther than clock_trim_reach carries its
@@ -475,18 +558,9 @@ proc is_delay_cell {inst} {
     return 0
   }
   lassign [iterm_location $driver] driver_x driver_y
-  lassign [iterm_location [$inst findITerm A]] x y
+  lassign $input_at x y
   set reach [expr {$::clock_trim_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   return [expr {abs($x - $driver_x) + abs($y - $driver_y) <= $reach}]
-}
-
-proc clock_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [clock_iterm_net $iterm] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # The clock pins of registers and SRAMs below a clock cell's output, or NULL
@@ -733,7 +807,7 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
   set repeaters 0
   dict for {net_name loads} $path_loads {
     set net [$block findNet $net_name]
-    set loads [lsort -unique $loads]
+    set loads [iterms_by_name $loads]
     set driver [net_driver $net]
     if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
     set centre [iterms_centre $loads]
@@ -781,10 +855,10 @@ proc repeat_critical_nets {master_name margin reach_um group_um} {
 # stands, one pin name a line
 proc slew_violators {} {
   set block [ord::get_db_block]
+  set nets [dict create]
   set file [file join $::report_dir 6_3_eco_slew.txt]
   report_check_types -max_slew -violators > $file
   set channel [open $file]
-  set nets {}
   while {[gets $channel line] >= 0} {
     if {![string match {*(VIOLATED)*} $line]} continue
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
@@ -804,10 +878,13 @@ proc slew_violators {} {
       close $channel
       utl::error FLW 127 "no net found for $name in $file"
     }
-    lappend nets $net
+    dict set nets [$net getName] $net
   }
   close $channel
-  return [lsort -unique $nets]
+  # By name, so that the repeaters and swaps that follow come in the same
+  # order in every run (sorted by object handle, a second ECO run on
+  # make-12's routed database laid two nets' repeaters in another order)
+  return [lmap name [lsort [dict keys $nets]] {dict get $nets $name}]
 }
 
 # Nets over the slew limit on the extracted wires that design repair leaves

@@ -252,7 +252,10 @@ set clock_repeater_reach 80.0
 # repair and trimming are estimated until the route: in trial late-trim,
 # with a 338 ps target, the compressor select's field-gate registers came
 # out of the route at 355.2 ps behind a clock-repair buffer fed over 47 um,
-# so the target leaves 18 ps.
+# so the target leaves 18 ps. A register clock pin on a tree net that drives
+# clock_inner_buffers or more clock buffers first moves down to the nearest
+# of them (eco.tcl).
+set clock_inner_buffers  4
 set clock_trim_target    332.0
 set clock_trim_rounds    4
 set clock_trim_reach     10.0
