@@ -538,25 +538,33 @@ step_done "clock repair"
 # the free branch's one delay cell (clk_feed_305, a BUFx2 behind the free
 # tap) was upsized for its 90 ps output slew and moved 3.8 um by the
 # legalizer, so the trimming passed it by, and the free branch's far leaves
-# ended at 352.4 ps at SS with no delay cell left above them.
+# ended at 352.4 ps at SS with no delay cell left above them. Such a feed
+# was upsized for the wire it drives, so it goes only where its driver is
+# not itself a delay cell: in trial free-trim, an upsized feed of SRAM bank
+# 9's branch went, its BUFx2 driver took its 45 um wire, and the SRAM clock
+# came out of the route at 358.7 ps.
 proc is_delay_cell {inst} {
   if {![string match clk_feed_* [$inst getName]]} {
+    return 0
+  }
+  set delay_masters [list $::clock_branch_delay $::clock_delay_buffer $::clock_feed_buffer]
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "NULL"} {
     return 0
   }
   set master [[$inst getMaster] getName]
   set input_at [iterm_location [$inst findITerm A]]
   if {[dict exists $::upsized_clock_cells [$inst getName]]} {
     lassign [dict get $::upsized_clock_cells [$inst getName]] master input_at
+    if {[[[$driver getInst] getMaster] getName] in $delay_masters} {
+      return 0
+    }
   }
-  if {$master ni [list $::clock_branch_delay $::clock_delay_buffer $::clock_feed_buffer]} {
+  if {$master ni $delay_masters} {
     return 0
   }
   # A feed whose driver stands farther than clock_trim_reach carries its
   # sinks' clock over a long wire, and stays
-  set driver [net_driver [[$inst findITerm A] getNet]]
-  if {$driver eq "NULL"} {
-    return 0
-  }
   lassign [iterm_location $driver] driver_x driver_y
   lassign $input_at x y
   set reach [expr {$::clock_trim_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -704,11 +712,38 @@ proc remove_delay_cell {inst} {
   odb::dbInst_destroy $inst
 }
 
+# The clock pins below the clock repair's own buffers (clock_repair_*),
+# whose nets are estimated until the route. In trial free-trim they came out
+# of the route 16 to 17 ps later than the trimming had them (the compressor
+# select's data registers 331.8 ps then 347.9 ps, the compressor stage's
+# 349.2 ps), so the trimming reads them clock_estimate_margin (ps) later.
+proc estimated_sinks {} {
+  set sinks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_repair_* [$inst getName]]} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL"} continue
+    set below [sinks_below $output]
+    if {$below eq "NULL"} continue
+    foreach iterm $below {
+      dict set sinks $iterm 1
+    }
+  }
+  return $sinks
+}
+
 proc trim_late_branches {target} {
   set removed 0
   set kept [dict create]
   while {1} {
     lassign [clock_sinks] sinks earliest
+    set sinks [lsort -real -decreasing -index 0 [lmap sink $sinks {
+      lassign $sink arrival iterm clock
+      if {[dict exists $::estimated_clock_sinks $iterm]} {
+        set arrival [expr {$arrival + $::clock_estimate_margin}]
+      }
+      list $arrival $iterm $clock
+    }]]
     set cell NULL
     foreach sink $sinks {
       lassign $sink arrival iterm clock
@@ -752,6 +787,9 @@ proc trim_late_branches {target} {
 # Between removals a new net has no wire in the timing, so a round ends with
 # the estimates and the extracted wires read again, and the next round trims
 # what then still ends late
+set ::estimated_clock_sinks [estimated_sinks]
+utl::info FLW 147 "[dict size $::estimated_clock_sinks] clock pins below the clock repair's buffers read\
+                   $clock_estimate_margin ps later"
 set trimmed 0
 for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   set removed [trim_late_branches $clock_trim_target]

@@ -254,8 +254,11 @@ set clock_repeater_reach 80.0
 # out of the route at 355.2 ps behind a clock-repair buffer fed over 47 um,
 # so the target leaves 18 ps. A register clock pin on a tree net that drives
 # clock_inner_buffers or more clock buffers first moves down to the nearest
-# of them (eco.tcl).
-set clock_inner_buffers  4
+# of them (eco.tcl). The trimming reads the registers below the clock
+# repair's own buffers clock_estimate_margin (ps) later, as the route then
+# had them in trial free-trim.
+set clock_inner_buffers   4
+set clock_estimate_margin 16.0
 set clock_trim_target    332.0
 set clock_trim_rounds    4
 set clock_trim_reach     10.0
