@@ -932,9 +932,19 @@ proc slew_violators {} {
 # sign-off at 365.2 ps after the ECO's route. The loads of such a net that
 # lie more than slew_group_reach (um) from its driver move behind
 # repeaters laid toward their centre, at most critical_repeater_reach apart.
+# A net counts from slow_net_slew (ps), under the limit, since the ECO's
+# route moves a wire's slew: in trial free-trim, the tx FIFO read-address
+# branch net3404 (60 loads over 40 um behind a BUFx24) was at 312 ps at FF
+# on the route's wires and reached 360 ps after the ECO's route. The
+# checker's limit is lowered for the listing and then set to the
+# specification's data slew limit, slew_limit (ps), which the Liberty
+# files also give.
 proc extracted_slow_nets {} {
   set nets [dict create]
-  foreach net [slew_violators] {
+  set_max_transition $::slow_net_slew [current_design]
+  set slow [slew_violators]
+  set_max_transition $::slew_limit [current_design]
+  foreach net $slow {
     if {[$net getSigType] eq "CLOCK"} continue
     set driver [net_driver $net]
     if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] || [$net isDoNotTouch]} continue
@@ -1012,7 +1022,7 @@ set_case_analysis 0 [get_ports scan_mode]
 set ::slew_repeaters 0
 lassign [repeat_slow_nets $slow_extracted $critical_repeater $critical_repeater_reach \
            $slew_group_reach] slow_nets slow_repeaters
-utl::info FLW 142 "[dict size $slow_extracted] nets over the slew limit on extracted wires before design repair;\
+utl::info FLW 142 "[dict size $slow_extracted] nets over $slow_net_slew ps on extracted wires before design repair;\
                    $slow_repeaters repeaters on $slow_nets of them that it left"
 log_figures 111 "after design repair"
 repair_setup $eco_setup_margin

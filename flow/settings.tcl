@@ -307,8 +307,13 @@ set critical_group_reach    20.0
 # A net over the slew limit on the route's extracted wires that design
 # repair leaves (it judges on estimates) gets those repeaters ahead of its
 # loads beyond slew_group_reach (um) of its driver (eco.tcl, Repair on
-# extracted wires)
+# extracted wires). A net counts as slow from slow_net_slew (ps) on those
+# wires, under the specification's data slew limit slew_limit (ps), since
+# the ECO's route moves a wire's slew (trial free-trim: 312 ps at FF before,
+# 360 ps after).
 set slew_group_reach        30.0
+set slow_net_slew           280.0
+set slew_limit              320.0
 
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin. A timing model gives the wire behind
