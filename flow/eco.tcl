@@ -713,10 +713,12 @@ proc remove_delay_cell {inst} {
 }
 
 # The clock pins below the clock repair's own buffers (clock_repair_*),
-# whose nets are estimated until the route. In trial free-trim they came out
-# of the route 16 to 17 ps later than the trimming had them (the compressor
-# select's data registers 331.8 ps then 347.9 ps, the compressor stage's
-# 349.2 ps), so the trimming reads them clock_estimate_margin (ps) later.
+# whose nets are estimated until the route, and the trimming reads them
+# clock_estimate_margin (ps) later. In trial free-trim-2, the 722 such
+# registers came out of the route 7 ps earlier to 59 ps later than the
+# trimming had them at SS: the compressor stage's slice_addr registers 24.7
+# ps later (351.1 ps, behind three delay cells that stayed), the compressor
+# select's data registers 53 ps later (345.5 ps, no delay cell above them).
 proc estimated_sinks {} {
   set sinks [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

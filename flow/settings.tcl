@@ -255,10 +255,13 @@ set clock_repeater_reach 80.0
 # so the target leaves 18 ps. A register clock pin on a tree net that drives
 # clock_inner_buffers or more clock buffers first moves down to the nearest
 # of them (eco.tcl). The trimming reads the registers below the clock
-# repair's own buffers clock_estimate_margin (ps) later, as the route then
-# had them in trial free-trim.
+# repair's own buffers clock_estimate_margin (ps) later: 25 ps is what the
+# route added, in trial free-trim-2, to the one such branch that ended late
+# with delay cells above it (the compressor stage, 24.7 ps). The compressor
+# select's data registers came out 53 ps later but have no delay cell; a
+# margin of that size would trim every repaired branch.
 set clock_inner_buffers   4
-set clock_estimate_margin 16.0
+set clock_estimate_margin 25.0
 set clock_trim_target    332.0
 set clock_trim_rounds    4
 set clock_trim_reach     10.0
