@@ -68,10 +68,13 @@ proc repair_setup {{margin 0}} {
 # delays, as if the tree had no insertion, and padded each input path by
 # over 250 ps at SS in a trial; their hold, which holds with the reference
 # pin, is left out of this session from here on. Later sessions time it.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   set_false_path -hold -from [all_inputs]
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
   set_dont_use $::hold_cells
 }
 

@@ -1034,7 +1034,7 @@ lassign [repeat_critical_nets $critical_repeater $eco_setup_margin $critical_rep
 utl::info FLW 136 "$critical_repeaters repeaters on $repeated_nets long nets of SS setup paths under $eco_setup_margin ps"
 step_done "setup repair"
 pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin
-repair_hold
+repair_hold $eco_hold_margin
 step_done "hold repair"
 
 # repair_hold sets the input ports false for hold, and the figures after the

@@ -286,8 +286,13 @@ set hold_swap_target     2.0
 # In trial far-leaves the cap_addr paths into capture_addr, padded to
 # 20 ps, came out of the route at -6.7 ps in sign-off's hold at FF, so the
 # input padding aims 30 ps.
+# Hold repair in the ECO aims eco_hold_margin (ps): in trial free-trim-3,
+# SRAM bank 8's write-data path, repaired to the 8 ps of hold_margin on
+# estimates, came out of the route at -3.8 ps at FF behind a clock branch
+# that the ECO had trimmed, all its cells RVT already.
 set eco_setup_margin      20
 set eco_input_hold_margin 30
+set eco_hold_margin       14
 
 # Design repair in the ECO aims eco_slew_margin (%) under the slew limit,
 # since the final route differs from the one extracted (at 15%, trial eco-6
