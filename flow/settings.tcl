@@ -252,7 +252,16 @@ set clock_repeater_reach 80.0
 # repair and trimming are estimated until the route: in trial late-trim,
 # with a 338 ps target, the compressor select's field-gate registers came
 # out of the route at 355.2 ps behind a clock-repair buffer fed over 47 um,
-# so the target leaves 18 ps.
+# so the target leaves 18 ps. A register clock pin on a tree net that drives
+# clock_inner_buffers or more clock buffers first moves down to the nearest
+# of them (eco.tcl). The trimming reads the registers below the clock
+# repair's own buffers clock_estimate_margin (ps) later: 25 ps is what the
+# route added, in trial free-trim-2, to the one such branch that ended late
+# with delay cells above it (the compressor stage, 24.7 ps). The compressor
+# select's data registers came out 53 ps later but have no delay cell; a
+# margin of that size would trim every repaired branch.
+set clock_inner_buffers   4
+set clock_estimate_margin 25.0
 set clock_trim_target    332.0
 set clock_trim_rounds    4
 set clock_trim_reach     10.0
@@ -277,8 +286,13 @@ set hold_swap_target     2.0
 # In trial far-leaves the cap_addr paths into capture_addr, padded to
 # 20 ps, came out of the route at -6.7 ps in sign-off's hold at FF, so the
 # input padding aims 30 ps.
+# Hold repair in the ECO aims eco_hold_margin (ps): in trial free-trim-3,
+# SRAM bank 8's write-data path, repaired to the 8 ps of hold_margin on
+# estimates, came out of the route at -3.8 ps at FF behind a clock branch
+# that the ECO had trimmed, all its cells RVT already.
 set eco_setup_margin      20
 set eco_input_hold_margin 30
+set eco_hold_margin       14
 
 # Design repair in the ECO aims eco_slew_margin (%) under the slew limit,
 # since the final route differs from the one extracted (at 15%, trial eco-6
@@ -301,8 +315,13 @@ set critical_group_reach    20.0
 # A net over the slew limit on the route's extracted wires that design
 # repair leaves (it judges on estimates) gets those repeaters ahead of its
 # loads beyond slew_group_reach (um) of its driver (eco.tcl, Repair on
-# extracted wires)
+# extracted wires). A net counts as slow from slow_net_slew (ps) on those
+# wires, under the specification's data slew limit slew_limit (ps), since
+# the ECO's route moves a wire's slew (trial free-trim: 312 ps at FF before,
+# 360 ps after).
 set slew_group_reach        30.0
+set slow_net_slew           280.0
+set slew_limit              320.0
 
 # An output port whose driver stands more than output_pin_reach (um) from
 # its pin gets a buffer beside the pin. A timing model gives the wire behind
