@@ -364,17 +364,28 @@ so SRAM inputs would be expected to need more hold delay; that case was not
 routed.
 
 After the clock repair, the ECO trims branches that end late on the
-route's wires (make-12, runs/make-12.rst). While a ``clk_core`` or
-``clk_tx`` register ends after 332 ps at SS, the tree's delay or feed cell
-nearest to it on its clock path goes. A cell stays where its earliest
-register would then fall before its clock's earliest register, and so
-does a feed whose driver stands more than 10 um away. In make-12 this
-removed 15 cells; clk_tx ended at 330.5 ps and the gated branches at
-345 ps or earlier. The latest registers are now the free branch's far
-leaves (352.4 ps), which have no delay cell left. Their insertion is that
-of the builder's free subtree, whose root stands 45 um from the free tap
-and whose third level reaches leaves 66 um away. The next step is that
-subtree, not trimming.
+route's wires (make-12, runs/make-12.rst; free-trim, runs/free-trim.rst).
+First, a register clock pin that hangs on a tree net driving four or more
+clock buffers moves to the nearest of them: the builder had left one free
+register on the free subtree's third level, 30 ps ahead of every other
+free register. Then, while a ``clk_core`` or ``clk_tx`` register ends
+after 332 ps at SS, the tree's delay or feed cell nearest to it on its
+clock path goes. A cell stays where its earliest register would then fall
+before its clock's earliest register, and so does a feed whose driver
+stands more than 10 um away. A feed that the clock repair upsized counts
+by its former master and place, and goes only where its driver is no
+delay cell, since it was upsized for the wire it drives. Registers below
+the clock repair's own buffers are read 25 ps later than their estimate,
+which the route exceeded by up to 59 ps (runs/free-trim.rst). In trial
+free-trim-3 this removed 19 cells, among them the free branch's one delay
+cell, and the clock tree met its limits: ``clk_core`` 285.5 to 345.9 ps
+at SS (skew 60.4 ps), 57.3 ps of skew at FF, ``clk_tx`` 338.7 ps. The
+latest registers are now the compressor select's data registers, behind
+two clock-repair repeaters and no delay cell. With the trimmed SRAM
+branches, a write-data path into SRAM bank 8 came out of the route 3.8 ps
+short of hold at FF, so the ECO's hold repair aims 14 ps, not the 8 ps of
+the earlier stages; trial free-trim-4 then met the clock tree (344.9 ps
+insertion and 61.2 ps skew at SS) with hold at +2.2 ps.
 
 Routed, the 120 ps rule did not hold up. In trial eco-6 and release-1.0 the
 two repeaters that it put ahead of the compressor stage's far feed buffer

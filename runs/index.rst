@@ -461,6 +461,61 @@ run's own reports.
      - 66,659
      - not read
      - make-12.rst
+   * - make-13
+     - bf32a15 from a clean checkout, meant as main's release run
+     - sign-off and own checks
+     - +0.2 (sign-off)
+     - 0
+     - +2.0 (FF, sign-off)
+     - 0
+     - 0
+     - 66,659
+     - 10,541
+     - make-13.rst
+   * - free-trim-1
+     - d682242 (branch free-trim) from make-12's routed database
+     - sign-off slack, electrical, clocks, routing and drc; clock-tree check
+     - +3.7 (sign-off)
+     - 0
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - not read
+     - free-trim.rst
+   * - free-trim-2
+     - da0ed7e (branch free-trim) from make-12's routed database
+     - sign-off slack, electrical, clocks, routing and drc; clock-tree check
+     - +0.3 (sign-off)
+     - 0
+     - +2.1 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - not read
+     - free-trim.rst
+   * - free-trim-3
+     - eb5cc08 (branch free-trim) from make-12's routed database, twice (byte for byte equal); views committed as 314f460
+     - sign-off and own checks
+     - +1.7 (sign-off)
+     - 0
+     - -3.8 (FF, sign-off)
+     - 0
+     - 0
+     - 66,642
+     - 10,548
+     - free-trim.rst
+   * - free-trim-4
+     - d8aac78 (branch free-trim, merged as 6e37633) from make-12's routed database; views committed as 0e9a704
+     - sign-off (SIGNOFF PASS) and own checks
+     - +1.3 (sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 67,982
+     - 10,646
+     - free-trim.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage
