@@ -87,7 +87,6 @@ proc iterm_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The mean place of a group of pins, in database units (integer division)
 # Instance terminals ordered by their instance and pin names, so that what
 # is laid for them comes in the same order in every run
 proc iterms_by_name {iterms} {
@@ -98,6 +97,7 @@ proc iterms_by_name {iterms} {
   return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
+# The mean place of a group of pins, in database units (integer division)
 proc iterms_centre {iterms} {
   set sum_x 0
   set sum_y 0
