@@ -26,8 +26,10 @@ extracted wires, takes its nets in order of their names and aims hold
 repair at 14 ps. Its views are committed. free-trim-4 ran from make-12's
 routed database, which the full run make-13 repeated byte for byte; the
 same ECO run twice in two build folders (free-trim-3) gave equal databases.
-On free-trim-4's build: `signoff run` gave **SIGNOFF PASS** (30 passed; not applicable: frozen, antenna, levels, faults), and every own check passes but idle power. A full run of main from a clean
-checkout, the release run, has not been made yet.
+On free-trim-4's build, `signoff run` gave **SIGNOFF PASS** (30 passed;
+not applicable: frozen, antenna, levels, faults), and every own check
+passes but idle power. That is a trial build: a full run of main from a
+clean checkout, the release run, has not been made yet.
 
 make-13 (runs/make-13.rst), the full run of bf32a15 meant as the release run
 of the flow before, failed sign-off on rebuilt and electrical: its ECO took
