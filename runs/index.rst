@@ -472,6 +472,17 @@ run's own reports.
      - 66,659
      - 10,541
      - make-13.rst
+   * - free-trim (first)
+     - the upsized-feed change alone, uncommitted (later part of d682242), from make-12's routed database; stopped in the ECO
+     - ECO (stopped after the trimming kept clk_feed_305)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - free-trim.rst (the first run, stopped)
    * - free-trim-1
      - d682242 (branch free-trim) from make-12's routed database
      - sign-off slack, electrical, clocks, routing and drc; clock-tree check
