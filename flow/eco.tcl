@@ -147,6 +147,33 @@ proc lay_repeaters {master names shares from to feed {drive ""} {sig_type ""} {b
   return $feed
 }
 
+# Repeaters from a net's driver toward the centre of some of its loads, at
+# most reach_um apart, named prefix and the next value of the counter; the
+# loads move onto the last repeater's net. Returns the repeaters' count and
+# the distance in um.
+proc repeat_to_loads {net driver iterms master prefix counter reach_um {sig_type ""}} {
+  upvar #0 $counter count
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set from [iterm_location $driver]
+  lassign $from driver_x driver_y
+  set centre [iterms_centre $iterms]
+  lassign $centre centre_x centre_y
+  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set names {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lappend names $prefix[incr count]
+  }
+  set feed [lay_repeaters $master $names $stages $from $centre $net "" $sig_type]
+  foreach iterm $iterms {
+    $iterm connect $feed
+  }
+  return [list $stages $distance]
+}
+
 # The database pins of each SS setup path with less than margin (ps) of
 # slack, start to end, a list a path; a port stands as NULL. Each path's
 # points are read as soon as it is found.
@@ -380,32 +407,13 @@ proc feed_slow_clock_pins {master_name slew_limit buffer_slew_limit reach_um} {
 }
 
 proc feed_clock_group {net iterms master_name reach_um} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     utl::warn FLW 125 "clock net [$net getName] has no cell driver; its [llength $iterms] slow pins are left"
     return 0
   }
-  set centre [iterms_centre $iterms]
-  lassign $centre centre_x centre_y
-  set from [iterm_location $driver]
-  lassign $from driver_x driver_y
-  set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
-  set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
-  # Repeaters from the driver toward the pins, the last beside them; the
-  # slow pins move onto the last one's net
-  foreach iterm $iterms {
-    $iterm disconnect
-  }
-  set names {}
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    lappend names clock_repair_[incr ::clock_repairs]
-  }
-  set feed [lay_repeaters [[ord::get_db] findMaster $master_name] $names $stages $from $centre \
-              $net "" CLOCK]
-  foreach iterm $iterms {
-    $iterm connect $feed
-  }
+  lassign [repeat_to_loads $net $driver $iterms [[ord::get_db] findMaster $master_name] \
+             clock_repair_ ::clock_repairs $reach_um CLOCK] stages
   return $stages
 }
 
@@ -575,9 +583,7 @@ proc is_delay_cell {inst} {
 # when a lane clock cell or a port lies below it
 proc sinks_below {output} {
   set sinks {}
-  set pending [list [$output getNet]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
+  foreach net [tree_nets_below [$output getNet]] {
     if {[llength [$net getBTerms]]} {
       return NULL
     }
@@ -587,10 +593,7 @@ proc sinks_below {output} {
       if {[string match $::lane_clock_pattern [$inst getName]]} {
         return NULL
       }
-      set next [clock_output $inst]
-      if {$next ne "NULL"} {
-        lappend pending [$next getNet]
-      } else {
+      if {[clock_output $inst] eq "NULL"} {
         lappend sinks $iterm
       }
     }
@@ -721,8 +724,11 @@ proc remove_delay_cell {inst} {
 # select's data registers 53 ps later (345.5 ps, no delay cell above them).
 proc estimated_sinks {} {
   set sinks [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_repair_* [$inst getName]]} continue
+  for {set repair 1} {$repair <= $::clock_repairs} {incr repair} {
+    set inst [[ord::get_db_block] findInst clock_repair_$repair]
+    if {$inst eq "NULL"} {
+      utl::error FLW 148 "clock repair buffer clock_repair_$repair not found"
+    }
     set output [clock_output $inst]
     if {$output eq "NULL"} continue
     set below [sinks_below $output]
@@ -967,8 +973,7 @@ proc repeat_slow_nets {slow_before master_name reach_um group_um} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
     if {[list [net_pins $net] [cell_state [$driver getInst]]] ne $state} continue
-    set from [iterm_location $driver]
-    lassign $from driver_x driver_y
+    lassign [iterm_location $driver] driver_x driver_y
     set far {}
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || ![$iterm isInputSignal]} continue
@@ -981,21 +986,8 @@ proc repeat_slow_nets {slow_before master_name reach_um group_um} {
       utl::warn FLW 140 "$name is over the slew limit on its extracted wire with no load beyond $group_um um; left to the swaps"
       continue
     }
-    set centre [iterms_centre $far]
-    lassign $centre centre_x centre_y
-    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($distance / $reach_um)))}]
-    foreach iterm $far {
-      $iterm disconnect
-    }
-    set names {}
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      lappend names slew_repeater_[incr ::slew_repeaters]
-    }
-    set feed [lay_repeaters $master $names $stages $from $centre $net]
-    foreach iterm $far {
-      $iterm connect $feed
-    }
+    lassign [repeat_to_loads $net $driver $far $master slew_repeater_ ::slew_repeaters $reach_um] \
+      stages distance
     incr repeaters $stages
     incr nets
     utl::info FLW 141 [format "%s: %d of its loads %.0f um away behind %d repeaters" \
