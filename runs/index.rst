@@ -527,6 +527,17 @@ run's own reports.
      - 67,982
      - 10,646
      - free-trim.rst
+   * - eco-tidy
+     - e304fc9 (branch eco-tidy), ECO stage alone on free-trim-4's routed database, outside make
+     - ECO (database byte for byte free-trim-4's)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - eco-tidy.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage
