@@ -538,6 +538,28 @@ run's own reports.
      - not read
      - not read
      - eco-tidy.rst
+   * - make-14
+     - ec83534, a full run from an empty build folder, meant as main's release run
+     - ECO (the machine was replaced; its build is lost)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row; every database up to the detailed route (6_2_route.odb) was byte for byte make-13's
+   * - make-15
+     - 3e25f93, a full run from an empty build folder, meant as main's release run
+     - global route (the machine was replaced; its build is lost)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+     - this row
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage
