@@ -1,14 +1,14 @@
-.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.1 (make reports REPORT_RUN=release-1.1)
+.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.2 (make reports REPORT_RUN=release-1.2)
 
 ==============================
 Transmit lane skew at the pins
 ==============================
 
 :Generator:  ``scripts/check_lane_spread.tcl``
-:Run:        release-1.1
-:Scripts:    commit def6786, with uncommitted changes
-:Database:   ``build/flow/6_final.odb``, SHA-256 8d02ee12f979a0eb
-:Parasitics: ``build/flow/6_final.spef``, SHA-256 3f359782a36837fd
+:Run:        release-1.2
+:Scripts:    commit 3e25f93
+:Database:   ``build/flow/6_final.odb``, SHA-256 8fd0eebc294006c8
+:Parasitics: ``build/flow/6_final.spef``, SHA-256 10bba5c9185e3b58
 
 Pin arrivals of the four transmit lanes are timed on the database above with
 propagated clocks, at each corner in an OpenROAD session of its own. Data and
@@ -29,14 +29,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   394.5     403.8     396.2      403.8      443.1  48.6
-0     early  338.9     347.7     340.7      347.8      382.5  43.5
-1     late   401.4     410.4     401.7      409.3      452.9  51.5
-1     early  344.9     353.1     345.3      352.3      390.7  45.8
-2     late   398.0     407.1     398.5      406.1      449.1  51.1
-2     early  341.0     349.4     341.6      348.6      386.2  45.2
-3     late   400.9     410.2     404.0      411.6      453.2  52.3
-3     early  343.3     351.9     346.4      353.5      389.7  46.4
+0     late   423.3     432.6     425.2      432.8      475.3  52.0
+0     early  365.0     373.7     366.9      374.0      411.3  46.3
+1     late   427.3     436.3     427.7      435.3      481.4  54.1
+1     early  368.4     376.6     368.8      375.8      416.4  48.0
+2     late   424.8     433.9     425.3      432.9      478.6  53.8
+2     early  365.2     373.6     365.9      372.8      412.6  47.4
+3     late   427.7     437.2     430.8      438.5      482.7  55.0
+3     early  367.6     376.3     370.7      377.8      416.2  48.6
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -44,8 +44,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[19] fall``  394.5    ``link3_clk rise``  453.2    58.7
-early  ``link0_data[19] fall``  338.9    ``link1_clk rise``  390.7    51.8
+late   ``link0_data[18] fall``  423.3    ``link3_clk rise``  482.7    59.4
+early  ``link0_data[18] fall``  365.0    ``link1_clk rise``  416.4    51.4
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -53,11 +53,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       48.6    60     pass
-1       51.5    60     pass
-2       51.1    60     pass
-3       52.3    60     pass
-0 to 3  58.7    150    pass
+0       52.0    60     pass
+1       54.1    60     pass
+2       53.8    60     pass
+3       55.0    60     pass
+0 to 3  59.4    150    pass
 ======  ======  =====  ======
 
 The check's verdict at SS is PASS.
@@ -71,14 +71,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   239.2     240.8     239.9      240.5      256.1  16.8
-0     early  207.3     208.5     208.0      208.4      220.8  13.5
-1     late   253.1     254.8     253.3      253.9      274.9  21.8
-1     early  219.3     220.6     219.5      219.8      237.0  17.7
-2     late   252.0     253.5     252.1      252.6      273.6  21.6
-2     early  217.4     218.6     217.6      217.9      234.7  17.3
-3     late   254.5     256.2     255.8      256.5      276.6  22.0
-3     early  219.6     220.8     220.7      221.2      237.2  17.7
+0     late   261.7     263.4     262.5      263.1      283.0  21.3
+0     early  227.4     228.7     228.1      228.5      244.7  17.3
+1     late   272.8     274.5     273.1      273.6      298.3  25.5
+1     early  237.0     238.3     237.2      237.5      258.0  21.0
+2     late   272.4     273.9     272.5      273.1      297.9  25.5
+2     early  235.7     236.9     235.9      236.2      256.3  20.6
+3     late   275.0     276.8     276.3      276.9      300.9  25.9
+3     early  237.9     239.3     239.1      239.5      258.9  21.1
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -86,8 +86,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[19] fall``  239.2    ``link3_clk rise``  276.6    37.3
-early  ``link0_data[19] fall``  207.3    ``link3_clk rise``  237.2    29.9
+late   ``link0_data[18] fall``  261.7    ``link3_clk rise``  300.9    39.2
+early  ``link0_data[18] fall``  227.4    ``link3_clk rise``  258.9    31.5
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -95,11 +95,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       16.8    60     pass
-1       21.8    60     pass
-2       21.6    60     pass
-3       22.0    60     pass
-0 to 3  37.3    150    pass
+0       21.3    60     pass
+1       25.5    60     pass
+2       25.5    60     pass
+3       25.9    60     pass
+0 to 3  39.2    150    pass
 ======  ======  =====  ======
 
 The check's verdict at FF is PASS.
