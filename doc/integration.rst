@@ -6,19 +6,17 @@ Nikau-CLE (level ``nikau_cle``) is hardened flat in ASAP7 as one block of
 320.60 x 201.96 um with 18 SRAM macros. It takes dirty lines from the memory
 hub on its west edge and posted writes on its north edge, and drives the four
 backup-link lanes out of its east edge, where the return lane comes in.
-The measured figures in these notes are those of run release-1.1, the
-release run of commit def6786, which is recorded in runs/release-1.1.rst.
+The measured figures in these notes are those of run release-1.2, the
+release run of commit 3e25f93, which is recorded in runs/release-1.2.rst.
 
-The block is not signed off, because two of the project's checks miss the
-specification in run release-1.1. The clock-tree check measured 89.8 ps of
-``clk_core`` skew and 377.5 ps of ``clk_core`` insertion at SS, against the
-specification's 80 ps and 350 ps, and 80.6 ps of ``clk_core`` skew at FF.
-The idle-power check measured idle cell power at 27.08% of full load,
-against the specification's 15%. Both misses are open in signoff/pending.
-Sign-off itself passed on run release-1.1 (29 checks passed, and frozen,
-antenna, levels, faults and record not applicable). Setup is met
-there by 0.6 ps at SS, hold by 1.7 ps at FF and the data slew limit of
-320 ps by 2.3 ps.
+The block is not signed off, because one of the project's checks misses the
+specification in run release-1.2: the idle-power check measured idle cell
+power at 26.85% of full load, against the specification's 15%. The miss is
+open in signoff/pending. Sign-off itself passed on run release-1.2 (29
+checks passed, and frozen, antenna, levels, faults and record not
+applicable), and every other project check passed, the clock tree
+included. Setup is met there by 1.3 ps at SS, hold by 2.2 ps at FF and the
+data slew limit of 320 ps by 19.9 ps.
 
 1 Hand-off views
 ================
@@ -63,7 +61,7 @@ below.
    * - Physical netlist
      - ``nikau_cle_physical.v``
      - Chip-level physical verification. All placed instances are included,
-       with 10,178 taps and 812,008 fillers in run release-1.1, and the netlist
+       with 10,178 taps and 807,547 fillers in run release-1.2, and the netlist
        connects the supply pins of the instances and of the block.
    * - Parasitics
      - ``nikau_cle_SS.spef``, ``nikau_cle_TT.spef``, ``nikau_cle_FF.spef``
@@ -88,7 +86,7 @@ committed under ``views/``. Each begins with a line that names
 ``flow/views.tcl`` as its source, and that line does not change from run to
 run. Sign-off's rebuilt check compares each committed view with the one that
 ``make views`` builds from the final database, and ``make views-update``
-copies the built views into ``views/``. In run release-1.1 sign-off's rebuilt
+copies the built views into ``views/``. In run release-1.2 sign-off's rebuilt
 check found each of the six committed views equal to the view built there.
 
 The layout, database, DEF, both netlists and the parasitics are not
@@ -103,7 +101,7 @@ Each corner's model is written by ``write_timing_model`` in an OpenROAD
 session of its own, because with two corners loaded the fast model took the
 slow clock-to-output delays. The models are written from the functional
 constraints without their port drivers (845 ``set_driving_cell`` commands in
-run release-1.1), which ``write_timing_model`` would count into each arc. The
+run release-1.2), which ``write_timing_model`` would count into each arc. The
 definitions of the forwarded lane clocks are left out as well. The lane
 outputs are timed against ``clk_tx`` instead, and each ``linkN_clk`` pin has
 one combinational arc from ``clk_tx``, negative unate through the forwarding
@@ -124,7 +122,7 @@ highest bit of each bus, and the rising and falling arcs of the four lane
 clocks. The block's timing is measured as ``write_timing_model`` measures
 its arcs, once without derates and once with sign-off's. Each arc must lie
 within 2 ps or 1% of the figure without derates, whichever is larger. In run
-release-1.1 all 64 arcs at each of the three corners were within it. The largest
+release-1.2 all 64 arcs at each of the three corners were within it. The largest
 difference of model from block in each class, and the range of the
 difference against sign-off's derated timing over all 64 arcs, are listed
 below.
@@ -132,9 +130,9 @@ below.
 ======  ============  ============================  ==========  ============================
 Corner  Input setup   Clock to output               Lane clock  Model against derated block
 ======  ============  ============================  ==========  ============================
-SS      under 0.1 ps  -3.2 ps (``io_out_data[0]``)  -0.6 ps     5.2 to 43.7 ps shorter
-TT      under 0.1 ps  -2.9 ps (``io_out_data[0]``)  -0.5 ps     4.4 to 30.0 ps shorter
-FF      under 0.1 ps  -3.2 ps (``io_out_data[0]``)  -0.6 ps     3.8 to 22.9 ps shorter
+SS      under 0.1 ps  -2.7 ps (``io_out_data[0]``)  -0.6 ps     7.9 to 42.2 ps shorter
+TT      under 0.1 ps  -2.4 ps (``io_out_data[0]``)  -0.5 ps     6.2 to 29.0 ps shorter
+FF      under 0.1 ps  -2.5 ps (``io_out_data[0]``)  -0.6 ps     5.2 to 22.7 ps shorter
 ======  ============  ============================  ==========  ============================
 
 Sign-off derates cell and net delays by 1.05 late and 0.95 early, and SRAM
@@ -170,21 +168,21 @@ whenever ``clk_tx`` runs, also when the link is idle.
 
 The block's insertion is inside the timing models (section 1.3). The
 project's clock-tree check measured the insertion and skew below in run
-release-1.1, from the late arrival of the rising edge at the register and SRAM
+release-1.2, from the late arrival of the rising edge at the register and SRAM
 clock pins. The limits are the specification's.
 
 =============  =========  ==========  ==========  ======
 Clock          Figure     SS          FF          Limit
 =============  =========  ==========  ==========  ======
-``clk_core``   Insertion  377.5 ps    279.7 ps    350 ps
-``clk_core``   Skew       89.8 ps     80.6 ps     80 ps
-``clk_tx``     Insertion  330.0 ps    219.0 ps    350 ps
+``clk_core``   Insertion  344.9 ps    245.6 ps    350 ps
+``clk_core``   Skew       61.2 ps     58.6 ps     80 ps
+``clk_tx``     Insertion  334.9 ps    239.9 ps    350 ps
 =============  =========  ==========  ==========  ======
 
-``clk_core`` misses its insertion limit at SS and its skew limit at both
-corners, while ``clk_tx`` meets its limit. The check runs at SS and FF only,
-and no TT figure was measured. Sign-off's clock checks passed in run release-1.1,
-with a clock slew of 56.8 ps at TT against the specification's 60 ps.
+Both clocks meet their limits at both corners. The check runs at SS and FF
+only, and no TT figure was measured. Sign-off's clock checks passed in run
+release-1.2, with a clock slew of 50.1 ps at TT against the specification's
+60 ps.
 
 3 Resets
 ========
@@ -241,7 +239,7 @@ shift      1              1            Every clock at 200 MHz, every clock gate 
 
 The scan ports stand on the south edge, at the mouths of the south-row
 macro channels. The 28 chains are assigned to clocks as below, with the
-length of each chain in run release-1.1.
+length of each chain in run release-1.2.
 
 ===========  ============  =======================================  ======================
 Chains       Clock         Ports                                    Flops per chain
@@ -256,11 +254,11 @@ Every flop is an SDFH scan flop except the synchronizer and
 reset-synchronizer flops, which are not scanned. The specification allows
 at most 500 flops in a chain. SDFH has only an inverted output, so the shift
 data is inverted at every stage, and a chain of n flops returns its input
-inverted n times. In run release-1.1 only chain 24, with its odd length, returns
+inverted n times. In run release-1.2 only chain 24, with its odd length, returns
 its input inverted. The flow writes the chain order, by chain and position
 with each flop's clock net, to ``build/flow/reports/5_1_scan_order.txt``.
 
-The project's scan-shift check found all 28 chains shifting in run release-1.1,
+The project's scan-shift check found all 28 chains shifting in run release-1.2,
 with none broken. Shift mode is timed by sign-off but not exercised by the
 bench, and the equivalence checks compare the netlists only with
 ``scan_en`` and ``scan_mode`` low.
@@ -319,15 +317,15 @@ their functional budgets.
 
 The written constraints take as each port's reference the register clock
 pin nearest the mean arrival of its clock at the port registers. Sign-off
-measured the mean arrivals below, from the clock pin, in run release-1.1.
+measured the mean arrivals below, from the clock pin, in run release-1.2.
 
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``clk_core``   295.0 ps  237.3 ps  207.8 ps
-``clk_tx``     271.4 ps  211.5 ps  180.8 ps
-``clk_ack``    96.2 ps   74.8 ps   64.8 ps
-``pclk``       89.9 ps   68.4 ps   57.5 ps
+``clk_core``   287.7 ps  230.6 ps  201.5 ps
+``clk_tx``     297.4 ps  233.2 ps  200.7 ps
+``clk_ack``    94.7 ps   73.7 ps   64.1 ps
+``pclk``       91.5 ps   69.5 ps   58.2 ps
 =============  ========  ========  ========
 
 6 Pins
@@ -377,18 +375,18 @@ and M6 mesh over the cells and to the macros' M4 supply pins. Sign-off feeds
 each net as an ideal supply over its 15 pin shapes on M9.
 
 The specification limits the static IR drop to 2% of the supply on each
-rail. Sign-off measured the drop below in run release-1.1, at the power of the
+rail. Sign-off measured the drop below in run release-1.2, at the power of the
 full-load window (section 8).
 
 =====  ===================  ====================================================
 Rail   Static drop          Worst point
 =====  ===================  ====================================================
 VDD    1.89% (13.2 mV)      ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.9) um
-VSS    1.37% (9.58 mV)      ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.9) um
+VSS    1.40% (9.82 mV)      ``wire4699`` at (176.4, 38.3) um
 =====  ===================  ====================================================
 
 Only 0.11 points of the 2% (0.80 mV) are left on VDD for the chip's grid,
-and 0.63 points (4.42 mV) on VSS. The drop of the chip's grid up to the M9
+and 0.60 points (4.18 mV) on VSS. The drop of the chip's grid up to the M9
 pins adds to the block's, and the integrator must share the 2% between the
 two levels.
 
@@ -407,32 +405,32 @@ typical corner. The figures are listed below with their sources.
      - Source
    * - Sign-off power, full-load window, final netlist with extracted
        parasitics, SRAMs included
-     - 139.9 mW
-     - release-1.1, sign-off
+     - 140.0 mW
+     - release-1.2, sign-off
    * - SRAM macros within sign-off's power
      - 121.8 mW
-     - release-1.1, sign-off
+     - release-1.2, sign-off
    * - SRAM macros at full rate (4 mW for each 256x128, 2 mW for each 256x64)
      - 68 mW
      - the specification's figures
    * - Cell power, full load, SRAMs excluded
-     - 18.052 mW
-     - release-1.1, project check
+     - 18.121 mW
+     - release-1.2, project check
    * - Cell power, idle, SRAMs excluded
-     - 4.888 mW
-     - release-1.1, project check
+     - 4.866 mW
+     - release-1.2, project check
    * - Clock network power, idle (trunk, chains, gates and gated
        buffers, summed from the classes of the idle-power report)
-     - 3.61 mW
-     - release-1.1, project check
+     - 3.58 mW
+     - release-1.2, project check
    * - Idle against full load
-     - 27.08%
-     - release-1.1, project check
+     - 26.85%
+     - release-1.2, project check
 
 Sign-off takes the SRAMs' power from what their Liberty models and the
 specification's figures state, and its SRAM share is an estimate. The idle
-figure misses the specification's limit of 15% of full load (2.71 mW of
-18.05 mW). It includes the clock gates of commit 5e69254 and the revised
+figure misses the specification's limit of 15% of full load (2.72 mW of
+18.12 mW). It includes the clock gates of commit 5e69254 and the revised
 clock tree. The trunk, the free branch and the SRAM clocks run at idle, and
 the clock network draws most of the idle cell power. Power by class and by
 unit is given in Standard-cell power at full load and idle, sections 2 (By
@@ -489,15 +487,15 @@ Idle link                  The lane clocks run whenever ``clk_tx`` runs, and idl
 
 Inside the block the specification limits the pin spread of one lane to
 60 ps and of all four lanes to 150 ps, at SS and FF. The project's
-lane-spread check measured the spreads below in run release-1.1, and both
+lane-spread check measured the spreads below in run release-1.2, and both
 corners meet the limits. The method is described in Transmit lane skew at
 the pins, sections 1 (SS corner) and 2 (FF corner).
 
 ======  ================  ==============
 Corner  One lane          All four lanes
 ======  ================  ==============
-SS      48.6 to 52.3 ps   58.7 ps
-FF      16.8 to 22.0 ps   37.3 ps
+SS      52.0 to 55.0 ps   59.4 ps
+FF      21.3 to 25.9 ps   39.2 ps
 ======  ================  ==============
 
 The bench does not exercise the 430 ps lane window, because simulation has

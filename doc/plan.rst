@@ -541,35 +541,35 @@ The margin is small, so the free branch must stay lean. The branches behind
 the gates, their drivers and their delay cells draw nothing at idle except
 leakage.
 
-Measured in release-1.1, the ungated clock buffers overspend the budget by
-about 2 mW, which is the whole miss (4.888 mW at idle against 2.91 mW
+Measured in release-1.2, the ungated clock buffers overspend the budget by
+about 2 mW, which is the whole miss (4.866 mW at idle against 2.91 mW
 budgeted). The table below is the output of ``make idle-clock-loads``
-(scripts/idle_clock_loads.tcl) on release-1.1's final database under the
+(scripts/idle_clock_loads.tcl) on release-1.2's final database under the
 idle activity of its idle-power check; its buffers add up to the trunk and
-chain classes of the idle-power report (514 cells, 3.389 mW).
+chain classes of the idle-power report (504 cells, 3.363 mW).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ungated at idle, release-1.1
+   * - Ungated at idle, release-1.2
      - Cells
      - Idle, mW
      - Budget, mW
    * - ``clk_core`` buffers feeding gates only
      - 46
-     - 0.289
+     - 0.285
      - 0.15 (trunk)
    * - ``clk_core`` buffers feeding the SRAM clocks only
-     - 135
-     - 0.926
+     - 129
+     - 0.914
      - 0.65 for the free branch with the SRAM feeds
    * - ``clk_core`` buffers feeding free registers (four of them SRAMs or
        gates too)
-     - 113
-     - 1.262
+     - 112
+     - 1.250
      - (in the row above)
-   * - ``clk_tx`` buffers
-     - 165
+   * - ``clk_tx`` buffers (140 feeding registers only, 0.591 mW)
+     - 162
      - 0.826
      - 0.25
    * - ``clk_ack`` and ``pclk`` buffers
@@ -584,13 +584,22 @@ chain classes of the idle-power report (514 cells, 3.389 mW).
 
 The registers keep to their budget; the buffers do not. Each SRAM branch has
 two BUFx12f and about five delay cells that run at every edge, and the free
-branch spans the die with 113 buffers for 599 registers, since the free
+branch spans the die with 112 buffers for 599 registers, since the free
 registers stand in every unit. The ``clk_tx`` tree carries the delay chains
 that level its free leaves with its gated branches (35 groups delayed at the
-tree stage). The next attempt therefore lies in these three: clocks of the
-SRAMs gated by their enables, or fed by smaller buffers with fewer delay
-cells; a leaner free branch, or fewer free registers; and ``clk_tx`` gated
-branches that end level with its free leaves without delaying them.
+tree stage), and most of its 296 free registers are the lanes' output and
+stage registers (264 of them, 0.266 mW), which clock the idle flits out.
+
+What the three would give is bounded by subtraction from release-1.2's
+figures. Were the SRAM branches (0.914 mW), the ``clk_tx`` branches that
+feed registers only (0.591 mW) and the 264 lane registers (0.266 mW) all
+stopped at idle, 3.095 mW would remain, 17.1% of the 18.121 mW at full
+load: still above 15% (2.718 mW). The one class left that is large enough
+is the ``clk_core`` free branch, whose 599 registers and the 108 buffers
+that feed only them draw 1.954 mW; they stand in every unit, and gating
+them is an RTL change across the units. It was not attempted, and the miss stands in
+signoff/pending. The bound is a sum of measured figures, not a run: a
+tree with those branches stopped was not built.
 
 8 RTL freeze
 ============
