@@ -169,7 +169,7 @@ release = true
 name    = "clock_tree_slow_root"
 build   = "make plant-clock_tree"
 command = "make check-clock_tree CHECK_CORNERS=FF"
-says    = "clk_tx insertion"
+says    = "ps above 350"
 needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 release = true
 
@@ -185,7 +185,7 @@ release = true
 name    = "idle_power_clock_load"
 build   = "make plant-idle_power"
 command = "make check-idle_power"
-says    = "idle power is"
+says    = "of full load, above"
 needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 release = true
 
