@@ -560,6 +560,17 @@ run's own reports.
      - not read
      - not read
      - this row
+   * - release-1.2
+     - 3e25f93, clean checkout and empty build folder, then --release
+     - sign-off, own checks and release sign-off
+     - +1.3 (sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 67,982 (sign-off)
+     - 10,646 (sign-off)
+     - release-1.2.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage

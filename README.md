@@ -11,62 +11,52 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 1.06 GHz, with four clocks (`clk_core`, `clk_tx`, `clk_ack`, `pclk`), two modes
 (`func`, `shift`) and 18 SRAM macros.
 
-![Routed nikau_cle, release run release-1.1](runs/release-1.1.png)
+![Routed nikau_cle, release run release-1.2](runs/release-1.2.png)
 
 ## Status
 
-**Not signed off.** Release 1.1 (def6786) is the release, made with listed
-misses (see Release 1.1 below).
+**Not signed off.** Release 1.2 (3e25f93) is the release, made with listed
+misses: idle power, and two own-check faults not caught under `--release`
+(see Release 1.2 below).
 
-**Main's flow since 6e37633** is that of trial free-trim-4
-(runs/free-trim.rst): release-1.1's flow with far sink groups fed from near
-them, and an ECO that trims clock branches ending late on the route's
-wires, moves a register off an inner tree net, repeats nets that are slow on
-extracted wires, takes its nets in order of their names and aims hold
-repair at 14 ps. Its views are committed. free-trim-4 ran from make-12's
-routed database, which the full run make-13 repeated byte for byte; the
-same ECO run twice in two build folders (free-trim-3) gave equal databases.
-On free-trim-4's build, `signoff run` gave **SIGNOFF PASS** (30 passed;
-not applicable: frozen, antenna, levels, faults), and every own check
-passes but idle power. That is a trial build: a full run of main from a
-clean checkout, the release run, has not been made yet.
+In release-1.2, a clean checkout of 3e25f93 with an empty build folder and
+the locked limits beside it, `make signoff` ended in **SIGNOFF PASS** (29
+passed; not applicable: frozen, antenna, levels, faults, record), and every
+own check passed but idle power. Under `signoff run --release` on the same
+build, sign-off failed on faults only (8 of 10 caught): the idle-power
+fault cannot catch while its check fails on the clean build, and the
+clock-tree fault expected text that the passing check prints too, a flaw of
+its entry mended after the release (7a729ea).
 
-make-13 (runs/make-13.rst), the full run of bf32a15 meant as the release run
-of the flow before, failed sign-off on rebuilt and electrical: its ECO took
-the slow nets in another order than make-12's (sorted by object handle),
-and a 60-load net came out at 363.4 ps of slew at FF. Both are mended on
-main.
-
-**RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
-Commit 5e69254 changed the RTL after the freeze, with the idle-power report
-as its reason: the hold registers of the bus crossings and the log
-manager's rotation selects are clock-gated.
-
-What is closed, in release-1.1 and on free-trim-4's build:
+What is closed, in release-1.2:
 
 - Sign-off checks passed: lock, rebuilt (the six committed views), size,
   structure, bench, placement, equiv, design, coverage (100% lines and
   branches), crossings, grid, lvs, gatesim, power, rtl, parasitics,
   electrical, slack, corners, macros, drc, mutants, constrained, clocks,
-  exceptions, sdc, ir, routing and goals. ASAP7 has no antenna rules and no
-  LVS deck, so antenna is not applicable and lvs traced metal and vias only.
-- Own checks passed: four-state, scan shift (28 chains), lane spread, SLVT
-  share, starting utilization, timing models; on free-trim-4's build also
-  the clock tree (clk_core 344.9 ps insertion and 61.2 ps skew at SS, 58.6
-  ps skew at FF, clk_tx 334.9 ps).
+  exceptions, sdc, ir, routing and goals; record under `--release`.
+  ASAP7 has no antenna rules and no LVS deck, so antenna is not applicable
+  and lvs traced metal and vias only.
+- Own checks passed: four-state, scan shift (28 chains), clock tree
+  (clk_core 344.9 ps insertion and 61.2 ps skew at SS, 58.6 ps skew at
+  FF; clk_tx 334.9 ps), lane spread, SLVT share, starting utilization and
+  timing models.
 
 What is open:
 
-- Idle power (own check): 26.85% of full load against 15% in free-trim-4
-  (4.866 mW idle, 18.121 mW full); 27.08% in release-1.1. The clock buffers
-  that no gate stops draw 3.389 mW of it (SRAM branches 0.926, free branch
-  1.262, clk_tx 0.826 mW) against 1.33 mW budgeted (plan section 7.1,
-  `make idle-clock-loads` on release-1.1's build). It has been missed by
-  three attempts or more with their causes stated (signoff/pending).
-- Faults under `--release`: the idle-power fault cannot show its check
-  turning from pass to fail while the check fails on the clean build;
-  `make faults` shows it failing on a spoiled copy.
-- The release run of main's flow.
+- Idle power (own check): 26.85% of full load against 15% (4.866 mW idle,
+  18.121 mW full). The clock buffers that no gate stops draw 3.363 mW of
+  it (SRAM branches 0.914, clk_core free branch 1.250, clk_tx 0.826 mW)
+  against 1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
+  Stopping the SRAM branches, the clk_tx register branches and the lane
+  registers at idle would still leave 17.1% by subtraction; 15% needs the
+  599 ungated clk_core registers in every unit gated too, an RTL change
+  that was not attempted. It has been missed by three attempts or more
+  with their causes stated (signoff/pending).
+- Faults under `--release`: the idle-power fault cannot catch while its
+  check fails on the clean build; `make faults` shows it failing on a
+  spoiled copy. The clock-tree fault's entry is mended on main (7a729ea)
+  but has not been through a `--release` run.
 
 Known weaknesses: one mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on, which changes
@@ -78,62 +68,64 @@ numbers past 255 are exercised by the `epoch_wrap` test, which follows
 because sign-off allows the bench twelve runs; it passes. Branch balancing
 uses SS arrivals only. The ECO times its own clock repair on placement
 estimates and on extracted wires of nets that gained a pin; the route put
-those registers 7 ps earlier to 59 ps later (free-trim-2), and the trimming
-reads them a fixed 25 ps late instead of mending the estimate. The ECO's
-hold swaps cannot slow a path whose cells are all RVT already, and hold
-repair leaves the lane paths alone. The ECO routes every net again after
-its repair, so its repair works on wires that the route then changes.
-Margins stay thin: setup +1.3 ps and hold +2.2 ps in free-trim-4. Why the ECO's design repair left a scan
-flop's net on an estimate in one order of commands and buffered it in
-another was not read.
+those registers 7 ps earlier to 59 ps later (runs/free-trim.rst), and the
+trimming reads them a fixed 25 ps late instead of mending the estimate.
+The ECO's hold swaps cannot slow a path whose cells are all RVT already,
+and hold repair leaves the lane paths alone. The ECO routes every net
+again after its repair, so its repair works on wires that the route then
+changes. Margins stay thin: setup +1.3 ps and hold +2.2 ps.
+Why the ECO's design repair left a scan flop's net on an estimate in one
+order of commands and buffered it in another was not read.
+
+**RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
+Commit 5e69254 changed the RTL after the freeze, with the idle-power report
+as its reason: the hold registers of the bus crossings and the log
+manager's rotation selects are clock-gated.
 
 ## Targets
 
-Release-1.1 figures come from that run (commit def6786), its sign-off and
-its own checks. free-trim-4 figures come from that trial of main's present
-flow (commit d8aac78, views committed as 0e9a704), its sign-off and its own
-checks. The runs are described in runs/.
+Every figure comes from release-1.2 (commit 3e25f93, runs/release-1.2.rst):
+its sign-off, its own checks and, for the first two rows, its bench runs.
 
-| Target | Limit | release-1.1 | free-trim-4 (main) |
-|---|---|---|---|
-| Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) | 1.0 |
-| Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) | 7.22 ns |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | +0.6 ps | +1.3 ps |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | +1.7 ps | +2.2 ps |
-| Starting utilization | 52% | 50.11% | 50.11% (the same floorplan database, byte for byte) |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 66,353 placed | 52,110 synthesized, 67,982 placed |
-| SLVT share of cells | 32% max | 3.80% | 3.84% |
-| Scan chains, flops per chain | 500 max | 28 chains, 481 max | 28 chains, 481 max |
-| Line and branch coverage | 90% min | 100%, 100% | 100%, 100% |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 89.8 ps, 377.5 ps (missed) | 61.2 ps, 344.9 ps |
-| clk_core skew at FF | 80 ps max | 80.6 ps (missed) | 58.6 ps |
-| clk_tx insertion at SS | 350 ps max | 330.0 ps | 334.9 ps |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 52.3 ps, 58.7 ps (doc/generated/lane_skew.rst) | 55.0 ps, 59.4 ps |
-| Idle against full-load cell power | 15% max | 27.08% (missed; doc/generated/idle_power.rst) | 26.85% (missed; 4.866 mW idle, 18.121 mW full) |
-| Clock slew at TT (signoff) | 60 ps max | 56.8 ps | 50.1 ps |
-| Data slew at SS and FF (signoff) | 320 ps max | 317.7 ps at SS | 300.1 ps at SS, 266.8 ps at FF |
-| Static IR drop per rail | 2% max | 1.89% (13.2 mV) | 1.89% (13.2 mV) |
-| Routing DRC | none | none | none |
+| Target | Limit | release-1.2 |
+|---|---|---|
+| Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) |
+| Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | +1.3 ps |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | +2.2 ps |
+| Starting utilization | 52% | 50.11% |
+| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 67,982 placed |
+| SLVT share of cells | 32% max | 3.84% |
+| Scan chains, flops per chain | 500 max | 28 chains, 481 max |
+| Line and branch coverage | 90% min | 100%, 100% |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 61.2 ps, 344.9 ps |
+| clk_core skew at FF | 80 ps max | 58.6 ps |
+| clk_tx insertion at SS | 350 ps max | 334.9 ps |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 55.0 ps, 59.4 ps (doc/generated/lane_skew.rst) |
+| Idle against full-load cell power | 15% max | 26.85% (missed; doc/generated/idle_power.rst) |
+| Clock slew at TT (signoff) | 60 ps max | 50.1 ps |
+| Data slew at SS and FF (signoff) | 320 ps max | 300.1 ps at SS, 266.8 ps at FF |
+| Static IR drop per rail | 2% max | 1.89% (13.2 mV) |
+| Routing DRC | none | none |
 
 The lane-skew and idle-power reports for the hub and PHY owners in
-doc/generated/ were written by `make reports REPORT_RUN=release-1.1` from
-release-1.1's final database and name that run. They were not written again
-from a later database. Flat timing across a hierarchy does not apply: the
-block is one flat level.
+doc/generated/ were written by `make reports REPORT_RUN=release-1.2` from
+release-1.2's final database and name that run. Flat timing across a
+hierarchy does not apply: the block is one flat level.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit **def6786**, with listed misses; it is not signed
-off. Its release run, release-1.1 (runs/release-1.1.rst), built every result
+Release 1.2 is commit **3e25f93**, with listed misses; it is not signed
+off. Its release run, release-1.2 (runs/release-1.2.rst), built every result
 from a clean checkout with an empty build folder and the locked limits
-beside it, by `make signoff` (SIGNOFF PASS, own checks clock tree and idle
-power failing), and ran `signoff run signoff/nikau_cle.toml --release` on
-that build: SIGNOFF FAIL with 30 passed, failed only on faults, where the
-clock-tree and idle-power faults cannot catch while their checks fail on
-the clean build; the other eight faults caught. Main's flow has changed
-since (Status, above) and has not yet been released; make-13, the run
-meant to release bf32a15, failed sign-off. Release 1.0 (894c9cc,
-runs/release-1.0.rst) is superseded.
+beside it, by `make signoff` (SIGNOFF PASS; own check idle power failing),
+and ran `signoff run signoff/nikau_cle.toml --release` on that build:
+SIGNOFF FAIL with 30 passed, failed only on faults (8 of 10 caught; see
+Status). Its ECO database is byte for byte that of trial free-trim-4
+(runs/free-trim.rst). Release 1.1 (def6786, runs/release-1.1.rst) and
+release 1.0 (894c9cc, runs/release-1.0.rst) are superseded. Main has
+changed since 3e25f93 only in documents, run records, the recorded
+figures and the two fault entries of 7a729ea.
 
 ## Use
 
@@ -144,7 +136,7 @@ runs/release-1.0.rst) is superseded.
 | `make model` | Reference model self test and the Murphi protocol models |
 | `make place` | Synthesis, floorplan, power grid, placement and scan |
 | `make checks` | The project's own checks (`make faults` shows each one failing on a spoiled input) |
-| `make route final` | Clock trees, routing, fill, extraction and GDS |
+| `make route final` | Clock trees, routing, ECO, fill, extraction and GDS |
 | `make signoff` | Every result from the sources, then `signoff run` and the own checks on the final database |
 | `make views` | Hand-off views from the final database, one corner a session |
 | `make reports REPORT_RUN=name` | Lane-skew and idle-power reports into doc/generated/ |
