@@ -597,9 +597,9 @@ stopped at idle, 3.095 mW would remain, 17.1% of the 18.121 mW at full
 load: still above 15% (2.718 mW). The one class left that is large enough
 is the ``clk_core`` free branch, whose 599 registers and the 108 buffers
 that feed only them draw 1.954 mW; they stand in every unit, and gating
-them is an RTL change across the units. It was not attempted, and the miss stands in
-signoff/pending. The bound is a sum of measured figures, not a run: a
-tree with those branches stopped was not built.
+them is an RTL change across the units. It was not attempted, and the miss
+stands in signoff/pending. The bound is a sum of measured figures, not a
+run: a tree with those branches stopped was not built.
 
 8 RTL freeze
 ============

@@ -119,7 +119,6 @@ gate, its drive buffer, two clock-repair buffers, then three branch
 levels); the earliest, ``u_io_hold.in_data[79]``, at 283.6 ps (wire 61.5,
 cells 222.1 ps).
 
-
 Release sign-off (--release)
 ============================
 
