@@ -26,7 +26,7 @@ bench:
 	$(SIGNOFF) --only design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 model-selftest:
 	$(PYTHON) model/cle_model.py selftest

@@ -612,7 +612,8 @@ RTL change: the sign-off misses are of the flow (input-port hold, clock slew,
 behind their hold buffers), and the idle-power miss lies in the clock tree
 ahead of the gates (section 7). From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names it.
-The outline of section 4.1 is a limit from here on.
+The outline of section 4.1 is a limit from here on. CI runs the coverage
+check with the bench and mutants on every landing from the freeze on.
 
 The RTL has changed once since the freeze, as listed below.
 

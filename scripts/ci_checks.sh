@@ -41,8 +41,8 @@ mkdir -p build/ci
 # Reference model
 step model python3 model/cle_model.py selftest
 
-# Lock, design, bench and mutants
-step function verdict build/ci/function --only lock,design,bench,mutants
+# Lock, design, bench, coverage and mutants
+step function verdict build/ci/function --only lock,design,bench,coverage,mutants
 
 # No control output unknown after reset, in four-state simulation
 step four_state make check-four_state
