@@ -49,12 +49,14 @@ Reset              Effect of this reset alone
 =================  ======================================================================
 ``rst_core_n``     The core, transmit and return-lane domains are reset. The log and the
                    posted-write store are emptied, and the open and draining epochs are
-                   lost. The open epoch restarts at 0. The lanes send idle flits. The APB
-                   registers keep their values. When the reset ends, SESSION advances by
-                   one and the configuration is sent to the core again, which takes the
-                   new session with it. The capture and posted-write ports stay not
-                   ready until that configuration has arrived (about four ``pclk``
-                   cycles). The core counters restart at zero.
+                   lost. The open epoch restarts at 0. The lanes send idle flits from the
+                   first rising edge of ``clk_tx`` after the pin falls, as for
+                   ``rst_tx_n``. The APB registers keep their values. When the reset
+                   ends, SESSION advances by one and the configuration is sent to the
+                   core again, which takes the new session with it. The capture and
+                   posted-write ports stay not ready until that configuration has
+                   arrived, at most 12 ``pclk`` cycles after the pin rises. The core
+                   counters restart at zero.
 ``rst_tx_n``       The lanes send idle flits while in reset, and the frame in progress is
                    cut, without its CRC flit. The core side empties the transmit FIFO and
                    holds the log reader. After the reset the reader rewinds to the first
@@ -74,9 +76,10 @@ Reset              Effect of this reset alone
                    domains, so every counter reads zero afterwards.
 =================  ======================================================================
 
-A core reset that overlaps an APB reset is a restart of the whole engine. The
-session number may then repeat one used before, and the backup must be reset
-with it, as at power-up.
+A core reset that overlaps an APB reset is a restart of the whole engine. With
+no write to SESSION, SESSION and the core's session are then 0 or 1. The
+session number may therefore repeat one used before, and the backup must be
+reset with it, as at power-up.
 
 1.3 First cycle after a reset
 -----------------------------
@@ -84,8 +87,9 @@ with it, as at power-up.
 An access presented in the first cycle after a reset pin rises is not lost.
 On the capture and posted-write ports, valid must be held until ready, as
 always. Ready rises once the configuration has been loaded after a core reset,
-and is unaffected by the other resets. On APB, ``pready`` is low until the APB
-logic has left reset, so the access completes late. On the return lane, a
+and is unaffected by the other resets. On APB, ``pready`` is low while the APB
+logic is in reset and in the cycle after, so the access completes at the fourth
+``pclk`` edge after ``presetn`` rises at the earliest. On the return lane, a
 message whose first beat arrives before the ``clk_ack`` domain has left reset
 (the first two ``clk_ack`` edges after ``rst_ack_n`` rises) is dropped.
 
@@ -183,7 +187,7 @@ Uncompressed        The line in bytes 0 to 63, so payload beat j is
 3.3 Header
 ----------
 
-Every record starts with a 16-byte header beat. A line record has 1 to 4
+Every record starts with a 16-byte header beat. A line record has 0 to 4
 payload beats after it, and an epoch-end record and a pad record have none.
 The header fields are listed below, and all other bits are zero.
 
@@ -193,7 +197,7 @@ Bits        Field
 1:0         Record type (0 line, 1 epoch end, 2 pad)
 5:2         Encoding code (line records)
 8:6         Payload beats (line records)
-23:16       Epoch number
+23:16       Epoch number, in a pad record the epoch of its frame
 77:32       Line address (line records)
 43:32       Log beats of the epoch before this record (epoch-end records)
 ==========  ===========================================================
@@ -217,9 +221,10 @@ only, with ``count`` (1 to 7) log beats followed by 7 - ``count`` pad records.
 A frame with seven log beats is started as soon as seven beats of its epoch
 are in the log. A shorter frame is sent when the epoch's end record is among
 the waiting beats, or when a partial frame has waited FLUSH core cycles
-(section 8). The epoch-end record is therefore always the last log beat of its
-frame. Log beats are numbered within their epoch from 0, and the offset of a
-frame is the number of its first log beat.
+(section 8), counted from the later of the write of its first beat and the end
+of the frame formed before it. The epoch-end record is therefore always the
+last log beat of its frame. Log beats are numbered within their epoch from 0,
+and the offset of a frame is the number of its first log beat.
 
 4.3 Resend
 ----------
@@ -344,18 +349,23 @@ MALFORMED_COUNT and raises PROTOCOL.
 The outcome of every well-formed message is given below, in order of
 precedence.
 
-=========================================================  ======================================
-Message                                                    Outcome
-=========================================================  ======================================
-Session differs from the core's session                    Ignored
-Same session, epoch is the draining epoch                  Accepted, and takes effect once the
-                                                           framer has read the epoch's end record
-                                                           from the FIFO (at once if it already
-                                                           has)
-Same session, repeat of the last accepted epoch            Ignored
-Same session, any other epoch                              Unexpected, counted in
-                                                           UNEXPECTED_COUNT and raises PROTOCOL
-=========================================================  ======================================
+===========================================================  ======================================
+Message                                                      Outcome
+===========================================================  ======================================
+Session differs from the core's session                      Ignored
+Same session, draining epoch, a copy already accepted        Ignored
+Same session, epoch whose acknowledgement last took effect   Ignored
+Same session, epoch is the draining epoch                    Accepted, and takes effect once the
+                                                             framer has read the epoch's end record
+                                                             from the FIFO (at once if it already
+                                                             has)
+Same session, any other epoch                                Unexpected, counted in
+                                                             UNEXPECTED_COUNT and raises PROTOCOL
+===========================================================  ======================================
+
+The draining epoch's acknowledgement therefore takes effect, and counts in
+ACK_COUNT, once. After a core reset no acknowledgement has taken effect, so an
+acknowledgement of epoch 255 is unexpected.
 
 Every well-formed message counts in MESSAGE_COUNT. When an acknowledgement
 takes effect, the draining epoch's log beats are freed, ACK_COUNT counts, and
@@ -433,17 +443,21 @@ epoch's end record and the oldest write in the store is of that epoch.
 
 The registers sit behind an APB slave on ``pclk`` with 12-bit addresses and
 32-bit data. An access takes place in the cycle with ``psel``, ``penable`` and
-``pready`` high, and ``pready`` is high except while the APB logic is in
-reset. An access to an address not listed, or a write to a read-only register,
-completes with ``pslverr`` high, reads 0 and changes nothing. ``irq`` is high
-while any bit of IRQ_STATUS is set whose IRQ_ENABLE bit is set.
+``pready`` high, and ``pready`` is low only while the APB logic is in reset and
+in the cycle after. An access to an address not listed, or a write to a
+read-only register, completes with ``pslverr`` high, reads 0 and changes
+nothing. ``irq`` is high while any bit of IRQ_STATUS is set whose IRQ_ENABLE
+bit is set.
 
 8.2 Map
 -------
 
 The registers are listed below, with their reset values. Status and counters
-are copied from their own domains a few ``pclk`` cycles after they change, so
-a read can be a few cycles old.
+are copied from their own domains, and a read returns values at most 12
+``pclk`` cycles old. While the core is in reset, STATUS, OCCUPANCY and the
+counters keep the last copy from before the reset, as FRAME_COUNT does through
+a reset of ``clk_tx`` alone. That copy can be read up to 12 ``pclk`` cycles
+after the reset pin rises.
 
 ======  ================  ======  ==============  ============================================
 Offset  Name              Access  Reset           Fields
@@ -461,8 +475,14 @@ Offset  Name              Access  Reset           Fields
                                                   at its first configuration after a core reset.
 0x014   IRQ_ENABLE        RW      0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x018   IRQ_STATUS        W1C     0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
-0x01C   STATUS            RO      0               [7:0] open epoch, [8] draining, [9] overdue,
-                                                  [10] core status valid, [23:16] core session
+0x01C   STATUS            RO      0               [7:0] open epoch, [8] draining.
+                                                  [9] overdue, set when the draining epoch's
+                                                  acknowledgement becomes overdue, cleared
+                                                  when an acknowledgement takes effect or at
+                                                  a core reset.
+                                                  [10] core status valid, set by the first
+                                                  status copy after ``presetn``.
+                                                  [23:16] core session
 0x020   OCCUPANCY         RO      0               [11:0] log beats held, [24:16] writes held
 0x024   LINE_COUNT        RO      0               Lines accepted
 0x028   ACK_COUNT         RO      0               [15:0] acknowledgements taken effect
@@ -473,8 +493,8 @@ Offset  Name              Access  Reset           Fields
 0x03C   FRAME_COUNT       RO      0               Frames sent
 ======  ================  ======  ==============  ============================================
 
-A write to FLUSH, ACK_TIMEOUT or CTRL is sent to the core or transmit domain
-at once, and the new value takes effect there a few cycles later. A write to
+A write to FLUSH, ACK_TIMEOUT or CTRL takes effect in the core or transmit
+domain at most 8 ``pclk`` cycles after the access completes. A write to
 SESSION changes the register at once but reaches the core only after its next
 reset, because the session of a running core never changes. The core's
 session can be read in STATUS. IRQ_STATUS bits are set when a new status copy

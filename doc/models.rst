@@ -75,9 +75,15 @@ The backup is not part of the design, but the protocol depends on how it
 behaves. The model's backup follows the rules below, and the testbench's
 backup model must follow them too.
 
-1. A frame of a newer session drops every uncommitted beat, and the backup
-   then expects epoch 0 of that session.
-2. A frame of an older session is dropped.
+1. A frame of a session other than the backup's own is taken as newer. It
+   drops every uncommitted beat, and the backup then expects epoch 0 of that
+   session.
+2. Sessions are compared for equality only. The lanes deliver frames in order
+   and a core reset empties the log and the transmit path, so no frame of an
+   earlier session follows one of a later session. An order by number would
+   drop every frame after the 8-bit session wraps or software writes SESSION.
+   The model has two sessions, for which its compare by number gives the same
+   result.
 3. Beats are accepted in order of offset. A frame whose offset is past the
    beats held is dropped, and beats already held are dropped.
 4. An epoch is committed when its epoch-end record is accepted, and its
