@@ -327,7 +327,11 @@ as follows, and ``cle_commit`` and ``cle_log_manager`` must implement them.
 1. A core reset starts the open epoch at 0 and sets the last acknowledged
    epoch to 255, one behind it. With a reset value of 0, the serial compare
    takes the open epoch for acknowledged, and the first posted write of a
-   session is released before any close.
+   session is released before any close. ``cle_commit`` holds the same state
+   as a flag that no acknowledgement has taken effect, so in the block an
+   acknowledgement of epoch 255 after a core reset is unexpected (interface
+   datasheet, section 6.3), while the message model ignores it. The backup
+   never sends one.
 2. The end-sent flag is set when the framer reads the epoch-end record of the
    draining epoch, compared by tag, so a late copy of an older end record is
    ignored. A rewind leaves it set, and the acknowledgement's effect clears it.
