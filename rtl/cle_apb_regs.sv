@@ -398,12 +398,18 @@ module cle_apb_regs (
 
   // Held low for a cycle after reset as well, so that an access waiting through
   // the reset has its read data registered before it completes
+  logic bus_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pready <= 1'b0;
+      bus_ready <= 1'b0;
     end else begin
-      pready <= 1'b1;
+      bus_ready <= 1'b1;
     end
   end
+
+  // The synchronized reset holds an access at once, without waiting for an
+  // edge, so that no write completes into registers being reset
+  assign pready = bus_ready & rst_n;
 
 endmodule

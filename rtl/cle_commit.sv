@@ -291,6 +291,7 @@ module cle_commit
   logic       tag_open;
   logic       tag_draining;
   logic       release_head;
+  logic       out_valid;
   logic       out_load;
   logic [1:0] beat;
   logic [3:0] beat_select;
@@ -299,7 +300,7 @@ module cle_commit
   assign tag_open     = head_tag == epoch_open;
   assign tag_draining = drain_flag & (head_tag == epoch_closed);
   assign release_head = head_valid & !head_pop & !tag_open & !tag_draining;
-  assign out_load     = release_head & (!io_out_valid | io_out_ready);
+  assign out_load     = release_head & (!out_valid | io_out_ready);
   assign beat_last    = beat == head_last_beat;
 
   // Beat, valid and last. head_pop follows the load of the last beat, and
@@ -309,21 +310,25 @@ module cle_commit
     if (!rst_n) begin
       beat         <= 2'd0;
       beat_select  <= 4'b0001;
-      io_out_valid <= 1'b0;
+      out_valid    <= 1'b0;
       io_out_last  <= 1'b0;
       head_pop     <= 1'b0;
     end else begin
       if (out_load) begin
         beat         <= beat_last ? 2'd0 : beat + 2'd1;
         beat_select  <= beat_last ? 4'b0001 : {beat_select[2:0], 1'b0};
-        io_out_valid <= 1'b1;
+        out_valid    <= 1'b1;
         io_out_last  <= beat_last;
       end else if (io_out_ready) begin
-        io_out_valid <= 1'b0;
+        out_valid    <= 1'b0;
       end
       head_pop <= out_load & beat_last;
     end
   end
+
+  // The synchronized reset masks the port valid as soon as it asserts, so
+  // that no beat is taken from logic in reset
+  assign io_out_valid = out_valid & rst_n;
 
   // Output registers
   logic         out_clk;

@@ -39,13 +39,14 @@ module cle_io_hold
   // Posted-write port
   // ===========================================================================
 
+  logic       in_ready;
   logic       accept;
   logic [1:0] beat_count;
   logic       first;
   logic       ending;
   logic       first_accept;
 
-  assign accept       = io_in_valid & io_in_ready;
+  assign accept       = io_in_valid & in_ready;
   assign first        = beat_count == 2'd0;
   assign ending       = io_in_last | (beat_count == 2'd3);
   assign first_accept = accept & first;
@@ -195,11 +196,15 @@ module cle_io_hold
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      io_in_ready <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      io_in_ready <= ready_next;
+      in_ready <= ready_next;
     end
   end
+
+  // The synchronized reset asserts without a clock edge, so it also masks the
+  // port ready at once. The beat logic behind it is reset at the next edge.
+  assign io_in_ready = in_ready & rst_n;
 
   // ===========================================================================
   // SRAMs
