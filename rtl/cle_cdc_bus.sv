@@ -25,6 +25,8 @@ module cle_cdc_bus #(
   output logic [WIDTH-1:0] dst_data
 );
 
+  logic             src_side_rst_n;
+  logic             src_far_taken_n;
   logic             src_handshake_rst_n;
   logic             src_request;
   logic             src_acknowledge;
@@ -32,16 +34,44 @@ module cle_cdc_bus #(
   logic             src_hold_clk;
   logic [WIDTH-1:0] src_hold;
 
+  logic             dst_side_rst_n;
+  logic             dst_far_taken_n;
   logic             dst_handshake_rst_n;
   logic             dst_request;
   logic             dst_acknowledge;
   logic             dst_change;
 
   // ===========================================================================
-  // Source side
+  // Handshake resets
   // ===========================================================================
 
-  assign src_handshake_rst_n = src_rst_n & src_far_rst_n;
+  // Each side's own reset, or the other side's reset as seen on this side
+  assign src_side_rst_n = src_rst_n & src_far_rst_n;
+  assign dst_side_rst_n = dst_rst_n & dst_far_rst_n;
+
+  // Each side leaves its handshake reset only after the other side's clock
+  // has run through that side's reset as well. A short reset of one side alone
+  // would otherwise release it onto a stale toggle of the other.
+  cle_reset_sync u_src_handshake_rst (
+    .clk       (src_clk),
+    .rst_in_n  (dst_side_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (src_far_taken_n)
+  );
+
+  cle_reset_sync u_dst_handshake_rst (
+    .clk       (dst_clk),
+    .rst_in_n  (src_side_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (dst_far_taken_n)
+  );
+
+  assign src_handshake_rst_n = src_rst_n & src_far_taken_n;
+  assign dst_handshake_rst_n = dst_rst_n & dst_far_taken_n;
+
+  // ===========================================================================
+  // Source side
+  // ===========================================================================
 
   cle_sync u_acknowledge_sync (
     .clk      (src_clk),
@@ -63,27 +93,22 @@ module cle_cdc_bus #(
     end
   end
 
-  // Hold register. Its gate also opens in reset, so that the reset is taken.
+  // Hold register, changed only by a take. It has no reset, so that a reset
+  // of the source never changes a word that the destination may be loading.
   cle_clock_gate u_hold_gate (
     .clk         (src_clk),
-    .enable      (src_take | !src_rst_n),
+    .enable      (src_take),
     .test_enable (scan_mode),
     .gated_clk   (src_hold_clk)
   );
 
   always_ff @(posedge src_hold_clk) begin
-    if (!src_rst_n) begin
-      src_hold <= RESET_VALUE;
-    end else begin
-      src_hold <= src_data;
-    end
+    src_hold <= src_data;
   end
 
   // ===========================================================================
   // Destination side
   // ===========================================================================
-
-  assign dst_handshake_rst_n = dst_rst_n & dst_far_rst_n;
 
   cle_sync u_request_sync (
     .clk      (dst_clk),
@@ -92,28 +117,30 @@ module cle_cdc_bus #(
     .sync_out (dst_request)
   );
 
-  // The reset term keeps a hold register that is being reset from being taken
-  assign dst_change = dst_handshake_rst_n & (dst_request != dst_acknowledge);
+  // Formed from registers alone, so that every bit of the word loads or none
+  assign dst_change = dst_request != dst_acknowledge;
 
   // Last request seen, returned as the acknowledge toggle
   always_ff @(posedge dst_clk) begin
     if (!dst_handshake_rst_n) begin
       dst_acknowledge <= 1'b0;
-      dst_load        <= 1'b0;
     end else begin
       dst_acknowledge <= dst_request;
-      dst_load        <= dst_change;
     end
   end
 
   // Held value, kept through a reset of the far side
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
+      dst_load  <= 1'b0;
       dst_data  <= RESET_VALUE;
       dst_valid <= 1'b0;
-    end else if (dst_change) begin
-      dst_data  <= src_hold;
-      dst_valid <= 1'b1;
+    end else begin
+      dst_load <= dst_change;
+      if (dst_change) begin
+        dst_data  <= src_hold;
+        dst_valid <= 1'b1;
+      end
     end
   end
 

@@ -94,7 +94,9 @@ module cle_commit
   // Acknowledgement crossing
   // ===========================================================================
 
-  // An ack-domain reset clears the toggle, so the receiving side is reset too
+  // An ack-domain reset clears the toggle, so the receiving side is reset too.
+  // ack_rst_n arrives through a synchronizer on clk, so the message event
+  // below changes only at a clock edge and every register reading it agrees.
   logic crossing_rst_n;
   logic toggle_seen;
   logic toggle_last;
@@ -117,7 +119,7 @@ module cle_commit
     end
   end
 
-  assign msg_event = crossing_rst_n & (toggle_seen != toggle_last);
+  assign msg_event = ack_rst_n & (toggle_seen != toggle_last);
 
   // ===========================================================================
   // Epochs and acknowledgements

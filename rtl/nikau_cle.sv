@@ -117,7 +117,8 @@ module nikau_cle
 
   // Copies for the receiving side of each crossing. Each is taken from the
   // sender's synchronized reset, so that it is released only after the
-  // sender's clock has run through its own reset.
+  // sender's clock has run through its own reset. A reset of the receiver
+  // alone is handed back to the sender inside each bus crossing.
   logic tx_rst_core_n;
   logic ack_rst_core_n;
   logic p_rst_core_n;
@@ -132,11 +133,15 @@ module nikau_cle
     .rst_out_n (tx_rst_core_n)
   );
 
-  cle_reset_sync u_ack_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (ack_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (ack_rst_core_n)
+  // The return-lane reset only clears the core side of the acknowledgement
+  // crossing, whose other registers it does not reset, so it is taken through
+  // a plain synchronizer and asserts on a clk_core edge. The return lane stays
+  // in reset for two or more clk_core edges, so the copy cannot miss it.
+  cle_sync u_ack_rst_core (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (ack_rst_n),
+    .sync_out (ack_rst_core_n)
   );
 
   cle_reset_sync u_p_rst_core (

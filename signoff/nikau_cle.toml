@@ -98,8 +98,30 @@ reason = "each raw reset reaches only its own two-stage reset synchroniser, asse
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_rst.stage2", "u_tx_rst.stage2", "u_ack_rst.stage2", "u_p_rst.stage2"]
-reason = "each domain's synchronised reset resets the receiving side of its crossings through a reset synchroniser in the receiving domain (review finding R-15)"
+from   = ["u_core_rst.stage2", "u_tx_rst.stage2", "u_p_rst.stage2"]
+to     = ["u_tx_rst.stage1", "u_tx_rst.stage2", "u_ack_rst.stage1", "u_ack_rst.stage2",
+          "u_tx_rst_core.stage1", "u_tx_rst_core.stage2", "u_p_rst_core.stage1", "u_p_rst_core.stage2",
+          "u_p_rst_tx.stage1", "u_p_rst_tx.stage2", "u_core_rst_p.stage1", "u_core_rst_p.stage2",
+          "u_tx_rst_p.stage1", "u_tx_rst_p.stage2",
+          "u_cfg_core.u_src_handshake_rst.stage1", "u_cfg_core.u_src_handshake_rst.stage2",
+          "u_cfg_core.u_dst_handshake_rst.stage1", "u_cfg_core.u_dst_handshake_rst.stage2",
+          "u_cfg_tx.u_src_handshake_rst.stage1", "u_cfg_tx.u_src_handshake_rst.stage2",
+          "u_cfg_tx.u_dst_handshake_rst.stage1", "u_cfg_tx.u_dst_handshake_rst.stage2"]
+reason = "a domain's synchronised reset reaches another domain only at the clear of a two-stage reset synchroniser there: the reset copies, the transmit and return-lane synchronisers that a core reset also clears, and the handshake resets of the bus crossings, where synthesis merges each status crossing's pair with the equal pair of the configuration crossing in the same two domains (review finding R-15)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_p_rst_core.stage2", "u_p_rst_tx.stage2", "u_core_rst_p.stage2", "u_tx_rst_p.stage2"]
+to     = ["u_cfg_core.u_src_handshake_rst.stage1", "u_cfg_core.u_src_handshake_rst.stage2",
+          "u_cfg_core.u_dst_handshake_rst.stage1", "u_cfg_core.u_dst_handshake_rst.stage2",
+          "u_cfg_tx.u_src_handshake_rst.stage1", "u_cfg_tx.u_src_handshake_rst.stage2",
+          "u_cfg_tx.u_dst_handshake_rst.stage1", "u_cfg_tx.u_dst_handshake_rst.stage2"]
+reason = "a reset copy, which holds one side of a bus crossing for a reset of the other, goes back to that other side only at the clear of the crossing's handshake reset synchroniser (shared by the configuration and status crossings of the same two domains), so each side leaves reset after the other has taken it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ack_rst.stage2"]
+reason = "the return-lane reset reaches clk_core only through the two-stage synchroniser u_ack_rst_core, whose output (ack_rst_core_n) clears the core side of the acknowledgement crossing on a clk_core edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,6 +131,12 @@ from   = ["ack_toggle", "u_cfg_core.src_request", "u_cfg_core.dst_acknowledge",
           "u_sts_tx.src_request", "u_sts_tx.dst_acknowledge",
           "u_tx_fifo.rd_gray", "u_tx_fifo.rd_binary[4]", "u_tx_fifo.u_wr_sync.async_in"]
 reason = "toggle handshakes of the bus crossings and the acknowledgement, and the Gray pointers of the transmit FIFO, each through a two-stage synchroniser; the top bit of the read pointer is the same register in Gray and binary, so synthesis keeps one"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["ack_toggle"]
+gated_by = ["ack_rst_core_n"]
+reason   = "the acknowledge toggle's synchroniser is cleared by the synchronised return-lane reset as well as the core reset"
 
 [[crossing]]
 scheme = "qualified"
