@@ -10,6 +10,7 @@ module cle_framer
   input  logic                      scan_mode,
 
   // Control
+  input  logic                      cfg_valid,
   input  logic                      cfg_hold,
   input  logic                      count_clear,
 
@@ -41,7 +42,9 @@ module cle_framer
   logic       index_load;
   logic       index_clk;
 
-  assign frame_start = (flit_index == FLIT_FIRST) & (fifo_count >= 5'(FRAME_FLITS)) & !cfg_hold;
+  // No frame starts before the configuration has arrived after a reset,
+  // because the hold bit reads clear until then
+  assign frame_start = (flit_index == FLIT_FIRST) & (fifo_count >= 5'(FRAME_FLITS)) & cfg_valid & !cfg_hold;
   assign data_flit   = frame_start | ((flit_index != FLIT_FIRST) & (flit_index != FLIT_CRC));
   assign crc_flit    = flit_index == FLIT_CRC;
   assign index_load  = frame_start | (flit_index != FLIT_FIRST) | !rst_n;

@@ -534,6 +534,7 @@ module nikau_cle
     .clk         (clk_tx),
     .rst_n       (tx_rst_n),
     .scan_mode   (scan_mode),
+    .cfg_valid   (cfg_tx_valid),
     .cfg_hold    (cfg_tx_hold),
     .count_clear (tx_count_clear),
     .fifo_count  (fifo_rd_count),
