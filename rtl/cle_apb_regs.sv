@@ -5,6 +5,7 @@
 module cle_apb_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         restart_n,
 
   // Register bus
   input  logic         psel,
@@ -157,10 +158,11 @@ module cle_apb_regs (
   logic        core_rst_delayed;
   logic        core_reset_done;
 
-  // Seen as high during a clk reset, so that a reset of this domain alone does
-  // not advance the session
+  // Seen as high during a restart, so that the end of a restart does not
+  // advance the session. An APB reset alone does not reset it, so that the end
+  // of a core reset that meets an APB reset is still seen.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!restart_n) begin
       core_rst_delayed <= 1'b1;
     end else begin
       core_rst_delayed <= core_rst_n;
@@ -191,29 +193,16 @@ module cle_apb_regs (
     end
   end
 
-  // After an APB reset alone the core keeps running in its own session. The
-  // register takes that session back from the first status copy, so that the
-  // next core reset advances past it instead of reusing an old number.
-  logic session_reload;
-
+  // Session, software write first. After an APB reset alone the core keeps
+  // running in its own session, so the register keeps it too, and the next
+  // core reset advances past it. Only a restart returns it to 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      session_reload <= 1'b1;
-    end else if (write_session | core_reset_done | sts_core_load) begin
-      session_reload <= 1'b0;
-    end
-  end
-
-  // Session, software write first
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!restart_n) begin
       session <= 8'd0;
     end else if (write_session) begin
       session <= pwdata[7:0];
     end else if (core_reset_done) begin
       session <= session + 8'd1;
-    end else if (session_reload & sts_core_load) begin
-      session <= status_session;
     end
   end
 

@@ -172,6 +172,17 @@ module nikau_cle
     .rst_out_n (tx_rst_p_n)
   );
 
+  // Low only while both pins are low, a restart of the whole engine, which
+  // alone returns the session number to its reset value
+  logic restart_p_n;
+
+  cle_reset_sync u_restart_rst (
+    .clk       (pclk),
+    .rst_in_n  (presetn | rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (restart_p_n)
+  );
+
   // ===========================================================================
   // Configuration and status crossings
   // ===========================================================================
@@ -721,6 +732,7 @@ module nikau_cle
   cle_apb_regs u_apb_regs (
     .clk            (pclk),
     .rst_n          (p_rst_n),
+    .restart_n      (restart_p_n),
     .psel           (psel),
     .penable        (penable),
     .pwrite         (pwrite),

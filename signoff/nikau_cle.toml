@@ -94,7 +94,7 @@ reason = "no register of the map is wider than 16 bits; bits 31 to 16 of every w
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_tx_n", "rst_ack_n", "presetn"]
-reason = "each raw reset reaches only its own two-stage reset synchroniser, asserted asynchronously and released on its clock"
+reason = "each raw reset reaches only two-stage reset synchronisers, asserted asynchronously and released on their clocks: its own, and for rst_core_n and presetn together the restart synchroniser, which is low only while both pins are"
 
 [[crossing]]
 scheme = "reset"
