@@ -152,7 +152,8 @@ module cle_commit
   assign end_seen_now = !closing & end_seen;
 
   // Message classes. The held message is read only in the cycle of a toggle
-  // edge, by which time it has been stable for two or more cycles.
+  // edge, by which time it has been stable for two or more cycles. Until the
+  // configuration has brought the session, no message matches it.
   logic       well_formed;
   logic       malformed;
   logic       session_match;
@@ -165,7 +166,7 @@ module cle_commit
 
   assign well_formed   = msg_event & ack_msg_good;
   assign malformed     = msg_event & !ack_msg_good;
-  assign session_match = ack_msg_session == session;
+  assign session_match = session_loaded & (ack_msg_session == session);
   assign epoch_match   = ack_msg_epoch == close_epoch;
   assign ack_accept    = well_formed & session_match & epoch_match & draining & !accepted_now;
   assign ack_repeat    = well_formed & session_match
