@@ -117,7 +117,8 @@ module nikau_cle
 
   // Copies for the receiving side of each crossing. Each is taken from the
   // sender's synchronized reset, so that it is released only after the
-  // sender's clock has run through its own reset.
+  // sender's clock has run through its own reset. A reset of the receiver
+  // alone is handed back to the sender inside each bus crossing.
   logic tx_rst_core_n;
   logic ack_rst_core_n;
   logic p_rst_core_n;
@@ -132,11 +133,15 @@ module nikau_cle
     .rst_out_n (tx_rst_core_n)
   );
 
-  cle_reset_sync u_ack_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (ack_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (ack_rst_core_n)
+  // The return-lane reset only clears the core side of the acknowledgement
+  // crossing, whose other registers it does not reset, so it is taken through
+  // a plain synchronizer and asserts on a clk_core edge. The return lane stays
+  // in reset for two or more clk_core edges, so the copy cannot miss it.
+  cle_sync u_ack_rst_core (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (ack_rst_n),
+    .sync_out (ack_rst_core_n)
   );
 
   cle_reset_sync u_p_rst_core (
@@ -165,6 +170,17 @@ module nikau_cle
     .rst_in_n  (tx_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (tx_rst_p_n)
+  );
+
+  // Low only while both pins are low, a restart of the whole engine, which
+  // alone returns the session number to its reset value
+  logic restart_p_n;
+
+  cle_reset_sync u_restart_rst (
+    .clk       (pclk),
+    .rst_in_n  (presetn | rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (restart_p_n)
   );
 
   // ===========================================================================
@@ -529,6 +545,7 @@ module nikau_cle
     .clk         (clk_tx),
     .rst_n       (tx_rst_n),
     .scan_mode   (scan_mode),
+    .cfg_valid   (cfg_tx_valid),
     .cfg_hold    (cfg_tx_hold),
     .count_clear (tx_count_clear),
     .fifo_count  (fifo_rd_count),
@@ -715,6 +732,7 @@ module nikau_cle
   cle_apb_regs u_apb_regs (
     .clk            (pclk),
     .rst_n          (p_rst_n),
+    .restart_n      (restart_p_n),
     .psel           (psel),
     .penable        (penable),
     .pwrite         (pwrite),
