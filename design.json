@@ -52,13 +52,13 @@
       "+test=encodings",
       "+test=rst_core",
       "+test=rst_tx",
-      "+test=rst_ack",
+      "+test=rst_ack +then=ack_faults",
       "+test=rst_apb",
-      "+test=ack_faults",
       "+test=release",
       "+test=registers",
       "+test=close_guard +then=epoch_wrap",
-      "+test=ack_clock_late"
+      "+test=ack_clock_late",
+      "+test=reset_outputs +then=core_pulse,hold_tx_reset,preset_session,old_session_ack"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1340,6 +1340,9 @@ module nikau_cle_tb;
   bit           ack_on_rewind      = 1'b0;
   real          ack_delay_ns       = 10.0;
   bit           hold_watch         = 1'b0;
+  bit           hold_count         = 1'b0;
+  int           hold_frames        = 0;
+  logic [7:0]   last_frame_session = 8'd0;
   bit           idle_watch         = 1'b0;
   bit           probe_armed        = 1'b0;
   real          probe_time         = 0.0;
@@ -1421,6 +1424,9 @@ module nikau_cle_tb;
   function automatic void frame_start();
     if (hold_watch) begin
       fail("a frame started while TX_HOLD was set");
+    end
+    if (hold_count) begin
+      hold_frames++;
     end
     if (idle_watch) begin
       fail("a frame started in the idle window");
@@ -1571,6 +1577,8 @@ module nikau_cle_tb;
     count   = int'(crc_flit[46:44]);
     epoch   = crc_flit[55:48];
     session = crc_flit[63:56];
+    last_frame_session = session;
+
     if (trace) begin
       note($sformatf("frame epoch %0d offset %0d count %0d session %0d, backup holds %0d, end at %0d",
                      epoch, offset, count, session, held[epoch], end_offset[epoch]));
@@ -3752,6 +3760,437 @@ module nikau_cle_tb;
     check_everything();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Shared steps of the reset tests
+  // ---------------------------------------------------------------------------
+
+  // Core reset of ordinary length, ended once the ports are ready again
+  task automatic restart_core(string what);
+    #0.29;
+    rst_core_n = 1'b0;
+    wait_ns(40.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, what);
+    settle();
+  endtask
+
+  task automatic read_sessions(output logic [7:0] core, output logic [7:0] register);
+    logic [31:0] data;
+    read_register(REG_STATUS, data);
+    core = data[23:16];
+    read_register(REG_SESSION, data);
+    register = data[7:0];
+  endtask
+
+  function automatic void expect_core_ports_low(string when);
+    if (cap_ready) begin
+      fail($sformatf("cap_ready high %s: the capture port accepts nothing while the core is in reset", when));
+    end
+    if (cap_close_ready) begin
+      fail($sformatf("cap_close_ready high %s: the capture port accepts nothing while the core is in reset", when));
+    end
+    if (io_in_ready) begin
+      fail($sformatf("io_in_ready high %s: the posted-write port accepts nothing while the core is in reset", when));
+    end
+    if (io_out_valid) begin
+      fail($sformatf("io_out_valid high %s: no write is released while the core is in reset", when));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ready and valid outputs from the fall of a reset pin
+  // ---------------------------------------------------------------------------
+
+  // In this run the resets fall 10 ps after time zero, before any clock
+  // edge. A reset flop in simulation acts only on an edge of its reset,
+  // whereas real power-up holds the pins low from the start. The outputs
+  // must then be low before the first clock edge, whatever state the
+  // registers start in.
+  initial begin : power_up_resets
+    if ($test$plusargs("test=reset_outputs")) begin
+      rst_core_n = 1'b1;
+      rst_tx_n   = 1'b1;
+      rst_ack_n  = 1'b1;
+      presetn    = 1'b1;
+      #0.01;
+      rst_core_n = 1'b0;
+      rst_tx_n   = 1'b0;
+      rst_ack_n  = 1'b0;
+      presetn    = 1'b0;
+    end
+  end
+
+  initial begin : power_up_core_check
+    int edges;
+    #0.01;
+    if (test_name == "reset_outputs") begin
+      #0.04;
+      expect_core_ports_low("at power-up, before the first clk_core edge");
+      edges = 0;
+      while (!rst_core_n) begin
+        @(posedge clk_core);
+        edges++;
+        if (!rst_core_n) begin
+          expect_core_ports_low($sformatf("at clk_core edge %0d of power-up with rst_core_n low", edges));
+        end
+      end
+    end
+  end
+
+  initial begin : power_up_apb_check
+    int edges;
+    #0.05;
+    if (test_name == "reset_outputs") begin
+      if (pready) begin
+        fail("pready high at power-up, before the first pclk edge: an APB access is held while the APB logic is in reset");
+      end
+      edges = 0;
+      while (!presetn) begin
+        @(posedge pclk);
+        edges++;
+        if (!presetn && pready) begin
+          fail($sformatf("pready high at pclk edge %0d of power-up with presetn low: an APB access is held while the APB logic is in reset",
+                         edges));
+        end
+      end
+    end
+  end
+
+  task automatic run_reset_outputs();
+    logic [31:0] data;
+    real         deadline;
+    bit          found;
+    strict       = 1'b1;
+    ack_delay_ns = 10.0;
+
+    // Released write held on io_out, posted writes offered
+    fill_epoch(6, 3);
+    out_ready_rate = 0;
+    close_epoch(200.0);
+    wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "the acknowledgement of epoch 0");
+    io_rate        = 100;
+    io_gap         = 0;
+    io_writes_left = -1;
+    deadline       = $realtime + 500.0;
+    found          = 1'b0;
+    while (!found && $realtime < deadline) begin
+      @(posedge clk_core);
+      found = io_in_valid && io_in_ready && io_out_valid && cap_ready && cap_close_ready;
+    end
+    if (!found) begin
+      fail("no clk_core edge with a posted-write beat accepted, a released beat offered and both capture readies high");
+    end
+
+    // Core reset between two clk_core edges
+    #0.2;
+    rst_core_n = 1'b0;
+    note("rst_core_n falls 0.2 ns after a clk_core edge that accepted a posted-write beat");
+    io_rate        = 0;
+    out_ready_rate = 100;
+    #0.05;
+    expect_core_ports_low("0.05 ns after rst_core_n fell");
+    #(core_period_ns - 0.35);
+    expect_core_ports_low("just before the first clk_core edge after rst_core_n fell");
+    @(posedge clk_core);
+    expect_core_ports_low("at the first clk_core edge after rst_core_n fell");
+    wait_ns(40.0);
+    release_after(0);
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the core reset");
+    settle();
+
+    // APB write whose access edge follows the fall of presetn. The master
+    // keeps the access until pready, so the write completes once the APB
+    // logic has left reset and FLUSH then holds the written value.
+    fork
+      write_register(REG_FLUSH, 32'd90);
+      begin
+        wait (psel && !penable && pwrite);
+        @(posedge pclk);
+        #3.0;
+        presetn = 1'b0;
+        note("presetn falls between the setup and access edges of a write to FLUSH");
+        #0.1;
+        if (pready) begin
+          fail("pready high 0.1 ns after presetn fell: an APB access is held while the APB logic is in reset");
+        end
+        @(posedge pclk);
+        if (pready) begin
+          fail("pready high at the access edge after presetn fell: the write to FLUSH completes while the APB logic is in reset");
+        end
+        repeat (2) @(posedge pclk);
+        release_after(3);
+      end
+    join
+    settle();
+    clear_counts();
+    read_register(REG_FLUSH, data);
+    if (data != 32'd90) begin
+      fail($sformatf("FLUSH reads %0d after a write held across presetn, expected 90: the held write must complete once the APB logic has left reset, not be lost in reset",
+                     data));
+    end
+    write_register(REG_FLUSH, 32'd64);
+
+    // Traffic afterwards
+    write_register(REG_IRQ_ENABLE, 32'h7);
+    fill_epoch(20, 4);
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset shorter than a pclk cycle
+  // ---------------------------------------------------------------------------
+
+  // The configuration takes about four pclk cycles to reach the core after
+  // a core reset, so a port that is ready within two has not waited for it.
+  task automatic short_core_reset(real width_ns, string what);
+    logic [7:0] core;
+    logic [7:0] register;
+    real        rise;
+    bit         early;
+    @(posedge pclk);
+    #3.0;
+    rst_core_n = 1'b0;
+    #(width_ns);
+    rst_core_n = 1'b1;
+    rise  = $realtime;
+    early = 1'b0;
+    while ($realtime - rise < 20.0 && !early) begin
+      @(posedge clk_core);
+      if (cap_ready || io_in_ready) begin
+        early = 1'b1;
+        fail($sformatf("cap_ready %b, io_in_ready %b %0.1f ns after a %0.1f ns core reset (%s): the ports stay not ready until the configuration with the new session has arrived, about four pclk cycles",
+                       cap_ready, io_in_ready, $realtime - rise, width_ns, what));
+      end
+    end
+    wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the short core reset");
+    settle();
+
+    read_sessions(core, register);
+    if (register != core_session) begin
+      fail($sformatf("SESSION reads %0d after a %0.1f ns core reset (%s), expected %0d: SESSION advances by one when a core reset ends",
+                     register, width_ns, what, core_session));
+    end
+    if (core != core_session) begin
+      fail($sformatf("STATUS shows core session %0d after a %0.1f ns core reset (%s), expected %0d: the core restarts with the advanced SESSION",
+                     core, width_ns, what, core_session));
+    end
+
+    // Frames of the new epoch 0
+    fill_epoch(8, 0);
+    close_epoch(300.0);
+    wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 at the backup");
+    if (last_frame_session != core_session) begin
+      fail($sformatf("frames of epoch 0 after a %0.1f ns core reset (%s) carry session %0d, expected %0d: the restarted log runs in the new session",
+                     width_ns, what, last_frame_session, core_session));
+    end
+  endtask
+
+  task automatic run_core_pulse();
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+
+    // Pulses with either parity of configuration transfers. The reset
+    // before each gives a known start, and the FLUSH write of the second
+    // changes the parity whether or not a reset's resend counts.
+    restart_core("cap_ready after the first core reset");
+    short_core_reset(1.0, "no configuration write before it");
+    restart_core("cap_ready after the second core reset");
+    write_register(REG_FLUSH, 32'd64);
+    settle();
+    short_core_reset(1.0, "one configuration write before it");
+    restart_core("cap_ready after the third core reset");
+    drain(2000.0);
+
+    // Short transmit resets after TX_HOLD was set, then cleared together
+    // with a counter clear. A stale transmit word would hold the framer or
+    // clear FRAME_COUNT again.
+    write_register(REG_CTRL, 32'h1);
+    wait_ns(100.0);
+    write_register(REG_CTRL, 32'h2);
+    settle();
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge pclk);
+      #3.0;
+      rst_tx_n = 1'b0;
+      #1.0;
+      rst_tx_n = 1'b1;
+      busy_check = 1'b1;
+      fill_epoch(30, 2);
+      close_epoch(300.0);
+      wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "an epoch sent after a 1 ns transmit reset, TX_HOLD clear");
+      busy_check = 1'b0;
+      settle();
+      check_counters();
+      write_register(REG_FLUSH, 32'd64);
+      settle();
+    end
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TX_HOLD through transmit resets
+  // ---------------------------------------------------------------------------
+
+  task automatic run_hold_tx_reset();
+    real widths [4];
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+    widths       = '{1.0, 4.0, 12.0, 30.0};
+    restart_core("cap_ready after the core reset");
+
+    // Log beats waiting behind TX_HOLD
+    write_register(REG_CTRL, 32'h1);
+    wait_ns(150.0);
+    hold_watch = 1'b1;
+    fill_epoch(40, 0);
+    wait_ns(100.0);
+    hold_watch = 1'b0;
+
+    // Frame starts on the lanes around each transmit reset
+    hold_frames = 0;
+    hold_count  = 1'b1;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      @(posedge clk_tx);
+      #0.3;
+      rst_tx_n = 1'b0;
+      #(widths[pulse % 4]);
+      rst_tx_n = 1'b1;
+      wait_ns(120.0);
+    end
+    hold_count = 1'b0;
+    note($sformatf("%0d frames started over 8 transmit resets with TX_HOLD set", hold_frames));
+    if (hold_frames > 0) begin
+      fail($sformatf("%0d frames started in the 120 ns after 8 transmit resets while TX_HOLD was set: the framer starts no frame while TX_HOLD is set, and the transmit configuration is sent again after the reset",
+                     hold_frames));
+    end
+
+    write_register(REG_CTRL, 32'h0);
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset soon after presetn
+  // ---------------------------------------------------------------------------
+
+  // Delays from the rise of presetn to the fall of rst_core_n. The pins do
+  // not overlap, and the first delays come before the first status copy.
+  task automatic run_preset_session();
+    int         delays [6];
+    logic [7:0] core;
+    logic [7:0] register;
+    logic [7:0] previous;
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+    delays       = '{25, 30, 36, 42, 48, 60};
+    foreach (delays[k]) begin
+      write_register(REG_SESSION, 32'd1);
+      restart_core("cap_ready after the core reset to session 2");
+      read_sessions(previous, register);
+      if (previous != 8'd2) begin
+        fail($sformatf("core session %0d after SESSION was written 1 and the core reset, expected 2", previous));
+      end
+
+      @(posedge pclk);
+      #2.1;
+      presetn = 1'b0;
+      wait_ns(40.0);
+      release_after(3);
+      #(real'(delays[k]));
+      rst_core_n = 1'b0;
+      wait_ns(30.0);
+      release_after(0);
+      wait_until(UNTIL_CAP_READY, 0, 1000.0, "cap_ready after the core reset");
+      settle();
+      clear_counts();
+
+      read_sessions(core, register);
+      note($sformatf("core reset %0d ns after presetn rose: core session %0d, SESSION %0d", delays[k], core, register));
+      if (core != core_session || register != core_session) begin
+        fail($sformatf("core reset %0d ns after presetn rose gives core session %0d and SESSION %0d from session %0d, expected %0d: presetn alone keeps the session, so the next core reset moves past it",
+                       delays[k], core, register, previous, core_session));
+      end
+    end
+    drain(2000.0);
+    final_checks();
+    check_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Acknowledgement of session 0 just after a core reset
+  // ---------------------------------------------------------------------------
+
+  // The held acknowledgement's first beat is driven 0.5 ns after a clk_ack
+  // edge, so the phase at which rst_core_n rises sets its start: 24.0 ns
+  // after the rise with a phase of 1.5 ns, 25.3 ns with 0.2 ns.
+  task automatic run_old_session_ack();
+    logic [31:0] data;
+    real         phases [2];
+    real         rise;
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+    phases       = '{1.5, 0.2};
+    foreach (phases[k]) begin
+      // Core in session 0, epoch 0 held by the backup
+      write_register(REG_SESSION, 32'd255);
+      restart_core("cap_ready after the core reset to session 0");
+      ack_auto = 1'b0;
+      fill_epoch(10, 2);
+      close_epoch(300.0);
+      wait_until(UNTIL_EPOCH_HELD, 0, 2000.0, "epoch 0 of session 0 at the backup");
+      write_register(REG_IRQ_STATUS, 32'h7);
+
+      // 40 ns core reset, then the held acknowledgement
+      @(posedge clk_ack);
+      #(phases[k]);
+      rst_core_n = 1'b0;
+      repeat (16) @(posedge clk_ack);
+      #(phases[k]);
+      rst_core_n = 1'b1;
+      rise = $realtime;
+      send_message(make_message(8'd0, 8'd0, ACK_GOOD), rise + 23.5);
+      wait (message_beat >= 0);
+      note($sformatf("acknowledgement of epoch 0, session 0, starts %0.1f ns after rst_core_n rose", $realtime - rise));
+      wait_ns(200.0);
+      settle();
+
+      // Every well-formed message counts in MESSAGE_COUNT, ignored or not,
+      // and the core counters restarted with the reset, so it reads 1
+      read_register(REG_UNEXPECTED, data);
+      if (data != 32'd0) begin
+        fail($sformatf("UNEXPECTED_COUNT reads %0d after an acknowledgement of the old session 0 arrived after the core reset: a message whose session differs from the core's is ignored",
+                       data));
+      end
+      read_register(REG_IRQ_STATUS, data);
+      if (data[IRQ_PROTOCOL]) begin
+        fail("IRQ_STATUS.PROTOCOL set by an acknowledgement of the old session 0 after the core reset: a message of another session is ignored without a protocol error");
+      end
+      read_register(REG_MESSAGES, data);
+      if (data != 32'd1) begin
+        fail($sformatf("MESSAGE_COUNT reads %0d after one well-formed message following the core reset, expected 1", data));
+      end
+      write_register(REG_IRQ_STATUS, 32'h7);
+
+      // Epoch 0 of the new session acknowledged after its own frames
+      ack_auto = 1'b1;
+      fill_epoch(10, 3);
+      close_epoch(300.0);
+      wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "the acknowledgement of epoch 0 of the new session");
+    end
+
+    // Traffic after a further reset, with every counter checked
+    restart_core("cap_ready after the last core reset");
+    fill_epoch(10, 3);
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -3826,13 +4265,6 @@ module nikau_cle_tb;
     end
   end
 
-  initial begin : ack_faults_run
-    wait (run_start);
-    if (test_name == "ack_faults") begin
-      run_ack_faults();
-      run_done = 1'b1;
-    end
-  end
 
   initial begin : release_run
     wait (run_start);
@@ -3858,18 +4290,58 @@ module nikau_cle_tb;
     end
   end
 
-  // Runs on after the first test with +then=epoch_wrap
-  bit then_start = 1'b0;
+  initial begin : reset_outputs_run
+    wait (run_start);
+    if (test_name == "reset_outputs") begin
+      run_reset_outputs();
+      run_done = 1'b1;
+    end
+  end
+
+  // Tests that can also follow another in the same run (+then=NAME,NAME)
+  // start when the main process gives them their name
+  int test_step = 0;
+
+  initial begin : ack_faults_run
+    wait (run_start);
+    while (test_name != "ack_faults") @(test_step);
+    run_ack_faults();
+    run_done = 1'b1;
+  end
 
   initial begin : epoch_wrap_run
     wait (run_start);
-    if (test_name != "epoch_wrap") begin
-      wait (then_start);
-    end
-    if (test_name == "epoch_wrap") begin
-      run_epoch_wrap();
-      run_done = 1'b1;
-    end
+    while (test_name != "epoch_wrap") @(test_step);
+    run_epoch_wrap();
+    run_done = 1'b1;
+  end
+
+  initial begin : core_pulse_run
+    wait (run_start);
+    while (test_name != "core_pulse") @(test_step);
+    run_core_pulse();
+    run_done = 1'b1;
+  end
+
+  initial begin : hold_tx_reset_run
+    wait (run_start);
+    while (test_name != "hold_tx_reset") @(test_step);
+    run_hold_tx_reset();
+    run_done = 1'b1;
+  end
+
+  initial begin : preset_session_run
+    wait (run_start);
+    while (test_name != "preset_session") @(test_step);
+    run_preset_session();
+    run_done = 1'b1;
+  end
+
+  initial begin : old_session_ack_run
+    wait (run_start);
+    while (test_name != "old_session_ack") @(test_step);
+    run_old_session_ack();
+    run_done = 1'b1;
   end
 
   bit registers_half = 1'b0;
@@ -3890,12 +4362,24 @@ module nikau_cle_tb;
 
   initial begin : main
     int    period_ps;
-    string then_name;
+    int    start;
+    bit    refused;
+    string then_list;
+    string followers [$];
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if (!$value$plusargs("then=%s", then_name)) begin
-      then_name = "";
+    if (!$value$plusargs("then=%s", then_list)) begin
+      then_list = "";
+    end
+    start = 0;
+    for (int k = 0; k <= then_list.len(); k++) begin
+      if (k == then_list.len() || then_list[k] == ",") begin
+        if (k > start) begin
+          followers.push_back(then_list.substr(start, k - 1));
+        end
+        start = k + 1;
+      end
     end
     void'($value$plusargs("period_ns=%f", core_period_ns));
     trace          = $test$plusargs("trace");
@@ -3924,24 +4408,33 @@ module nikau_cle_tb;
     bring_up();
     if (!(test_name inside {"workload", "burst", "encodings", "rst_core", "rst_tx", "rst_ack",
                             "rst_apb", "ack_faults", "release", "registers", "close_guard",
-                            "ack_clock_late", "epoch_wrap"})) begin
+                            "ack_clock_late", "epoch_wrap", "reset_outputs", "core_pulse",
+                            "hold_tx_reset", "preset_session", "old_session_ack"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
-    if (!(then_name inside {"", "epoch_wrap"}) || (then_name != "" && test_name == "epoch_wrap")) begin
-      fail($sformatf("test %s cannot follow test %s", then_name, test_name));
-      then_name = "";
-      run_done  = 1'b1;
+    refused = 1'b0;
+    foreach (followers[k]) begin
+      if (!(followers[k] inside {"ack_faults", "epoch_wrap", "core_pulse", "hold_tx_reset",
+                                 "preset_session", "old_session_ack"}) ||
+          followers[k] == test_name) begin
+        fail($sformatf("test %s cannot follow test %s", followers[k], test_name));
+        refused = 1'b1;
+      end
+    end
+    if (refused) begin
+      followers.delete();
+      run_done = 1'b1;
     end
     run_start = 1'b1;
     wait (run_done);
 
-    // Second test in the same run
-    if (then_name != "") begin
-      note($sformatf("test %s ends with %0d errors, test %s follows", test_name, error_count, then_name));
-      test_name  = then_name;
-      run_done   = 1'b0;
-      then_start = 1'b1;
+    // Further tests in the same run
+    foreach (followers[k]) begin
+      note($sformatf("test %s ends with %0d errors, test %s follows", test_name, error_count, followers[k]));
+      run_done  = 1'b0;
+      test_name = followers[k];
+      test_step++;
       wait (run_done);
     end
 
