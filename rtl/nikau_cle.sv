@@ -126,17 +126,17 @@ module nikau_cle
   logic core_rst_p_n;
   logic tx_rst_p_n;
 
-  cle_reset_sync u_tx_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (tx_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (tx_rst_core_n)
+  // The transmit and return-lane resets gate logic in clk_core that they do
+  // not reset, so each is taken through a plain synchronizer and asserts on a
+  // clk_core edge. Either domain stays in reset for a whole period of its own
+  // clock or more, longer than a clk_core period, so the copy cannot miss it.
+  cle_sync u_tx_rst_core (
+    .clk      (clk_core),
+    .rst_n    (core_rst_n),
+    .async_in (tx_rst_n),
+    .sync_out (tx_rst_core_n)
   );
 
-  // The return-lane reset only clears the core side of the acknowledgement
-  // crossing, whose other registers it does not reset, so it is taken through
-  // a plain synchronizer and asserts on a clk_core edge. The return lane stays
-  // in reset for two or more clk_core edges, so the copy cannot miss it.
   cle_sync u_ack_rst_core (
     .clk      (clk_core),
     .rst_n    (core_rst_n),

@@ -100,7 +100,7 @@ reason = "each raw reset reaches only two-stage reset synchronisers, asserted as
 scheme = "reset"
 from   = ["u_core_rst.stage2", "u_tx_rst.stage2", "u_p_rst.stage2"]
 to     = ["u_tx_rst.stage1", "u_tx_rst.stage2", "u_ack_rst.stage1", "u_ack_rst.stage2",
-          "u_tx_rst_core.stage1", "u_tx_rst_core.stage2", "u_p_rst_core.stage1", "u_p_rst_core.stage2",
+          "u_p_rst_core.stage1", "u_p_rst_core.stage2",
           "u_p_rst_tx.stage1", "u_p_rst_tx.stage2", "u_core_rst_p.stage1", "u_core_rst_p.stage2",
           "u_tx_rst_p.stage1", "u_tx_rst_p.stage2",
           "u_cfg_core.u_src_handshake_rst.stage1", "u_cfg_core.u_src_handshake_rst.stage2",
@@ -120,8 +120,9 @@ reason = "a reset copy, which holds one side of a bus crossing for a reset of th
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ack_rst.stage2"]
-reason = "the return-lane reset reaches clk_core only through the two-stage synchroniser u_ack_rst_core, whose output (ack_rst_core_n) clears the core side of the acknowledgement crossing on a clk_core edge"
+from   = ["u_ack_rst.stage2", "u_tx_rst.stage2"]
+to     = ["u_ack_rst_core.stage1", "u_tx_rst_core.stage1"]
+reason = "the return-lane and transmit resets reach clk_core logic only through the two-stage synchronisers u_ack_rst_core and u_tx_rst_core, so their copies (ack_rst_core_n, tx_rst_core_n) assert and release on a clk_core edge"
 
 [[crossing]]
 scheme = "synchroniser"
