@@ -201,14 +201,14 @@ Reset           Clock         Effect of this reset alone
                               posted-write store and the open and draining epochs are lost, and
                               the lanes send idle flits. SESSION advances by one, and the capture
                               and posted-write ports stay not ready until the configuration has
-                              arrived again (about four ``pclk`` cycles).
+                              arrived again (at most 12 ``pclk`` cycles).
 ``rst_tx_n``    ``clk_tx``    The lanes send idle flits and the frame in progress is cut without
                               its CRC flit. After the reset the reader resends from the oldest
                               unacknowledged epoch. The hub's ports are not affected.
 ``rst_ack_n``   ``clk_ack``   A message in progress on the return lane is dropped. A lost
                               acknowledgement is recovered by the overdue resend.
-``presetn``     ``pclk``      The registers return to their reset values, which keep the engine
-                              running, and every counter reads zero afterwards.
+``presetn``     ``pclk``      The registers but SESSION return to their reset values, which keep
+                              the engine running, and every counter reads zero afterwards.
 ==============  ============  ===================================================================
 
 A core reset that overlaps an APB reset restarts the whole engine, and the

@@ -61,23 +61,24 @@ Reset              Effect of this reset alone
                    cut, without its CRC flit. The core side empties the transmit FIFO and
                    holds the log reader. After the reset the reader rewinds to the first
                    beat of the oldest unacknowledged epoch and sends everything again
-                   from there. The transmit configuration is sent again and
-                   FRAME_COUNT restarts at zero. The capture and posted-write ports are
+                   from there. The transmit configuration is sent again, no frame is
+                   started before it has arrived, and FRAME_COUNT restarts at zero. The capture and posted-write ports are
                    not affected.
 ``rst_ack_n``      A message in progress on the return lane is dropped, and messages that
                    end during the reset are lost. The core side of the acknowledgement
                    crossing is held in reset with it. A lost acknowledgement of the
                    draining epoch is recovered by the overdue resend (section 6.3).
-``presetn``        The registers return to their reset values, which keep the engine
-                   running. The core keeps its session until its own next reset, and
-                   SESSION takes the core's session back from the first status copy,
-                   so the next core reset moves past it. The configuration, with the
-                   counters' clear request, is sent again to the core and transmit
-                   domains, so every counter reads zero afterwards.
+``presetn``        The registers but SESSION return to their reset values, which keep
+                   the engine running. SESSION keeps its value, and the core keeps its
+                   session until its own next reset, which advances SESSION past it
+                   whether it comes before or after ``presetn`` rises. The
+                   configuration, with the counters' clear request, is sent again to the
+                   core and transmit domains, so every counter reads zero afterwards.
 =================  ======================================================================
 
-A core reset that overlaps an APB reset is a restart of the whole engine. With
-no write to SESSION, SESSION and the core's session are then 0 or 1. The
+A core reset that overlaps an APB reset is a restart of the whole engine, and
+only a restart returns SESSION to 0. With no write to SESSION, SESSION and the
+core's session are then 0 or 1. The
 session number may therefore repeat one used before, and the backup must be
 reset with it, as at power-up.
 
@@ -352,7 +353,8 @@ precedence.
 ===========================================================  ======================================
 Message                                                      Outcome
 ===========================================================  ======================================
-Session differs from the core's session                      Ignored
+Session differs from the core's session, or the core has     Ignored
+not loaded its session since a core reset
 Same session, draining epoch, a copy already accepted        Ignored
 Same session, epoch whose acknowledgement last took effect   Ignored
 Same session, epoch is the draining epoch                    Accepted, and takes effect once the
@@ -471,7 +473,8 @@ Offset  Name              Access  Reset           Fields
 0x00C   ACK_TIMEOUT       RW      2048            [15:0] core cycles until an acknowledgement
                                                   is overdue, 0 for never
 0x010   SESSION           RW      0               [7:0] session number. It advances by one when
-                                                  a core reset ends, and the core takes it only
+                                                  a core reset ends, and returns to 0 only at a
+                                                  restart (section 1.2). The core takes it only
                                                   at its first configuration after a core reset.
 0x014   IRQ_ENABLE        RW      0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL
 0x018   IRQ_STATUS        W1C     0               [0] ACKED, [1] OVERDUE, [2] PROTOCOL

@@ -376,10 +376,10 @@ message model, with ``presetn`` clearing the counter, finds the trace below.
    writes are released.
 
 To fix this, ``presetn`` must not return the session counter to a fixed value.
-After ``presetn`` the counter takes the session that the core reports on the
-status crossing, and a core reset cannot advance it before that. A core reset
-that overlaps ``presetn`` restarts the numbering, and the backup must then be
-reset by the system, as at power-up.
+The counter keeps its value through ``presetn`` alone, and the end of every
+core reset advances it, whether the core reset comes before or after
+``presetn``. A core reset that overlaps ``presetn`` restarts the numbering,
+and the backup must then be reset by the system, as at power-up.
 
 6.2 Close guard blind to the oldest write
 -----------------------------------------

@@ -3942,8 +3942,9 @@ module nikau_cle_tb;
   // Core reset shorter than a pclk cycle
   // ---------------------------------------------------------------------------
 
-  // The configuration takes about four pclk cycles to reach the core after
-  // a core reset, so a port that is ready within two has not waited for it.
+  // The configuration is sent only once the pclk domain has seen the core
+  // reset end, two pclk edges or more after the pin rises, so a port that is
+  // ready within two pclk cycles has not waited for it.
   task automatic short_core_reset(real width_ns, string what);
     logic [7:0] core;
     logic [7:0] register;
@@ -3960,7 +3961,7 @@ module nikau_cle_tb;
       @(posedge clk_core);
       if (cap_ready || io_in_ready) begin
         early = 1'b1;
-        fail($sformatf("cap_ready %b, io_in_ready %b %0.1f ns after a %0.1f ns core reset (%s): the ports stay not ready until the configuration with the new session has arrived, about four pclk cycles",
+        fail($sformatf("cap_ready %b, io_in_ready %b %0.1f ns after a %0.1f ns core reset (%s): the ports stay not ready until the configuration with the new session has arrived",
                        cap_ready, io_in_ready, $realtime - rise, width_ns, what));
       end
     end
