@@ -615,7 +615,7 @@ from a report, a review finding or a failing test, and its commit names it.
 The outline of section 4.1 is a limit from here on. CI runs the coverage
 check with the bench and mutants on every landing from the freeze on.
 
-The RTL has changed once since the freeze, as listed below.
+The RTL has changed twice since the freeze, as listed below.
 
 =======  ======================================  ==============================================
 Commit   Change                                  Reason
@@ -625,10 +625,21 @@ Commit   Change                                  Reason
          ``clk_core`` status crossing, 218 in    clocked at idle drawing 1.6 mW, and these two
          all four) and on the log manager's 96   groups are the largest that hold still.
          rotation flops
+1576246  Resets and crossings: port outputs      Six failing cases at the ports and in the
+to       masked at once by their domain's        logic, against interface datasheet sections
+5ed3b9f  reset; bus crossings hold each side     1.2 and 6.3. The five that simulation shows
+         until the other has taken a reset;      fail the bench's reset tests on the RTL before
+         SESSION kept through ``presetn``        the change and pass after it.
+         alone; no frame before the transmit
+         configuration; messages ignored until
+         the core has its session; far resets
+         reach clk_core logic through plain
+         synchronizers
 =======  ======================================  ==============================================
 
-The function is unchanged. Bench, coverage and mutants pass on the new RTL,
-and the checks that need its routed netlist wait for the next full pass.
+After 5e69254 the function was unchanged, and bench, coverage and mutants
+passed on the new RTL. After 5ed3b9f they pass too, and the checks that need
+the routed netlist are those of the next full pass.
 
 9 Hand-off views
 ================
