@@ -53,7 +53,7 @@
       "+test=rst_core",
       "+test=rst_tx",
       "+test=rst_ack +then=ack_faults",
-      "+test=rst_apb",
+      "+test=rst_apb +then=preset_status",
       "+test=release",
       "+test=registers",
       "+test=close_guard +then=epoch_wrap",

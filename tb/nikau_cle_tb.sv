@@ -4192,6 +4192,80 @@ module nikau_cle_tb;
     check_everything();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Status copies after a long presetn
+  // ---------------------------------------------------------------------------
+
+  // The core closes an epoch and takes lines and posted writes while presetn
+  // is low, then stays still for more than 12 pclk cycles before the release.
+  // Every STATUS read after the release is either the reset value, before the
+  // first copy, or the core's present status. A copy taken before presetn fell
+  // would still show the old open epoch.
+  task automatic run_preset_status();
+    logic [31:0] previous;
+    logic [31:0] data;
+    real         fall;
+    int          first;
+    strict       = 1'b0;
+    ack_delay_ns = 10.0;
+    settle();
+    read_register(REG_STATUS, previous);
+
+    // Core status changed during a 1.5 us presetn
+    @(posedge pclk);
+    #2.1;
+    presetn = 1'b0;
+    fall    = $realtime;
+    wait_ns(100.0);
+    fill_epoch(12, 3);
+    close_epoch(300.0);
+    wait_until(UNTIL_NOT_DRAINING, 0, 2000.0, "the acknowledgement of the epoch closed during presetn");
+    fill_epoch(6, 2);
+    settle();
+    if ($realtime - fall < 1500.0) begin
+      wait_ns(1500.0 - ($realtime - fall));
+    end
+    if (status_word() == previous) begin
+      fail($sformatf("the close during presetn left the core status at %h", previous));
+    end
+    release_after(3);
+
+    // Back-to-back reads from the release
+    first = -1;
+    for (int k = 0; k < 16; k++) begin
+      apb_call(APB_RAW, REG_STATUS, 32'd0, "");
+      data = apb_reply_data;
+      if (apb_reply_error) begin
+        fail($sformatf("STATUS read %0d after presetn rose completed with pslverr", k));
+      end else if (!data[10]) begin
+        if (first >= 0 || data != 32'd0) begin
+          fail($sformatf("STATUS read %0d after presetn rose gave %h: it holds 0 until the first status copy and keeps [10] set from then on",
+                         k, data));
+        end
+      end else begin
+        if (first < 0) begin
+          first = k;
+        end
+        if (data != status_word()) begin
+          fail($sformatf("STATUS read %0d after presetn rose gave %h, expected %h (%h before presetn): a read returns status at most 12 pclk cycles old, and the status has been still for longer",
+                         k, data, status_word(), previous));
+        end
+      end
+    end
+    if (first < 0) begin
+      fail("STATUS [10] still clear 16 reads after presetn rose");
+    end else begin
+      note($sformatf("STATUS read %0d after presetn rose is the first with [10] set", first));
+    end
+
+    settle();
+    clear_counts();
+    check_everything();
+    drain(3000.0);
+    final_checks();
+    check_everything();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -4345,6 +4419,13 @@ module nikau_cle_tb;
     run_done = 1'b1;
   end
 
+  initial begin : preset_status_run
+    wait (run_start);
+    while (test_name != "preset_status") @(test_step);
+    run_preset_status();
+    run_done = 1'b1;
+  end
+
   bit registers_half = 1'b0;
 
   initial begin : registers_run
@@ -4410,14 +4491,15 @@ module nikau_cle_tb;
     if (!(test_name inside {"workload", "burst", "encodings", "rst_core", "rst_tx", "rst_ack",
                             "rst_apb", "ack_faults", "release", "registers", "close_guard",
                             "ack_clock_late", "epoch_wrap", "reset_outputs", "core_pulse",
-                            "hold_tx_reset", "preset_session", "old_session_ack"})) begin
+                            "hold_tx_reset", "preset_session", "old_session_ack",
+                            "preset_status"})) begin
       fail($sformatf("unknown test %s", test_name));
       run_done = 1'b1;
     end
     refused = 1'b0;
     foreach (followers[k]) begin
       if (!(followers[k] inside {"ack_faults", "epoch_wrap", "core_pulse", "hold_tx_reset",
-                                 "preset_session", "old_session_ack"}) ||
+                                 "preset_session", "old_session_ack", "preset_status"}) ||
           followers[k] == test_name) begin
         fail($sformatf("test %s cannot follow test %s", followers[k], test_name));
         refused = 1'b1;
