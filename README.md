@@ -60,27 +60,36 @@ What is open:
 
 Known weaknesses: one mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on, which changes
-only clock activity. A mutant that removes the reset term from a crossing's
-hold-gate enable is set aside in the same way. The bench does not exercise
-shift mode or the 430 ps lane window (simulation has no delays). Epoch
-numbers past 255 are exercised by the `epoch_wrap` test, which follows
-`close_guard` in one bench run (`+test=close_guard +then=epoch_wrap`),
-because sign-off allows the bench twelve runs; it passes. Branch balancing
-uses SS arrivals only. The ECO times its own clock repair on placement
-estimates and on extracted wires of nets that gained a pin; the route put
-those registers 7 ps earlier to 59 ps later (runs/free-trim.rst), and the
-trimming reads them a fixed 25 ps late instead of mending the estimate.
-The ECO's hold swaps cannot slow a path whose cells are all RVT already,
-and hold repair leaves the lane paths alone. The ECO routes every net
-again after its repair, so its repair works on wires that the route then
-changes. Margins stay thin: setup +1.3 ps and hold +2.2 ps.
-Why the ECO's design repair left a scan flop's net on an estimate in one
-order of commands and buffered it in another was not read.
+only clock activity. If the return-lane reset and an acknowledgement's
+toggle reach clk_core in the same setup window, the two synchronizers can
+settle apart and give one spurious message event; it carries the last held
+message whole, so it is ignored as a repeat but counts once more in
+MESSAGE_COUNT (read from the logic; simulation has no delays). The bench
+does not exercise shift mode or the 430 ps lane window (simulation has no
+delays). Epoch numbers past 255 are exercised by the `epoch_wrap` test,
+which follows `close_guard` in one bench run (`+test=close_guard
++then=epoch_wrap`), because sign-off allows the bench twelve runs; it
+passes. Branch balancing uses SS arrivals only. The ECO times its own
+clock repair on placement estimates and on extracted wires of nets that
+gained a pin; the route put those registers 7 ps earlier to 59 ps later
+(runs/free-trim.rst), and the trimming reads them a fixed 25 ps late
+instead of mending the estimate. The ECO's hold swaps cannot slow a path
+whose cells are all RVT already, and hold repair leaves the lane paths
+alone. The ECO routes every net again after its repair, so its repair
+works on wires that the route then changes. Margins stay thin: setup +1.3
+ps and hold +2.2 ps. Why the ECO's design repair left a scan flop's net on
+an estimate in one order of commands and buffered it in another was not
+read.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
-Commit 5e69254 changed the RTL after the freeze, with the idle-power report
-as its reason: the hold registers of the bus crossings and the log
-manager's rotation selects are clock-gated.
+The RTL has changed twice since, each time with its reason in plan section
+8: commit 5e69254 clock-gates the hold registers of the bus crossings and
+the log manager's rotation selects (idle-power report), and commits
+1576246 to 5ed3b9f mend six reset and crossing faults at the ports, in the
+bus crossings, the session register, the framer and the acknowledgement
+crossing (bench tests `reset_outputs`, `core_pulse`, `hold_tx_reset`,
+`preset_session` and `old_session_ack`, which fail on the RTL before them).
+CI runs coverage with the bench and mutants on every landing.
 
 ## Targets
 
