@@ -1,14 +1,14 @@
-.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.2 (make reports REPORT_RUN=release-1.2)
+.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.3 (make reports REPORT_RUN=release-1.3)
 
 ==============================
 Transmit lane skew at the pins
 ==============================
 
 :Generator:  ``scripts/check_lane_spread.tcl``
-:Run:        release-1.2
-:Scripts:    commit 3e25f93
-:Database:   ``build/flow/6_final.odb``, SHA-256 8fd0eebc294006c8
-:Parasitics: ``build/flow/6_final.spef``, SHA-256 10bba5c9185e3b58
+:Run:        release-1.3
+:Scripts:    commit e39a2e6, with uncommitted changes
+:Database:   ``build/flow/6_final.odb``, SHA-256 530016cb4e865343
+:Parasitics: ``build/flow/6_final.spef``, SHA-256 e419db3d43bec09f
 
 Pin arrivals of the four transmit lanes are timed on the database above with
 propagated clocks, at each corner in an OpenROAD session of its own. Data and
@@ -29,14 +29,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   423.3     432.6     425.2      432.8      475.3  52.0
-0     early  365.0     373.7     366.9      374.0      411.3  46.3
-1     late   427.3     436.3     427.7      435.3      481.4  54.1
-1     early  368.4     376.6     368.8      375.8      416.4  48.0
-2     late   424.8     433.9     425.3      432.9      478.6  53.8
-2     early  365.2     373.6     365.9      372.8      412.6  47.4
-3     late   427.7     437.2     430.8      438.5      482.7  55.0
-3     early  367.6     376.3     370.7      377.8      416.2  48.6
+0     late   414.1     423.8     414.7      422.3      467.3  53.1
+0     early  355.7     364.7     356.3      363.3      403.3  47.6
+1     late   429.5     438.7     430.6      438.1      484.2  54.8
+1     early  369.1     377.6     370.1      377.1      417.8  48.8
+2     late   419.8     430.9     422.1      429.7      472.3  52.5
+2     early  361.9     372.1     363.9      371.0      409.0  47.1
+3     late   432.3     441.9     432.4      440.0      490.5  58.2
+3     early  371.1     380.0     371.2      378.3      422.6  51.4
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -44,8 +44,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[18] fall``  423.3    ``link3_clk rise``  482.7    59.4
-early  ``link0_data[18] fall``  365.0    ``link1_clk rise``  416.4    51.4
+late   ``link0_data[16] fall``  414.1    ``link3_clk rise``  490.5    76.4
+early  ``link0_data[16] fall``  355.7    ``link3_clk rise``  422.6    66.9
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -53,11 +53,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       52.0    60     pass
-1       54.1    60     pass
-2       53.8    60     pass
-3       55.0    60     pass
-0 to 3  59.4    150    pass
+0       53.1    60     pass
+1       54.8    60     pass
+2       52.5    60     pass
+3       58.2    60     pass
+0 to 3  76.4    150    pass
 ======  ======  =====  ======
 
 The check's verdict at SS is PASS.
@@ -71,14 +71,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   261.7     263.4     262.5      263.1      283.0  21.3
-0     early  227.4     228.7     228.1      228.5      244.7  17.3
-1     late   272.8     274.5     273.1      273.6      298.3  25.5
-1     early  237.0     238.3     237.2      237.5      258.0  21.0
-2     late   272.4     273.9     272.5      273.1      297.9  25.5
-2     early  235.7     236.9     235.9      236.2      256.3  20.6
-3     late   275.0     276.8     276.3      276.9      300.9  25.9
-3     early  237.9     239.3     239.1      239.5      258.9  21.1
+0     late   251.6     253.4     251.9      252.4      271.7  20.1
+0     early  217.9     219.2     218.1      218.4      234.1  16.2
+1     late   266.7     268.5     267.3      267.9      289.1  22.4
+1     early  230.8     232.1     231.3      231.6      248.8  18.0
+2     late   254.3     257.5     255.9      256.5      274.5  20.2
+2     early  220.9     223.4     222.2      222.6      237.4  16.5
+3     late   270.1     271.9     270.0      270.6      295.4  25.4
+3     early  233.3     234.7     233.3      233.6      253.7  20.4
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -86,8 +86,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[18] fall``  261.7    ``link3_clk rise``  300.9    39.2
-early  ``link0_data[18] fall``  227.4    ``link3_clk rise``  258.9    31.5
+late   ``link0_data[15] fall``  251.6    ``link3_clk rise``  295.4    43.8
+early  ``link0_data[16] fall``  217.9    ``link3_clk rise``  253.7    35.8
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -95,11 +95,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       21.3    60     pass
-1       25.5    60     pass
-2       25.5    60     pass
-3       25.9    60     pass
-0 to 3  39.2    150    pass
+0       20.1    60     pass
+1       22.4    60     pass
+2       20.2    60     pass
+3       25.4    60     pass
+0 to 3  43.8    150    pass
 ======  ======  =====  ======
 
 The check's verdict at FF is PASS.
