@@ -571,6 +571,28 @@ run's own reports.
      - 67,982 (sign-off)
      - 10,646 (sign-off)
      - release-1.2.rst
+   * - release-1.3
+     - 5abaa1b, clean checkout and empty build folder; views committed as e39a2e6, then --record and --release
+     - sign-off, own checks and release sign-off
+     - -21.8 (sign-off)
+     - -0.102
+     - -1.8 (FF, sign-off)
+     - 0
+     - 0
+     - 67,527 (sign-off)
+     - 10,604 (sign-off)
+     - release-1.3.rst
+   * - late-leaf-1
+     - b7efef6 (branch late-leaf, not merged) on release-1.3's routed database
+     - ECO, stopped at its register moves
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - release-1.3.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage
