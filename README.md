@@ -11,52 +11,72 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 1.06 GHz, with four clocks (`clk_core`, `clk_tx`, `clk_ack`, `pclk`), two modes
 (`func`, `shift`) and 18 SRAM macros.
 
-![Routed nikau_cle, release run release-1.2](runs/release-1.2.png)
+![Routed nikau_cle, release run release-1.3](runs/release-1.3.png)
 
 ## Status
 
-**Not signed off.** Release 1.2 (3e25f93) is the release, made with listed
-misses: idle power, and two own-check faults not caught under `--release`
-(see Release 1.2 below).
+**Not signed off.** Release 1.3 (e39a2e6, the RTL of 5abaa1b) is the
+release, made with listed misses: sign-off fails on slack and clocks, and
+the own checks fail on the clock tree, the timing model and idle power (see
+Release 1.3 below). It holds the six reset and crossing mends of 5abaa1b.
+Release 1.2 (3e25f93) is the last layout that passed sign-off, and it has
+those six faults.
 
-In release-1.2, a clean checkout of 3e25f93 with an empty build folder and
-the locked limits beside it, `make signoff` ended in **SIGNOFF PASS** (29
-passed; not applicable: frozen, antenna, levels, faults, record), and every
-own check passed but idle power. Under `signoff run --release` on the same
-build, sign-off failed on faults only (8 of 10 caught): the idle-power
-fault cannot catch while its check fails on the clean build, and the
-clock-tree fault expected text that the passing check prints too, a flaw of
-its entry mended after the release (7a729ea).
+In release-1.3, a clean checkout of 5abaa1b with an empty build folder and
+the locked limits beside it built every result (`make final views`). Its
+views were committed as e39a2e6, and on that build `signoff run --record`
+ended in **SIGNOFF FAIL** (27 passed; failed: slack and clocks), the own
+checks ran under `make signoff`, and `signoff run --release` gave SIGNOFF FAIL (28 passed;
+failed: slack, clocks and faults).
 
-What is closed, in release-1.2:
+What is closed, in release-1.3:
 
 - Sign-off checks passed: lock, rebuilt (the six committed views), size,
-  structure, bench, placement, equiv, design, coverage (100% lines and
-  branches), crossings, grid, lvs, gatesim, power, rtl, parasitics,
-  electrical, slack, corners, macros, drc, mutants, constrained, clocks,
-  exceptions, sdc, ir, routing and goals; record under `--release`.
-  ASAP7 has no antenna rules and no LVS deck, so antenna is not applicable
-  and lvs traced metal and vias only.
-- Own checks passed: four-state, scan shift (28 chains), clock tree
-  (clk_core 344.9 ps insertion and 61.2 ps skew at SS, 58.6 ps skew at
-  FF; clk_tx 334.9 ps), lane spread, SLVT share, starting utilization and
-  timing models.
+  structure, design, bench, equiv, coverage (100% lines and branches),
+  crossings (with the narrowed reset entries), placement, grid, gatesim,
+  lvs, rtl, mutants, macros, power, parasitics, electrical, corners, drc,
+  constrained, exceptions, sdc, ir, routing and goals; record under
+  `--release`. ASAP7 has no antenna
+  rules and no LVS deck, so antenna is not applicable and lvs traced metal
+  and vias only.
+- Own checks passed: four-state, scan shift (28 chains), lane spread, SLVT
+  share and starting utilization.
+- The six reset and crossing faults are mended, each with a bench test that
+  fails on the RTL before the mend (plan section 8).
 
-What is open:
+What is open, each with its cause in signoff/pending and
+runs/release-1.3.rst:
 
-- Idle power (own check): 26.85% of full load against 15% (4.866 mW idle,
-  18.121 mW full). The clock buffers that no gate stops draw 3.363 mW of
-  it (SRAM branches 0.914, clk_core free branch 1.250, clk_tx 0.826 mW)
-  against 1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
-  Stopping the SRAM branches, the clk_tx register branches and the lane
-  registers at idle would still leave 17.1% by subtraction; 15% needs the
-  599 ungated clk_core registers in every unit gated too, an RTL change
-  that was not attempted. It has been missed by three attempts or more
-  with their causes stated (signoff/pending).
-- Faults under `--release`: the idle-power fault cannot catch while its
-  check fails on the clean build; `make faults` shows it failing on a
-  spoiled copy. The clock-tree fault's entry is mended on main (7a729ea)
-  but has not been through a `--release` run.
+- Slack (sign-off): setup -21.8 ps at SS on `cap_valid` to eight capture
+  clock-gate enables, whose path passes two input-hold delay cells on a
+  stem that it shares with the hold-critical `capture_line_valid`; hold
+  -1.8 ps at FF on one SRAM write-data bit. The next step is an ECO stage
+  on the routed database that moves the padding to the hold branch; it was
+  not made.
+- Clocks (sign-off): clk_core port skew 51.1 ps at SS against 47.15 ps
+  (49.4 ps at FF), and clock slew 70.5 ps at TT against 60 ps on two
+  clk_tx clock pins.
+- Clock tree (own check): clk_core insertion 386.8 ps against 350 ps and
+  skew 90.4 ps against 80 ps at SS, 96.7 ps at FF. One free subtree of the
+  tree stage ends late on the routed wires with no delay cell left to trim.
+  Trial late-leaf-1, which moved late registers to earlier leaves, found no
+  earlier leaf near them and was stopped. Release 1.2 met this check.
+- Timing model (own check): one arc at FF, the clock to output of
+  `io_out_data[0]`, is 3.3 ps shorter in the model than in the block (2.0
+  ps and 1% allowed). It was not traced.
+- Idle power (own check): 27.69% of full load against 15% (5.083 mW idle,
+  18.355 mW full). The 548 clock buffers that no gate stops draw 3.563 mW
+  of it (SRAM branches 0.943, clk_core register branches 1.291, clk_tx 0.842
+  mW) against 1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
+  On release-1.2's figures, stopping the SRAM branches, the clk_tx register
+  branches and the lane registers at idle would still have left 17.1% by
+  subtraction; 15% needs the ungated clk_core registers in every unit
+  (601 in release-1.3) gated too, an RTL change that was not attempted.
+  It has been missed by three attempts or more with their causes stated.
+- Faults under `--release`: 7 of 10 caught. The clock-tree, timing-model
+  and idle-power faults cannot show their checks turning from pass to fail
+  while those checks fail on the clean build; `make faults` spoils a copy
+  for each instead (not run on release-1.3).
 
 Known weaknesses: one mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on, which changes
@@ -64,22 +84,28 @@ only clock activity. If the return-lane reset and an acknowledgement's
 toggle reach clk_core in the same setup window, the two synchronizers can
 settle apart and give one spurious message event; it carries the last held
 message whole, so it is ignored as a repeat but counts once more in
-MESSAGE_COUNT (read from the logic; simulation has no delays). The bench
-does not exercise shift mode or the 430 ps lane window (simulation has no
-delays). Epoch numbers past 255 are exercised by the `epoch_wrap` test,
-which follows `close_guard` in one bench run (`+test=close_guard
-+then=epoch_wrap`), because sign-off allows the bench twelve runs; it
-passes. Branch balancing uses SS arrivals only. The ECO times its own
-clock repair on placement estimates and on extracted wires of nets that
-gained a pin; the route put those registers 7 ps earlier to 59 ps later
+MESSAGE_COUNT (read from the logic; simulation has no delays). The pclk
+copies of the core and transmit resets still feed single flags of the APB
+logic (a transfer's reason and send, the counters' phase) as data terms;
+read from the logic, each can take the reset one pclk cycle late with no
+lasting partial effect, because the crossing's handshake reset follows at
+once, but this was not simulated with delays. The bench does not exercise
+shift mode or the 430 ps lane window (simulation has no delays). Because
+sign-off allows the bench twelve runs, some tests follow another in one
+run (`+then`): `epoch_wrap`, which takes epoch numbers past 255, follows
+`close_guard`, `ack_faults` follows `rst_ack`, `preset_status` follows
+`rst_apb`, and the five reset tests share one run; all pass. Branch
+balancing uses SS arrivals only. The ECO times its own clock repair on
+placement estimates and on extracted wires of nets that gained a pin; the
+route put those registers 7 ps earlier to 59 ps later
 (runs/free-trim.rst), and the trimming reads them a fixed 25 ps late
 instead of mending the estimate. The ECO's hold swaps cannot slow a path
 whose cells are all RVT already, and hold repair leaves the lane paths
 alone. The ECO routes every net again after its repair, so its repair
-works on wires that the route then changes. Margins stay thin: setup +1.3
-ps and hold +2.2 ps. Why the ECO's design repair left a scan flop's net on
-an estimate in one order of commands and buffered it in another was not
-read.
+works on wires that the route then changes. Release 1.2's margins were
+thin (setup +1.3 ps, hold +2.2 ps), and release 1.3 misses both. Why the
+ECO's design repair left a scan flop's net on an estimate in one order of
+commands and buffered it in another was not read.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
 The RTL has changed twice since, each time with its reason in plan section
@@ -93,48 +119,52 @@ CI runs coverage with the bench and mutants on every landing.
 
 ## Targets
 
-Every figure comes from release-1.2 (commit 3e25f93, runs/release-1.2.rst):
-its sign-off, its own checks and, for the first two rows, its bench runs.
+Every figure comes from release-1.3 (commits 5abaa1b and e39a2e6,
+runs/release-1.3.rst): its sign-off, its own checks and, for the first two
+rows, its bench runs.
 
-| Target | Limit | release-1.2 |
+| Target | Limit | release-1.3 |
 |---|---|---|
 | Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) |
 | Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | +1.3 ps |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | +2.2 ps |
-| Starting utilization | 52% | 50.11% |
-| Cells (planned 50,000) | 100,000 max (lock) | 52,110 synthesized, 67,982 placed |
-| SLVT share of cells | 32% max | 3.84% |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | -21.8 ps (missed) |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | -1.8 ps (missed) |
+| Starting utilization | 52% | 50.21% |
+| Cells (planned 50,000) | 100,000 max (lock) | 51,781 synthesized, 67,527 placed |
+| SLVT share of cells | 32% max | 3.99% |
 | Scan chains, flops per chain | 500 max | 28 chains, 481 max |
 | Line and branch coverage | 90% min | 100%, 100% |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 61.2 ps, 344.9 ps |
-| clk_core skew at FF | 80 ps max | 58.6 ps |
-| clk_tx insertion at SS | 350 ps max | 334.9 ps |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 55.0 ps, 59.4 ps (doc/generated/lane_skew.rst) |
-| Idle against full-load cell power | 15% max | 26.85% (missed; doc/generated/idle_power.rst) |
-| Clock slew at TT (signoff) | 60 ps max | 50.1 ps |
-| Data slew at SS and FF (signoff) | 320 ps max | 300.1 ps at SS, 266.8 ps at FF |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 90.4 ps, 386.8 ps (both missed) |
+| clk_core skew at FF | 80 ps max | 96.7 ps (missed) |
+| clk_tx insertion at SS | 350 ps max | 347.5 ps |
+| clk_core port skew (signoff) | 47.15 ps max | 51.1 ps at SS, 49.4 ps at FF (missed) |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 58.2 ps, 76.4 ps (doc/generated/lane_skew.rst) |
+| Idle against full-load cell power | 15% max | 27.69% (missed; doc/generated/idle_power.rst) |
+| Clock slew at TT (signoff) | 60 ps max | 70.5 ps (missed) |
+| Data slew at SS and FF (signoff) | 320 ps max | 310.1 ps at SS, 296.4 ps at FF |
 | Static IR drop per rail | 2% max | 1.89% (13.2 mV) |
 | Routing DRC | none | none |
 
 The lane-skew and idle-power reports for the hub and PHY owners in
-doc/generated/ were written by `make reports REPORT_RUN=release-1.2` from
-release-1.2's final database and name that run. Flat timing across a
+doc/generated/ were written by `make reports REPORT_RUN=release-1.3` from
+release-1.3's final database and name that run. Flat timing across a
 hierarchy does not apply: the block is one flat level.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit **3e25f93**, with listed misses; it is not signed
-off. Its release run, release-1.2 (runs/release-1.2.rst), built every result
-from a clean checkout with an empty build folder and the locked limits
-beside it, by `make signoff` (SIGNOFF PASS; own check idle power failing),
-and ran `signoff run signoff/nikau_cle.toml --release` on that build:
-SIGNOFF FAIL with 30 passed, failed only on faults (8 of 10 caught; see
-Status). Its ECO database is byte for byte that of trial free-trim-4
-(runs/free-trim.rst). Release 1.1 (def6786, runs/release-1.1.rst) and
-release 1.0 (894c9cc, runs/release-1.0.rst) are superseded. Main has
-changed since 3e25f93 only in documents, run records, the recorded
-figures and the two fault entries of 7a729ea.
+Release 1.3 is commit **e39a2e6** (views of the RTL and flow of 5abaa1b),
+with listed misses; it is not signed off. Its release run, release-1.3
+(runs/release-1.3.rst), built every result from a clean checkout of 5abaa1b
+with an empty build folder and the locked limits beside it. The views were
+committed as e39a2e6, which differs from 5abaa1b in views/, the README,
+design.json and the testbench alone, and sign-off, `--release` and the own
+checks ran on that build from e39a2e6. Release 1.2 (3e25f93,
+runs/release-1.2.rst) passed sign-off but predates the reset and crossing
+mends. Release 1.1 (def6786) and release 1.0 (894c9cc) are superseded. The
+flow's ECO is the one of release 1.2: no script or patch of an ECO or metal
+change stands outside the flow. Trial late-leaf-1's ECO step stays on its
+branch (b7efef6), unmerged. Main has changed since e39a2e6 only in
+documents, run records, the pending rows and the recorded figures.
 
 ## Use
 
