@@ -13,9 +13,11 @@ beside it, on a new machine, ran at 8 threads::
 
    make final views
 
-Its views were then committed (e39a2e6) and the checkout moved to that
-commit, which differs from 5abaa1b in views/, the README, design.json and
-the testbench alone, so make rebuilt nothing. On that build::
+Its views were then committed (e39a2e6, whose message, like that of trial
+late-leaf-1's commit, calls this run make-16, its name until it became the
+release run) and the checkout moved to that commit, which differs from
+5abaa1b in views/, the README, design.json and the testbench alone, so make
+rebuilt nothing. On that build::
 
    signoff run signoff/nikau_cle.toml --record -j 10
    make signoff SIGNOFF="signoff run signoff/nikau_cle.toml --release --record -j 12"
@@ -24,9 +26,9 @@ the testbench alone, so make rebuilt nothing. On that build::
 The first wrote runs/signoff.csv. In the second, sign-off stopped at once
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
 in a run of your own``), so it ran the own checks alone; --release and
---record are not given together, as release-1.0.rst says. The reports, the
-lane pin order, ``make idle-clock-loads`` and ``make clock-stages`` ran from
-a second checkout of e39a2e6 on the same build.
+--record are not given together, as run release-1.0's record says. The
+reports, the lane pin order, ``make idle-clock-loads`` and ``make
+clock-stages`` ran from a second checkout of e39a2e6 on the same build.
 
 .. image:: release-1.3.png
    :width: 640
