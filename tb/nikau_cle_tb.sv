@@ -4377,53 +4377,26 @@ module nikau_cle_tb;
   // start when the main process gives them their name
   int test_step = 0;
 
-  initial begin : ack_faults_run
+  initial begin : follower_runs
+    bit known;
     wait (run_start);
-    while (test_name != "ack_faults") @(test_step);
-    run_ack_faults();
-    run_done = 1'b1;
-  end
-
-  initial begin : epoch_wrap_run
-    wait (run_start);
-    while (test_name != "epoch_wrap") @(test_step);
-    run_epoch_wrap();
-    run_done = 1'b1;
-  end
-
-  initial begin : core_pulse_run
-    wait (run_start);
-    while (test_name != "core_pulse") @(test_step);
-    run_core_pulse();
-    run_done = 1'b1;
-  end
-
-  initial begin : hold_tx_reset_run
-    wait (run_start);
-    while (test_name != "hold_tx_reset") @(test_step);
-    run_hold_tx_reset();
-    run_done = 1'b1;
-  end
-
-  initial begin : preset_session_run
-    wait (run_start);
-    while (test_name != "preset_session") @(test_step);
-    run_preset_session();
-    run_done = 1'b1;
-  end
-
-  initial begin : old_session_ack_run
-    wait (run_start);
-    while (test_name != "old_session_ack") @(test_step);
-    run_old_session_ack();
-    run_done = 1'b1;
-  end
-
-  initial begin : preset_status_run
-    wait (run_start);
-    while (test_name != "preset_status") @(test_step);
-    run_preset_status();
-    run_done = 1'b1;
+    forever begin
+      known = 1'b1;
+      case (test_name)
+        "ack_faults":      run_ack_faults();
+        "epoch_wrap":      run_epoch_wrap();
+        "core_pulse":      run_core_pulse();
+        "hold_tx_reset":   run_hold_tx_reset();
+        "preset_session":  run_preset_session();
+        "old_session_ack": run_old_session_ack();
+        "preset_status":   run_preset_status();
+        default:           known = 1'b0;
+      endcase
+      if (known) begin
+        run_done = 1'b1;
+      end
+      @(test_step);
+    end
   end
 
   bit registers_half = 1'b0;

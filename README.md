@@ -164,7 +164,9 @@ mends. Release 1.1 (def6786) and release 1.0 (894c9cc) are superseded. The
 flow's ECO is the one of release 1.2: no script or patch of an ECO or metal
 change stands outside the flow. Trial late-leaf-1's ECO step stays on its
 branch (b7efef6), unmerged. Main has changed since e39a2e6 only in
-documents, run records, the pending rows and the recorded figures.
+documents, run records, the pending rows, the recorded figures and the
+testbench's start of tests that follow another in one run (one block in
+place of seven, no test changed).
 
 ## Use
 
