@@ -137,6 +137,29 @@ Own checks (make signoff)
      total                                        548     3.563
    Ungated registers at idle: 1312 (clk_core 601), 1.176 mW
 
+The figures before (release-1.2, the RTL before the mends) and after
+(release-1.3) are listed below.
+
+=================================  ===========  ===========  ===========
+Figure                             Limit        release-1.2  release-1.3
+=================================  ===========  ===========  ===========
+Setup WNS at SS (sign-off)         0 ps min     +1.3 ps      -21.8 ps
+Hold WNS at FF (sign-off)          0 ps min     +2.2 ps      -1.8 ps
+clk_core port skew at SS           47.15 ps     27.2 ps      51.1 ps
+Clock slew at TT                   60 ps        50.1 ps      70.5 ps
+Data slew at SS                    320 ps       300.1 ps     310.1 ps
+clk_core insertion at SS           350 ps       344.9 ps     386.8 ps
+clk_core skew at SS, FF            80 ps        61.2, 58.6   90.4, 96.7
+clk_tx insertion at SS             350 ps       334.9 ps     347.5 ps
+Idle against full-load power       15%          26.85%       27.69%
+IR drop, VDD                       2%           1.885%       1.886%
+Power                                           139.99 mW    140.15 mW
+Synthesized, placed cells                       52,110,      51,781,
+                                                67,982       67,527
+Cell area                                       10,646 um2   10,604 um2
+Faults caught under --release                   8 of 10      7 of 10
+=================================  ===========  ===========  ===========
+
 Release 1.2 (3e25f93) had passed sign-off and every own check but idle
 power. The RTL change moved placement, and the tree that the flow built on
 it is what this run misses on.
