@@ -88,7 +88,15 @@ proc repair_hold {{margin ""}} {
 # pin, it would slow the register paths into that pin. Each cell stands at
 # the pin that it feeds. Call it ahead of repair_hold, which sets the
 # inputs false.
-proc pad_input_hold {cell rounds {margin ""}} {
+#
+# Where setup_room (ps) is given, a pin whose worst setup slack is under it
+# is passed by, and a path whose port-only pins all lie on such setup paths
+# takes its cell at the pin nearest its end that has the room, which the
+# register paths into that pin then share. In release-1.3 the port-only
+# stem of cap_valid fed the capture clock-gate enables too: its two cells,
+# laid for the hold of capture_line_valid, cost those enables 34 ps at SS
+# and setup missed by 21.8 ps.
+proc pad_input_hold {cell rounds {margin ""} {setup_room ""}} {
   if {$margin eq ""} {
     set margin $::hold_margin
   }
@@ -98,21 +106,37 @@ proc pad_input_hold {cell rounds {margin ""}} {
   for {set round 1} {$round <= $rounds} {incr round} {
     # Pins are kept as objects: their names hold brackets, which get_pins
     # would read as patterns
-    set pins {}
+    # Every path's pins are read before any other query, since a slack
+    # query searches again and frees the paths found
+    set paths {}
     foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $margin \
                     -group_path_count 100000 -endpoint_path_count 1] {
-      set points [get_property $path points]
-      set port [get_full_name [get_property [lindex $points 0] pin]]
+      lappend paths [lmap point [get_property $path points] {get_property $point pin}]
+    }
+    set pins {}
+    foreach points $paths {
+      set port [get_full_name [lindex $points 0]]
       set pin ""
+      set roomy ""
       for {set index [expr {[llength $points] - 1}]} {$index > 1} {incr index -1} {
-        set candidate [get_property [lindex $points $index] pin]
+        set candidate [lindex $points $index]
         if {[get_property $candidate direction] ne "input"} continue
+        if {$setup_room ne ""} {
+          set slack [get_property $candidate slack_max]
+          if {[string is double -strict $slack] && $slack < $setup_room} continue
+          if {$roomy eq ""} {
+            set roomy $candidate
+          }
+        }
         set starts [lsort -unique [lmap start [get_fanin -to $candidate -startpoints_only -flat] \
                                      {get_full_name $start}]]
         if {$starts eq [list $port]} {
           set pin $candidate
           break
         }
+      }
+      if {$pin eq ""} {
+        set pin $roomy
       }
       if {$pin eq ""} continue
       dict set pins [get_full_name $pin] $pin

@@ -516,9 +516,110 @@ proc lower_inner_sinks {min_buffers} {
   return $lowered
 }
 
+# -----------------------------------------------------------------------------
+# Tree buffers moved to their loads
+# -----------------------------------------------------------------------------
+# The tree stage places a buffer on placement estimates, and some stand far
+# from what they drive: in release-1.3, clkbuf_3_4_0_clk_core_free_net drove
+# 14 leaf buffers from 50 um above their mean place (leaf input slew 140 to
+# 177 ps at SS, 54 ps of wire, 46 ps in the leaf), and its registers ended
+# at 366 to 387 ps at SS with no delay cell above them; the free subtree's
+# clkbuf_3_0_0 stood 80 um from its leaves, whose slew then took two clock
+# repair buffers (clk_core sinks at 376 ps). A tree buffer whose net drives
+# clock_relocate_loads or more pins, the slowest over clock_relocate_slew,
+# moves to their mean place where it stands more than clock_relocate_reach
+# from it. Its wire then lies mostly on its input, which carries one pin.
+# Lane clock nets, nets with a port and gate drivers (fewer loads) stay.
+# Both nets of a moved buffer are made anew, so that placement estimates
+# time them until the route instead of the old extracted wires.
+proc renew_net {net} {
+  set block [ord::get_db_block]
+  if {[llength [$net getBTerms]]} {
+    return $net
+  }
+  set name [$net getName]_eco
+  while {[$block findNet $name] ne "NULL"} {
+    append name _
+  }
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
+
+proc relocate_clock_drivers {min_loads slew_limit reach_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chosen {}
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  foreach name [lsort $names] {
+    set net [$block findNet $name]
+    if {[llength [$net getBTerms]] || [lane_clock_net $net]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {[string match $::lane_clock_pattern [[$driver getInst] getName]]} continue
+    set loads {}
+    set worst 0.0
+    set lane 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match $::lane_clock_pattern [[$iterm getInst] getName]]} {
+        set lane 1
+      }
+      lappend loads $iterm
+      set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$lane || [llength $loads] < $min_loads || $worst <= $slew_limit} continue
+    lassign [iterms_centre $loads] centre_x centre_y
+    lassign [iterm_location $driver] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    lappend chosen [list [$driver getInst] $centre_x $centre_y $distance $worst [llength $loads]]
+  }
+  foreach entry $chosen {
+    lassign $entry inst centre_x centre_y distance worst count
+    set master [$inst getMaster]
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] \
+                      [expr {$centre_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        renew_net $net
+      }
+    }
+    utl::info FLW 149 [format "%s moved %.1f um to the mean place of its %d loads (slowest %.1f ps)" \
+                         [$inst getName] $distance $count $worst]
+  }
+  return [llength $chosen]
+}
+
 set ::clock_repairs 0
 log_clocks "clocks before repair"
 utl::info FLW 146 "[lower_inner_sinks $clock_inner_buffers] register clock pins moved down from inner tree nets"
+set relocated [relocate_clock_drivers $clock_relocate_loads $clock_relocate_slew $clock_relocate_reach]
+utl::info FLW 150 "$relocated tree buffers moved to their loads"
+if {$relocated} {
+  estimate_parasitics -placement
+  read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
+  log_clocks "clocks after moves"
+}
 set upsized [upsize_clock_cells $clock_repair_buffer $clock_cell_slew]
 lassign [feed_slow_clock_pins $clock_repair_buffer $clock_pin_slew $clock_buffer_slew \
                                       $clock_repeater_reach] fed_nets fed_buffers
@@ -811,6 +912,53 @@ utl::info FLW 139 "$trimmed delay cells removed from branches ending after $cloc
 step_done "late branches"
 
 # -----------------------------------------------------------------------------
+# Input-hold cells off the setup paths
+# -----------------------------------------------------------------------------
+# The global-route stage pads an input path at its last pin that only the
+# port's paths pass, which can be a stem that setup-critical loads share
+# (corners.tcl, pad_input_hold). Each such cell (port_hold_*) on an SS setup
+# path under eco_setup_margin goes, its loads joining its input net, ahead
+# of design repair, so that the extracted wires are read again after it; the
+# ECO's own padding below then lays the hold cells at pins with setup room.
+proc remove_input_hold_cells {margin} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match port_hold_* [$inst getName]]} continue
+    set slack [get_property [sta::find_pin [$inst getName]/Y] slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} continue
+    lappend names [$inst getName]
+  }
+  set removed 0
+  foreach name [lsort $names] {
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} continue
+    set loads [lmap iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $inst
+    renew_net $in_net
+    utl::info FLW 151 "$name removed from an SS setup path under $margin ps"
+    incr removed
+  }
+  return $removed
+}
+
+if {[remove_input_hold_cells $eco_setup_margin]} {
+  estimate_parasitics -placement
+  read_corner_parasitics [file join $build_dir 6_3_eco_before.spef]
+}
+
+# -----------------------------------------------------------------------------
 # Repeaters on long nets of the setup paths
 # -----------------------------------------------------------------------------
 # Setup repair leaves a long net that it cannot mend as one wire, and the
@@ -1025,7 +1173,7 @@ lassign [repeat_critical_nets $critical_repeater $eco_setup_margin $critical_rep
            $critical_group_reach] repeated_nets critical_repeaters
 utl::info FLW 136 "$critical_repeaters repeaters on $repeated_nets long nets of SS setup paths under $eco_setup_margin ps"
 step_done "setup repair"
-pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin
+pad_input_hold $input_hold_cell $input_hold_rounds $eco_input_hold_margin $eco_input_hold_room
 repair_hold $eco_hold_margin
 step_done "hold repair"
 

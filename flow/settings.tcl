@@ -266,6 +266,17 @@ set clock_trim_target    332.0
 set clock_trim_rounds    4
 set clock_trim_reach     10.0
 
+# A tree buffer that drives clock_relocate_loads or more clock pins, the
+# slowest of them over clock_relocate_slew (ps at SS on the route's
+# extracted wires), and that stands more than clock_relocate_reach (um) from
+# their mean place, moves there ahead of the clock repair (eco.tcl, Tree
+# buffers moved to their loads). In release-1.3 the free subtree's third
+# level stood 50 to 80 um from its leaf buffers, which took 140 to 200 ps of
+# slew and ended 25 to 45 ps later than their neighbours.
+set clock_relocate_loads 3
+set clock_relocate_slew  100.0
+set clock_relocate_reach 20.0
+
 # After the route, register and SRAM endpoints under this hold slack (ps)
 # take slower flavours on their paths
 set hold_swap_target     2.0
@@ -293,6 +304,12 @@ set hold_swap_target     2.0
 set eco_setup_margin      20
 set eco_input_hold_margin 30
 set eco_hold_margin       14
+
+# Input-hold cells of earlier stages that lie on SS setup paths under
+# eco_setup_margin go ahead of setup repair, and the ECO's input padding
+# passes by pins with less than eco_input_hold_room (ps) of setup slack
+# (corners.tcl, pad_input_hold): the aim and about one cell's delay at SS.
+set eco_input_hold_room   40
 
 # Design repair in the ECO aims eco_slew_margin (%) under the slew limit,
 # since the final route differs from the one extracted (at 15%, trial eco-6
