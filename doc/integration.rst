@@ -6,22 +6,25 @@ Nikau-CLE (level ``nikau_cle``) is hardened flat in ASAP7 as one block of
 320.17 x 201.69 um with 18 SRAM macros. It takes dirty lines from the memory
 hub on its west edge and posted writes on its north edge, and drives the four
 backup-link lanes out of its east edge, where the return lane comes in.
-The measured figures in these notes are those of run release-1.3, the
-release run of commit 5abaa1b, whose hand-off views are committed as
-e39a2e6. A figure that release-1.3 did not measure is that of run
-release-1.2 (commit 3e25f93) and is named as such.
+The measured figures in these notes are those of run release-1.4, the
+release run of the RTL of commit 5abaa1b with the flow of commit f69c30a,
+whose hand-off views are committed as 2ca15c3. Its stages up to the routed
+database are those of run release-1.3, the earlier release run of the same
+RTL. A figure that release-1.4 did not measure is that of run release-1.3
+or run release-1.2 (commit 3e25f93) and is named as such.
 
-The block is not signed off. Sign-off failed on run release-1.3, with 27
-checks passed, slack and clocks failed, and frozen, antenna, levels, faults
-and record not applicable. Setup misses by 21.8 ps at SS, from ``cap_valid``
-to the enables of the capture clock gates, and hold misses by 1.8 ps at FF,
-on the write data of SRAM bank 10. The clock checks miss on the port skew of
-``clk_core`` and on the clock slew (section 2). Three of the project's
-checks miss the specification as well: the clock tree (section 2), the
-timing model (section 1.3) and idle power (section 8). The data slew limit
-of 320 ps is met by 9.9 ps. Run release-1.2 met every one of these limits
-but idle power, with setup met by 1.3 ps and hold by 2.2 ps. The misses are
-open in signoff/pending.
+The block passes sign-off (``signoff run``) on run release-1.4, with 29
+checks passed and frozen, antenna, levels, faults and record not
+applicable. Setup is met by 0.9 ps at SS, from ``u_tx_fifo.rd_addr[0]`` to
+``u_framer.crc[10]``, and hold by 1.5 ps at FF, from
+``u_log_manager.u_bank[5].hold_data[2]`` to the scan input of
+``u_log_manager.stage3_bank[5]``. The paths from ``cap_valid`` to the
+enables of the capture clock gates meet setup at every corner. The worst
+data slew is 286.5 ps at SS and 270.4 ps at FF, against a limit of 320 ps.
+Three of the project's checks miss the specification: the clock tree
+(section 2), the timing model (section 1.3) and idle power (section 8). Run
+release-1.2 met every one of these limits but idle power, with setup met by
+1.3 ps and hold by 2.2 ps. The misses are open in signoff/pending.
 
 1 Hand-off views
 ================
@@ -91,7 +94,7 @@ committed under ``views/``. Each begins with a line that names
 ``flow/views.tcl`` as its source, and that line does not change from run to
 run. Sign-off's rebuilt check compares each committed view with the one that
 ``make views`` builds from the final database, and ``make views-update``
-copies the built views into ``views/``. In run release-1.3 sign-off's rebuilt
+copies the built views into ``views/``. In run release-1.4 sign-off's rebuilt
 check found each of the six committed views equal to the view built there.
 
 The layout, database, DEF, both netlists and the parasitics are not
@@ -127,21 +130,28 @@ highest bit of each bus, and the rising and falling arcs of the four lane
 clocks. The block's timing is measured as ``write_timing_model`` measures
 its arcs, once without derates and once with sign-off's. Each arc must lie
 within 2 ps or 1% of the figure without derates, whichever is larger. In run
-release-1.3 every arc at SS and TT is within it, but at FF the clock to
-output of ``io_out_data[0]`` is not. Its model is 3.3 ps shorter than the
-block, where 3.2 ps (1%) is allowed, so the timing-model check fails. In run
-release-1.2 all 64 arcs at each of the three corners were within it. The
-largest difference of model from block in each class, and the range of the
-difference against sign-off's derated timing over all 64 arcs, are listed
-below.
+release-1.4 every arc at SS and TT is within it, but at FF the clock to
+output of ``io_out_strb[15]`` is not. Its model is 304.3 ps against the
+block's 307.6 ps, 3.3 ps shorter where 3.08 ps (1%) is allowed, so the
+timing-model check fails. In run release-1.2 all 64 arcs at each of the
+three corners were within it. The largest difference of model from block in
+each class, and the range of the difference against sign-off's derated
+timing over all 64 arcs, are listed below.
 
-======  ============  ============================  ==========  ============================
-Corner  Input setup   Clock to output               Lane clock  Model against derated block
-======  ============  ============================  ==========  ============================
-SS      under 0.1 ps  -3.1 ps (``io_out_data[0]``)  -0.6 ps     8.1 to 42.2 ps shorter
-TT      under 0.1 ps  -2.9 ps (``io_out_data[0]``)  -0.6 ps     6.3 to 31.9 ps shorter
-FF      under 0.1 ps  -3.3 ps (``io_out_data[0]``)  -0.6 ps     5.3 to 27.5 ps shorter
-======  ============  ============================  ==========  ============================
+======  ============  =============================  ==========  ============================
+Corner  Input setup   Clock to output                Lane clock  Model against derated block
+======  ============  =============================  ==========  ============================
+SS      under 0.1 ps  -2.9 ps (``io_out_strb[15]``)  -0.6 ps     8.1 to 42.4 ps shorter
+TT      under 0.1 ps  -2.8 ps (``io_out_strb[15]``)  -0.6 ps     6.3 to 30.8 ps shorter
+FF      under 0.1 ps  -3.3 ps (``io_out_strb[15]``)  -0.6 ps     5.2 to 26.4 ps shorter
+======  ============  =============================  ==========  ============================
+
+The miss on ``io_out_strb[15]`` comes from its pin placement. The pin
+stands on the north edge at x = 188.6 um, over ``u_io_hold.u_data_sram_1``
+in the row of data SRAMs, so its output buffer (``port_out_129``) is placed
+in the channel below the row, 19 um below and 7 um beside the pin. About
+25 um of the port's net runs over the SRAM, and a timing model carries that
+wire only as the pin's capacitance.
 
 Sign-off derates cell and net delays by 1.05 late and 0.95 early, and SRAM
 cell delays by 1.10 and 0.90. The models hold none of these derates, and
@@ -176,30 +186,29 @@ whenever ``clk_tx`` runs, also when the link is idle.
 
 The block's insertion is inside the timing models (section 1.3). The
 project's clock-tree check measured the insertion and skew below in run
-release-1.3, from the late arrival of the rising edge at the register and SRAM
+release-1.4, from the late arrival of the rising edge at the register and SRAM
 clock pins. The limits are the specification's.
 
 =============  =========  ==========  ==========  ======
 Clock          Figure     SS          FF          Limit
 =============  =========  ==========  ==========  ======
-``clk_core``   Insertion  386.8 ps    291.2 ps    350 ps
-``clk_core``   Skew       90.4 ps     96.7 ps     80 ps
-``clk_tx``     Insertion  347.5 ps    221.9 ps    350 ps
+``clk_core``   Insertion  370.0 ps    273.8 ps    350 ps
+``clk_core``   Skew       90.3 ps     81.5 ps     80 ps
+``clk_tx``     Insertion  352.6 ps    229.3 ps    350 ps
 =============  =========  ==========  ==========  ======
 
-``clk_core`` misses its skew limit at both corners, by 10.4 ps at SS and
-16.7 ps at FF, and its insertion limit at SS by 36.8 ps, so the clock-tree
-check fails. ``clk_tx`` meets its limit, by 2.5 ps at SS. Run release-1.2
-met every limit of the table, with 61.2 ps of skew and 344.9 ps of
-insertion at SS. The check runs at SS and FF only, and no TT figure was
+``clk_core`` misses its skew limit at both corners, by 10.3 ps at SS and
+1.5 ps at FF, and its insertion limit at SS by 20.0 ps. ``clk_tx`` misses
+its insertion limit at SS by 2.6 ps, so the clock-tree check fails. Run
+release-1.2 met every limit of the table, with 61.2 ps of skew and 344.9 ps
+of insertion at SS. The check runs at SS and FF only, and no TT figure was
 measured.
 
-Sign-off's clock checks failed in run release-1.3 on two limits that
-release-1.2 met. The port skew of ``clk_core``, the distance of the furthest
-port register from the mean arrival of section 5, is 51.1 ps at SS, 47.8 ps
-at TT and 49.4 ps at FF, against a limit of 47.15 ps (27.2 ps at SS in
-release-1.2). The clock slew reaches 70.5 ps at TT, against the
-specification's 60 ps (50.1 ps in release-1.2).
+Sign-off's clock checks pass in run release-1.4. The port skew of
+``clk_core``, the distance of the furthest port register from the mean
+arrival of section 5, is 41.8 ps at SS and 40.9 ps at TT and FF, against a
+limit of 47.15 ps. The clock slew reaches 49.1 ps at TT, against the
+specification's 60 ps.
 
 3 Resets
 ========
@@ -256,7 +265,7 @@ shift      1              1            Every clock at 200 MHz, every clock gate 
 
 The scan ports stand on the south edge, at the mouths of the south-row
 macro channels. The 28 chains are assigned to clocks as below, with the
-length of each chain in run release-1.3.
+length of each chain in run release-1.4.
 
 ===========  ============  =======================================  ======================
 Chains       Clock         Ports                                    Flops per chain
@@ -271,13 +280,13 @@ Every flop is an SDFH scan flop except the synchronizer and
 reset-synchronizer flops, which are not scanned. The specification allows
 at most 500 flops in a chain. SDFH has only an inverted output, so the shift
 data is inverted at every stage, and a chain of n flops returns its input
-inverted n times. In run release-1.3 chains 24, 25 and 27, with their odd
+inverted n times. In run release-1.4 chains 24, 25 and 27, with their odd
 lengths, return their inputs inverted. The flow writes the chain order, by
 chain and position with each flop's clock net, to
 ``build/flow/reports/5_1_scan_order.txt``.
 
 The project's scan-shift check found all 28 chains shifting in run
-release-1.3, with none broken. Shift mode is timed by sign-off but not
+release-1.4, with none broken. Shift mode is timed by sign-off but not
 exercised by the bench, and the equivalence checks compare the netlists only
 with ``scan_en`` and ``scan_mode`` low.
 
@@ -335,15 +344,15 @@ their functional budgets.
 
 The written constraints take as each port's reference the register clock
 pin nearest the mean arrival of its clock at the port registers. Sign-off
-measured the mean arrivals below, from the clock pin, in run release-1.3.
+measured the mean arrivals below, from the clock pin, in run release-1.4.
 
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``clk_core``   297.5 ps  238.8 ps  208.7 ps
-``clk_tx``     297.6 ps  229.3 ps  194.4 ps
-``clk_ack``    112.0 ps  87.2 ps   75.7 ps
-``pclk``       92.6 ps   70.2 ps   58.7 ps
+``clk_core``   293.7 ps  235.4 ps  205.6 ps
+``clk_tx``     298.9 ps  230.4 ps  195.6 ps
+``clk_ack``    113.3 ps  88.3 ps   76.6 ps
+``pclk``       92.7 ps   70.2 ps   58.8 ps
 =============  ========  ========  ========
 
 6 Pins
@@ -393,18 +402,18 @@ and M6 mesh over the cells and to the macros' M4 supply pins. Sign-off feeds
 each net as an ideal supply over its 15 pin shapes on M9.
 
 The specification limits the static IR drop to 2% of the supply on each
-rail. Sign-off measured the drop below in run release-1.3, at the power of the
+rail. Sign-off measured the drop below in run release-1.4, at the power of the
 full-load window (section 8).
 
 =====  ===================  ====================================================
 Rail   Static drop          Worst point
 =====  ===================  ====================================================
-VDD    1.89% (13.2 mV)      ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.6) um
-VSS    1.50% (10.5 mV)      ``clk_feed_524`` at (176.4, 116.1) um
+VDD    1.886% (13.2 mV)     ``u_io_hold.u_data_sram_0.u_ram`` at (165.4, 157.6) um
+VSS    1.495% (10.5 mV)     ``clk_feed_524`` at (176.4, 116.1) um
 =====  ===================  ====================================================
 
-Only 0.11 points of the 2% (0.80 mV) are left on VDD for the chip's grid,
-and 0.50 points (3.5 mV) on VSS. The drop of the chip's grid up to the M9
+Only 0.114 points of the 2% (0.80 mV) are left on VDD for the chip's grid,
+and 0.505 points (3.5 mV) on VSS. The drop of the chip's grid up to the M9
 pins adds to the block's, and the integrator must share the 2% between the
 two levels.
 
@@ -423,32 +432,32 @@ typical corner. The figures are listed below with their sources.
      - Source
    * - Sign-off power, full-load window, final netlist with extracted
        parasitics, SRAMs included
-     - 140.2 mW
-     - release-1.3, sign-off
+     - 140.0 mW
+     - release-1.4, sign-off
    * - SRAM macros within sign-off's power
      - 121.8 mW
-     - release-1.3, sign-off
+     - release-1.4, sign-off
    * - SRAM macros at full rate (4 mW for each 256x128, 2 mW for each 256x64)
      - 68 mW
      - the specification's figures
    * - Cell power, full load, SRAMs excluded
-     - 18.355 mW
-     - release-1.3, project check
+     - 18.193 mW
+     - release-1.4, project check
    * - Cell power, idle, SRAMs excluded
-     - 5.083 mW
-     - release-1.3, project check
+     - 4.954 mW
+     - release-1.4, project check
    * - Clock network power, idle (trunk, chains, gates and gated
        buffers, summed from the classes of the idle-power report)
-     - 3.78 mW
-     - release-1.3, project check
+     - 3.66 mW
+     - release-1.4, project check
    * - Idle against full load
-     - 27.69%
-     - release-1.3, project check
+     - 27.23%
+     - release-1.4, project check
 
 Sign-off takes the SRAMs' power from what their Liberty models and the
 specification's figures state, and its SRAM share is an estimate. The idle
-figure misses the specification's limit of 15% of full load (2.75 mW of
-18.355 mW). It includes the clock gates of commit 5e69254 and the revised
+figure misses the specification's limit of 15% of full load (2.73 mW of
+18.193 mW). It includes the clock gates of commit 5e69254 and the revised
 clock tree. The trunk, the free branch and the SRAM clocks run at idle, and
 the clock network draws most of the idle cell power. Power by class and by
 unit is given in Standard-cell power at full load and idle, sections 2 (By
@@ -505,15 +514,15 @@ Idle link                  The lane clocks run whenever ``clk_tx`` runs, and idl
 
 Inside the block the specification limits the pin spread of one lane to
 60 ps and of all four lanes to 150 ps, at SS and FF. The project's
-lane-spread check measured the spreads below in run release-1.3, and both
+lane-spread check measured the spreads below in run release-1.4, and both
 corners meet the limits. The method is described in Transmit lane skew at
 the pins, sections 1 (SS corner) and 2 (FF corner).
 
 ======  ================  ==============
 Corner  One lane          All four lanes
 ======  ================  ==============
-SS      52.5 to 58.2 ps   76.4 ps
-FF      20.1 to 25.4 ps   43.8 ps
+SS      52.0 to 58.3 ps   78.3 ps
+FF      19.4 to 25.6 ps   47.3 ps
 ======  ================  ==============
 
 The bench does not exercise the 430 ps lane window, because simulation has

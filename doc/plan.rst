@@ -136,7 +136,14 @@ register arrival that the budget counts from, so these enables have about
 ran on M2 (runs eco-12 to eco-14). The ECO stage therefore gives the long
 nets of the setup paths that repair cannot close repeaters, routes the nets
 of those paths anew, and leaves its global route half of M2 and M3; in
-trial eco-16 the enables met with 3 to 12 ps to spare.
+trial eco-16 the enables met with 3 to 12 ps to spare. The same enables
+pass the stem that ``capture_line_valid`` takes from ``cap_valid``, whose
+hold the input padding mends: in release-1.3 two padding cells stood on
+that stem and setup missed by 21.8 ps. Since release-1.4 the ECO removes a
+padding cell that lies on an SS setup path under its 20 ps aim, and its
+own padding passes by pins with less than 40 ps of setup slack, laying the
+cell nearer the hold-critical end; release-1.4 met setup at SS by 0.9 ps
+(on a transmit FIFO to framer path) and hold at FF by 1.5 ps.
 
 3.3 Source-synchronous lanes
 ----------------------------
@@ -386,6 +393,25 @@ branches, a write-data path into SRAM bank 8 came out of the route 3.8 ps
 short of hold at FF, so the ECO's hold repair aims 14 ps, not the 8 ps of
 the earlier stages; trial free-trim-4 then met the clock tree (344.9 ps
 insertion and 61.2 ps skew at SS) with hold at +2.2 ps.
+
+Since release-1.4 (runs/release-1.4.rst) the ECO first moves tree buffers
+that stand far from what they drive. On release-1.3's routed wires the free
+subtree's third-level buffers stood 50 to 120 um from the mean place of
+their leaf buffers, whose inputs took 140 to 208 ps of slew at SS, and its
+registers ended at up to 386.8 ps with no delay cell above them to trim. A
+tree buffer that drives three or more clock pins, the slowest over 100 ps
+at SS, moves to their mean place where it stands more than 20 um from it;
+lane clock nets and nets with a port stay. In release-1.4 seven buffers
+moved, the free subtree's leaf inputs fell to 45 to 60 ps of slew, and
+``clk_core`` ended at 279.8 to 370.0 ps at SS: the moved third level now
+takes its input over up to 100 um, and the root feed ``clk_feed_14``
+stands 45 um short of the eight buffers that it drives. Trial relocate-2
+also moved buffers with two loads and those that are their driver's one
+load; it moved two gate drivers whose gate stands behind a delay cell and
+the root feed, read the ``clk_core`` registers at 218.5 to 337.5 ps on
+placement estimates, and was stopped before its repair. What moves is
+timed on placement estimates until the route, as the clock repair's own
+buffers are.
 
 Routed, the 120 ps rule did not hold up. In trial eco-6 and release-1.0 the
 two repeaters that it put ahead of the compressor stage's far feed buffer

@@ -593,6 +593,28 @@ run's own reports.
      - not read
      - not read
      - release-1.3.rst
+   * - release-1.4
+     - f69c30a (branch relocate), ECO onward on release-1.3's routed database, whose stages are byte for byte a clean build's; views committed as 2ca15c3, then --record and --release
+     - sign-off, own checks and release sign-off
+     - +0.9 (sign-off)
+     - 0
+     - +1.5 (FF, sign-off)
+     - 0
+     - 0
+     - 67,591 (sign-off)
+     - 10,610 (sign-off)
+     - release-1.4.rst
+   * - relocate-2
+     - cdc49ea (branch relocate-2, not merged), on release-1.3's routed database
+     - ECO, stopped after its tree buffer moves
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - release-1.4.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage
