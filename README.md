@@ -11,74 +11,71 @@ on an 8-bit return lane. The block is one flat level, `nikau_cle`, in ASAP7 at
 1.06 GHz, with four clocks (`clk_core`, `clk_tx`, `clk_ack`, `pclk`), two modes
 (`func`, `shift`) and 18 SRAM macros.
 
-![Routed nikau_cle, release run release-1.3](runs/release-1.3.png)
+![Routed nikau_cle, release run release-1.4](runs/release-1.4.png)
 
 ## Status
 
-**Not signed off.** Release 1.3 (e39a2e6, the RTL of 5abaa1b) is the
-release, made with listed misses: sign-off fails on slack and clocks, and
-the own checks fail on the clock tree, the timing model and idle power (see
-Release 1.3 below). It holds the six reset and crossing mends of 5abaa1b.
-Release 1.2 (3e25f93) is the last layout that passed sign-off, and it has
-those six faults.
+**SIGNOFF PASS under `signoff run`; SIGNOFF FAIL under `--release`, on
+faults alone.** Release 1.4 (views 2ca15c3, the RTL of 5abaa1b, the flow of
+f69c30a) passed `signoff run --record` with SIGNOFF PASS (29 passed; not
+applicable: frozen, antenna, levels, faults and record). `signoff run
+--release` on the same build gave SIGNOFF FAIL (30 passed, record 21 of 21;
+failed: faults, 7 of 10), because the project's own checks of the clock
+tree, the timing model and idle power miss the specification, so their
+planted faults cannot show them turning from pass to fail (see Release 1.4
+below). Release 1.4 holds the six reset and crossing mends of 5abaa1b.
 
-In release-1.3, a clean checkout of 5abaa1b with an empty build folder and
-the locked limits beside it built every result (`make final views`). Its
-views were committed as e39a2e6, and on that build `signoff run --record`
-ended in **SIGNOFF FAIL** (27 passed; failed: slack and clocks), the own
-checks ran under `make signoff`, and `signoff run --release` gave SIGNOFF FAIL (28 passed;
-failed: slack, clocks and faults).
+What is closed, in release-1.4:
 
-What is closed, in release-1.3:
-
-- Sign-off checks passed: lock, rebuilt (the six committed views), size,
-  structure, design, bench, equiv, coverage (100% lines and branches),
-  crossings (with the narrowed reset entries), placement, grid, gatesim,
-  lvs, rtl, mutants, macros, power, parasitics, electrical, corners, drc,
-  constrained, exceptions, sdc, ir, routing and goals; record under
-  `--release`. ASAP7 has no antenna
-  rules and no LVS deck, so antenna is not applicable and lvs traced metal
-  and vias only.
+- Sign-off: lock, rebuilt (the six committed views), size, structure,
+  design, bench (18 of 18), coverage (100% lines and branches), equiv,
+  crossings (10 of 10, with the narrowed reset entries), lvs, rtl, gatesim,
+  placement, grid, power, macros, electrical, parasitics, corners, slack
+  (setup +0.9 ps at SS, hold +1.5 ps at FF), mutants, drc, exceptions,
+  clocks (clk_core port skew 41.8 ps, clock slew 49.1 ps), constrained,
+  sdc, ir, routing and goals. ASAP7 has no antenna rules and no LVS deck,
+  so antenna is not applicable and lvs traced metal and vias only.
 - Own checks passed: four-state, scan shift (28 chains), lane spread, SLVT
-  share and starting utilization.
+  share and starting utilization. `make faults` rejected each of its ten
+  spoiled inputs.
 - The six reset and crossing faults are mended, each with a bench test that
   fails on the RTL before the mend (plan section 8).
 
 What is open, each with its cause in signoff/pending and
-runs/release-1.3.rst:
+runs/release-1.4.rst:
 
-- Slack (sign-off): setup -21.8 ps at SS on `cap_valid` to eight capture
-  clock-gate enables, whose path passes two input-hold delay cells on a
-  stem that it shares with the hold-critical `capture_line_valid`; hold
-  -1.8 ps at FF on one SRAM write-data bit. The next step is an ECO stage
-  on the routed database that moves the padding to the hold branch; it was
-  not made.
-- Clocks (sign-off): clk_core port skew 51.1 ps at SS against 47.15 ps
-  (49.4 ps at FF), and clock slew 70.5 ps at TT against 60 ps on two
-  clk_tx clock pins.
-- Clock tree (own check): clk_core insertion 386.8 ps against 350 ps and
-  skew 90.4 ps against 80 ps at SS, 96.7 ps at FF. One free subtree of the
-  tree stage ends late on the routed wires with no delay cell left to trim.
-  Trial late-leaf-1, which moved late registers to earlier leaves, found no
-  earlier leaf near them and was stopped. Release 1.2 met this check.
+- Clock tree (own check): clk_core insertion 370.0 ps against 350 ps and
+  skew 90.3 ps against 80 ps at SS, skew 81.5 ps at FF, and clk_tx
+  insertion 352.6 ps against 350 ps. The ECO now moves tree buffers that
+  stand far from their loads, which took the latest clk_core register from
+  386.8 ps (release-1.3) to 370.0 ps. The free subtree is still nine
+  buffers deep, its moved third level takes its input over 100 um, and the
+  root feed stands 45 um short of the buffers that it drives. The next step is the free subtree's build in the tree stage.
+  Trial relocate-2, which also moved buffers with two loads, moved two gate
+  drivers and the root feed, spread clk_core over 119 ps on placement
+  estimates and was stopped. Release 1.2 met this check.
 - Timing model (own check): one arc at FF, the clock to output of
-  `io_out_data[0]`, is 3.3 ps shorter in the model than in the block (2.0
-  ps and 1% allowed). It was not traced.
-- Idle power (own check): 27.69% of full load against 15% (5.083 mW idle,
-  18.355 mW full). The 548 clock buffers that no gate stops draw 3.563 mW
-  of it (SRAM branches 0.943, clk_core register branches 1.291, clk_tx 0.842
+  `io_out_strb[15]`, is 3.3 ps shorter in the model than in the block (2.0
+  ps and 1% allowed). The posted-write pins stand on the north edge above
+  the data SRAMs, so the output pin buffer sits 19 um below the pin and the
+  port keeps about 25 um of wire, which a model carries as capacitance
+  only. The pin placement was not changed.
+- Idle power (own check): 27.23% of full load against 15% (4.954 mW idle,
+  18.193 mW full). The 549 clock buffers that no gate stops draw 3.441 mW
+  of it (SRAM branches 0.938, clk_core register branches 1.153, clk_tx 0.870
   mW) against 1.33 mW budgeted (plan section 7.1, `make idle-clock-loads`).
   On release-1.2's figures, stopping the SRAM branches, the clk_tx register
   branches and the lane registers at idle would still have left 17.1% by
   subtraction; 15% needs the ungated clk_core registers in every unit
-  (601 in release-1.3) gated too, an RTL change that was not attempted.
-  It has been missed by three attempts or more with their causes stated.
+  (601) gated too, an RTL change that was not attempted. It has been
+  missed by three attempts or more with their causes stated.
 - Faults under `--release`: 7 of 10 caught. The clock-tree, timing-model
   and idle-power faults cannot show their checks turning from pass to fail
-  while those checks fail on the clean build; `make faults` spoils a copy
-  for each instead (not run on release-1.3).
+  while those checks fail on the clean build. `make faults` on the same
+  build rejected each of its ten spoiled inputs, those three among them.
 
-Known weaknesses: one mutant survives within the bars, the clock-gate
+Known weaknesses: sign-off's margins are thin (setup +0.9 ps at SS, hold
++1.5 ps at FF). One mutant survives within the bars, the clock-gate
 enable of the commit controller's message counter held on, which changes
 only clock activity. If the return-lane reset and an acknowledgement's
 toggle reach clk_core in the same setup window, the two synchronizers can
@@ -95,16 +92,18 @@ sign-off allows the bench twelve runs, some tests follow another in one
 run (`+then`): `epoch_wrap`, which takes epoch numbers past 255, follows
 `close_guard`, `ack_faults` follows `rst_ack`, `preset_status` follows
 `rst_apb`, and the five reset tests share one run; all pass. Branch
-balancing uses SS arrivals only. The ECO times its own clock repair on
-placement estimates and on extracted wires of nets that gained a pin; the
-route put those registers 7 ps earlier to 59 ps later
-(runs/free-trim.rst), and the trimming reads them a fixed 25 ps late
-instead of mending the estimate. The ECO's hold swaps cannot slow a path
-whose cells are all RVT already, and hold repair leaves the lane paths
-alone. The ECO routes every net again after its repair, so its repair
-works on wires that the route then changes. Release 1.2's margins were
-thin (setup +1.3 ps, hold +2.2 ps), and release 1.3 misses both. Why the
-ECO's design repair left a scan flop's net on an estimate in one order of
+balancing uses SS arrivals only. The ECO times what it moves, and its own
+clock repair, on placement estimates and on extracted wires of nets that
+gained a pin; the route put the clock-repair registers 7 ps earlier to 59
+ps later (runs/free-trim.rst), and the trimming reads them a fixed 25 ps
+late instead of mending the estimate. The rule that keeps gate drivers in
+place looks only at the cell that drives the buffer, so a gate driver
+behind a delay cell can move where the move's limits allow it (trial
+relocate-2); at the limits of release-1.4 none did. The ECO's hold swaps
+cannot slow a path whose cells are all RVT already, and hold repair leaves
+the lane paths alone. The ECO routes every net again after its repair, so
+its repair works on wires that the route then changes. Why the ECO's
+design repair left a scan flop's net on an estimate in one order of
 commands and buffered it in another was not read.
 
 **RTL freeze** is declared on the RTL of e22fec9 (doc/plan.rst, section 8).
@@ -119,54 +118,51 @@ CI runs coverage with the bench and mutants on every landing.
 
 ## Targets
 
-Every figure comes from release-1.3 (commits 5abaa1b and e39a2e6,
-runs/release-1.3.rst): its sign-off, its own checks and, for the first two
+Every figure comes from release-1.4 (commits f69c30a and 2ca15c3,
+runs/release-1.4.rst): its sign-off, its own checks and, for the first two
 rows, its bench runs.
 
-| Target | Limit | release-1.3 |
+| Target | Limit | release-1.4 |
 |---|---|---|
 | Link drain, flits per transmit cycle | 1.0 min | 1.0 (bench `test=workload`) |
 | Last ack beat to first released write | 15.373 ns max | 7.22 ns (largest over the bench runs) |
-| Setup WNS, both modes, SS (signoff) | 0 ps min | -21.8 ps (missed) |
-| Hold WNS, both modes, FF (signoff) | 0 ps min | -1.8 ps (missed) |
+| Setup WNS, both modes, SS (signoff) | 0 ps min | +0.9 ps |
+| Hold WNS, both modes, FF (signoff) | 0 ps min | +1.5 ps |
 | Starting utilization | 52% | 50.21% |
-| Cells (planned 50,000) | 100,000 max (lock) | 51,781 synthesized, 67,527 placed |
-| SLVT share of cells | 32% max | 3.99% |
+| Cells (planned 50,000) | 100,000 max (lock) | 51,781 synthesized, 67,591 placed |
+| SLVT share of cells | 32% max | 3.84% |
 | Scan chains, flops per chain | 500 max | 28 chains, 481 max |
 | Line and branch coverage | 90% min | 100%, 100% |
-| clk_core skew, insertion at SS | 80 ps, 350 ps max | 90.4 ps, 386.8 ps (both missed) |
-| clk_core skew at FF | 80 ps max | 96.7 ps (missed) |
-| clk_tx insertion at SS | 350 ps max | 347.5 ps |
-| clk_core port skew (signoff) | 47.15 ps max | 51.1 ps at SS, 49.4 ps at FF (missed) |
-| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 58.2 ps, 76.4 ps (doc/generated/lane_skew.rst) |
-| Idle against full-load cell power | 15% max | 27.69% (missed; doc/generated/idle_power.rst) |
-| Clock slew at TT (signoff) | 60 ps max | 70.5 ps (missed) |
-| Data slew at SS and FF (signoff) | 320 ps max | 310.1 ps at SS, 296.4 ps at FF |
+| clk_core skew, insertion at SS | 80 ps, 350 ps max | 90.3 ps, 370.0 ps (both missed) |
+| clk_core skew at FF | 80 ps max | 81.5 ps (missed) |
+| clk_tx insertion at SS | 350 ps max | 352.6 ps (missed) |
+| clk_core port skew (signoff) | 47.15 ps max | 41.8 ps at SS, 40.9 ps at FF |
+| Lane spread, lane to lane at SS | 60 ps, 150 ps max | 58.3 ps, 78.3 ps (doc/generated/lane_skew.rst) |
+| Idle against full-load cell power | 15% max | 27.23% (missed; doc/generated/idle_power.rst) |
+| Clock slew at TT (signoff) | 60 ps max | 49.1 ps |
+| Data slew at SS and FF (signoff) | 320 ps max | 286.5 ps at SS, 270.4 ps at FF |
 | Static IR drop per rail | 2% max | 1.89% (13.2 mV) |
 | Routing DRC | none | none |
 
 The lane-skew and idle-power reports for the hub and PHY owners in
-doc/generated/ were written by `make reports REPORT_RUN=release-1.3` from
-release-1.3's final database and name that run. Flat timing across a
+doc/generated/ were written by `make reports REPORT_RUN=release-1.4` from
+release-1.4's final database and name that run. Flat timing across a
 hierarchy does not apply: the block is one flat level.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit **e39a2e6** (views of the RTL and flow of 5abaa1b),
-with listed misses; it is not signed off. Its release run, release-1.3
-(runs/release-1.3.rst), built every result from a clean checkout of 5abaa1b
-with an empty build folder and the locked limits beside it. The views were
-committed as e39a2e6, which differs from 5abaa1b in views/, the README,
-design.json and the testbench alone, and sign-off, `--release` and the own
-checks ran on that build from e39a2e6. Release 1.2 (3e25f93,
-runs/release-1.2.rst) passed sign-off but predates the reset and crossing
-mends. Release 1.1 (def6786) and release 1.0 (894c9cc) are superseded. The
-flow's ECO is the one of release 1.2: no script or patch of an ECO or metal
-change stands outside the flow. Trial late-leaf-1's ECO step stays on its
-branch (b7efef6), unmerged. Main has changed since e39a2e6 only in
-documents, run records, the pending rows, the recorded figures and the
-testbench's start of tests that follow another in one run (one block in
-place of seven, no test changed).
+Release 1.4 is commit **2ca15c3** (views of the RTL of 5abaa1b and the flow
+of f69c30a), with the own-check misses listed above. Its release run,
+release-1.4 (runs/release-1.4.rst), ran the ECO onward on release-1.3's
+routed database, which a clean checkout of f69c30a with an empty build
+folder reproduced byte for byte through the routed database before it was
+stopped; the views were committed as 2ca15c3, and sign-off, `--record`,
+`--release` and the own checks ran on that build. Release 1.3 (e39a2e6)
+failed sign-off on slack and clocks, and release 1.2 (3e25f93) passed
+sign-off but predates the reset and crossing mends. Releases 1.1 (def6786)
+and 1.0 (894c9cc) are superseded. No script or patch of an ECO or metal
+change stands outside the flow. Trial relocate-2's ECO rules stay on their
+branch (cdc49ea), unmerged, and so does trial late-leaf-1's (b7efef6).
 
 ## Use
 
