@@ -1,14 +1,14 @@
-.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.3 (make reports REPORT_RUN=release-1.3)
+.. Generated file, written by scripts/check_lane_spread.tcl for run release-1.4 (make reports REPORT_RUN=release-1.4)
 
 ==============================
 Transmit lane skew at the pins
 ==============================
 
 :Generator:  ``scripts/check_lane_spread.tcl``
-:Run:        release-1.3
-:Scripts:    commit e39a2e6, with uncommitted changes
-:Database:   ``build/flow/6_final.odb``, SHA-256 530016cb4e865343
-:Parasitics: ``build/flow/6_final.spef``, SHA-256 e419db3d43bec09f
+:Run:        release-1.4
+:Scripts:    commit 95607df
+:Database:   ``build/flow/6_final.odb``, SHA-256 c42448f83044d57b
+:Parasitics: ``build/flow/6_final.spef``, SHA-256 98afb25f342f11a8
 
 Pin arrivals of the four transmit lanes are timed on the database above with
 propagated clocks, at each corner in an OpenROAD session of its own. Data and
@@ -29,14 +29,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   414.1     423.8     414.7      422.3      467.3  53.1
-0     early  355.7     364.7     356.3      363.3      403.3  47.6
-1     late   429.5     438.7     430.6      438.1      484.2  54.8
-1     early  369.1     377.6     370.1      377.1      417.8  48.8
-2     late   419.8     430.9     422.1      429.7      472.3  52.5
-2     early  361.9     372.1     363.9      371.0      409.0  47.1
-3     late   432.3     441.9     432.4      440.0      490.5  58.2
-3     early  371.1     380.0     371.2      378.3      422.6  51.4
+0     late   415.9     425.6     416.5      424.1      469.4  53.4
+0     early  357.3     366.3     357.9      365.0      405.2  47.9
+1     late   430.4     439.6     431.5      439.0      485.3  55.0
+1     early  369.8     378.4     370.9      377.9      418.8  49.0
+2     late   413.6     424.8     415.9      423.5      465.6  52.0
+2     early  356.3     366.6     358.3      365.4      403.0  46.7
+3     late   433.6     443.1     433.6      441.3      491.9  58.3
+3     early  372.2     381.1     372.3      379.3      423.9  51.6
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -44,8 +44,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[16] fall``  414.1    ``link3_clk rise``  490.5    76.4
-early  ``link0_data[16] fall``  355.7    ``link3_clk rise``  422.6    66.9
+late   ``link2_data[14] fall``  413.6    ``link3_clk rise``  491.9    78.3
+early  ``link2_data[1] fall``   356.3    ``link3_clk rise``  423.9    67.5
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -53,11 +53,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       53.1    60     pass
-1       54.8    60     pass
-2       52.5    60     pass
-3       58.2    60     pass
-0 to 3  76.4    150    pass
+0       53.4    60     pass
+1       55.0    60     pass
+2       52.0    60     pass
+3       58.3    60     pass
+0 to 3  78.3    150    pass
 ======  ======  =====  ======
 
 The check's verdict at SS is PASS.
@@ -71,14 +71,14 @@ bits rising and falling, frame both edges, and clock its rising edge.
 ====  =====  ========  ========  =========  =========  =====  ======
 Lane  View   Data min  Data max  Frame min  Frame max  Clock  Spread
 ====  =====  ========  ========  =========  =========  =====  ======
-0     late   251.6     253.4     251.9      252.4      271.7  20.1
-0     early  217.9     219.2     218.1      218.4      234.1  16.2
-1     late   266.7     268.5     267.3      267.9      289.1  22.4
-1     early  230.8     232.1     231.3      231.6      248.8  18.0
-2     late   254.3     257.5     255.9      256.5      274.5  20.2
-2     early  220.9     223.4     222.2      222.6      237.4  16.5
-3     late   270.1     271.9     270.0      270.6      295.4  25.4
-3     early  233.3     234.7     233.3      233.6      253.7  20.4
+0     late   253.3     255.0     253.5      254.1      273.8  20.5
+0     early  219.4     220.7     219.6      219.9      235.9  16.5
+1     late   267.6     269.4     268.2      268.8      290.2  22.6
+1     early  231.6     232.9     232.1      232.4      249.8  18.2
+2     late   249.5     252.6     251.1      251.7      268.8  19.4
+2     early  216.6     219.1     217.9      218.3      232.2  15.7
+3     late   271.2     273.0     271.1      271.7      296.7  25.6
+3     early  234.3     235.7     234.3      234.6      254.9  20.6
 ====  =====  ========  ========  =========  =========  =====  ======
 
 The earliest and the latest pin of all four lanes are given below in ps.
@@ -86,8 +86,8 @@ The earliest and the latest pin of all four lanes are given below in ps.
 =====  =======================  =======  ==================  =======  ======
 View   Earliest pin             Arrival  Latest pin          Arrival  Spread
 =====  =======================  =======  ==================  =======  ======
-late   ``link0_data[15] fall``  251.6    ``link3_clk rise``  295.4    43.8
-early  ``link0_data[16] fall``  217.9    ``link3_clk rise``  253.7    35.8
+late   ``link2_data[14] fall``  249.5    ``link3_clk rise``  296.7    47.3
+early  ``link2_data[14] fall``  216.6    ``link3_clk rise``  254.9    38.3
 =====  =======================  =======  ==================  =======  ======
 
 The spreads are held against the specification's limits below, in ps.
@@ -95,11 +95,11 @@ The spreads are held against the specification's limits below, in ps.
 ======  ======  =====  ======
 Lane    Spread  Limit  Result
 ======  ======  =====  ======
-0       20.1    60     pass
-1       22.4    60     pass
-2       20.2    60     pass
-3       25.4    60     pass
-0 to 3  43.8    150    pass
+0       20.5    60     pass
+1       22.6    60     pass
+2       19.4    60     pass
+3       25.6    60     pass
+0 to 3  47.3    150    pass
 ======  ======  =====  ======
 
 The check's verdict at FF is PASS.
