@@ -50,8 +50,8 @@ runs/release-1.4.rst:
   stand far from their loads, which took the latest clk_core register from
   386.8 ps (release-1.3) to 370.0 ps. The free subtree is still nine
   buffers deep, its moved third level takes its input over 100 um, and the
-  root feed stands 45 um short of the buffers that it drives. The next step is the free subtree's build in the tree stage.
-  Trial relocate-2, which also moved buffers with two loads, moved two gate
+  root feed stands 45 um short of the buffers that it drives. The next
+  step is the free subtree's build in the tree stage. Trial relocate-2, which also moved buffers with two loads, moved two gate
   drivers and the root feed, spread clk_core over 119 ps on placement
   estimates and was stopped. Release 1.2 met this check.
 - Timing model (own check): one arc at FF, the clock to output of
@@ -163,6 +163,8 @@ sign-off but predates the reset and crossing mends. Releases 1.1 (def6786)
 and 1.0 (894c9cc) are superseded. No script or patch of an ECO or metal
 change stands outside the flow. Trial relocate-2's ECO rules stay on their
 branch (cdc49ea), unmerged, and so does trial late-leaf-1's (b7efef6).
+Main has changed since 2ca15c3 only in documents, run records, the pending
+rows, the recorded figures and the generated reports.
 
 ## Use
 
