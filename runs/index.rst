@@ -615,6 +615,17 @@ run's own reports.
      - not read
      - not read
      - release-1.4.rst
+   * - tree-moves-1
+     - 4b899d2 (branch tree-moves, not merged), from release-1.3's placed database
+     - global route, stopped there
+     - -170.0
+     - -16.572
+     - -100.0 (FF)
+     - 0
+     - not run
+     - 64,101
+     - 10,305
+     - tree-moves.rst
    * - touch-1
      - c4ed634 (branch touch, not merged) on late-trim's ECO database, outside make
      - touch-up stage

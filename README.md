@@ -50,8 +50,11 @@ runs/release-1.4.rst:
   stand far from their loads, which took the latest clk_core register from
   386.8 ps (release-1.3) to 370.0 ps. The free subtree is still nine
   buffers deep, its moved third level takes its input over 100 um, and the
-  root feed stands 45 um short of the buffers that it drives. The next
-  step is the free subtree's build in the tree stage. Trial relocate-2, which also moved buffers with two loads, moved two gate
+  root feed stands 45 um short of the buffers that it drives. Trial
+  tree-moves-1 made the same moves in the tree stage; judged at global
+  route it ended clk_core 15.8 ps later and setup 91 ps worse than
+  release-1.3, so the next step is the free subtree's clustering in the
+  tree builder (runs/tree-moves.rst). Trial relocate-2, which also moved buffers with two loads, moved two gate
   drivers and the root feed, spread clk_core over 119 ps on placement
   estimates and was stopped. Release 1.2 met this check.
 - Timing model (own check): one arc at FF, the clock to output of
