@@ -165,7 +165,8 @@ failed sign-off on slack and clocks, and release 1.2 (3e25f93) passed
 sign-off but predates the reset and crossing mends. Releases 1.1 (def6786)
 and 1.0 (894c9cc) are superseded. No script or patch of an ECO or metal
 change stands outside the flow. Trial relocate-2's ECO rules stay on their
-branch (cdc49ea), unmerged, and so does trial late-leaf-1's (b7efef6).
+branch (cdc49ea), unmerged, and so do trial tree-moves-1's tree-stage
+moves (4b899d2) and trial late-leaf-1's ECO step (b7efef6).
 Main has changed since 2ca15c3 only in documents, run records, the pending
 rows, the recorded figures and the generated reports.
 
