@@ -604,6 +604,28 @@ run's own reports.
      - 67,591 (sign-off)
      - 10,610 (sign-off)
      - release-1.4.rst
+   * - release-1.4, first ECO
+     - f69c30a before its pad_input_hold mend, on release-1.3's routed database
+     - ECO, stopped by a segmentation fault in its input padding
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - release-1.4.rst
+   * - release-1.4, clean build
+     - f69c30a, clean checkout and empty build folder
+     - ECO, stopped at its start once 1_synth.v to 6_2_route.odb equalled release-1.3's byte for byte
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - release-1.4.rst
    * - relocate-2
      - cdc49ea (branch relocate-2, not merged), on release-1.3's routed database
      - ECO, stopped after its tree buffer moves

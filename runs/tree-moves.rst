@@ -21,7 +21,11 @@ with make told not to remake the earlier stages, at 8 threads::
    make (the same, and -o build/flow/5_1_tree.odb) build/flow/5_cts.odb
    make (the same, and -o build/flow/5_cts.odb) build/flow/6_1_grt.odb
 
-It moved 28 buffers (FLW-0153), among them the free subtree's third level
+.. image:: tree-moves-1.png
+   :width: 640
+
+The picture is the global-route stage's placement (6_1_grt). It moved 28
+buffers (FLW-0153), among them the free subtree's third level
 (``clkbuf_3_0_0`` 116.4 um, ``clkbuf_3_1_0`` 87.2 um, ``clkbuf_3_4_0``
 48.9 um), the ``head_data`` gate's third level (up to 79.8 um), three
 ``clk_tx`` second-level buffers (64.4 to 112.2 um) and one ``clk_ack``
