@@ -70,10 +70,11 @@ Reset              Effect of this reset alone
                    draining epoch is recovered by the overdue resend (section 6.3).
 ``presetn``        The registers but SESSION return to their reset values, which keep
                    the engine running. SESSION keeps its value, and the core keeps its
-                   session until its own next reset, which advances SESSION past it
-                   whether it comes before or after ``presetn`` rises. The
-                   configuration, with the counters' clear request, is sent again to the
-                   core and transmit domains, so every counter reads zero afterwards.
+                   session until its own next reset. One that begins after ``presetn``
+                   has risen, however soon, advances SESSION past it; one that overlaps
+                   ``presetn`` is a restart (below). The configuration, with the
+                   counters' clear request, is sent again to the core and transmit
+                   domains, so every counter reads zero afterwards.
 =================  ======================================================================
 
 A core reset that overlaps an APB reset is a restart of the whole engine, and
